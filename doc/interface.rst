@@ -1,0 +1,374 @@
+.. ==============================================================================
+.. interface.rst
+.. Ports, registers and ordering rules of the engine
+.. ==============================================================================
+
+==============================
+BPE interface specification
+==============================
+
+1. Overview
+===========
+
+The backlog propagation engine (``bpe``) keeps the byte backlog and the active
+state of every scheduling node above the 16,384 egress queues of one slice. The
+queue manager presents one enqueue and one dequeue event per cycle on two
+valid/ready links. The engine applies each event to the five ancestors of its
+queue and reports every node update on the update bus to the dequeue scheduler.
+A register ring on its own clock reaches the control and status registers.
+
+This document gives everything that is seen at the ports and registers, with
+the outcome wherever two requests can meet on one node or resource. The
+architecture, floorplan and timing budgets are in the BPE design specification.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The ports are listed in the following table. Every port is timed against the
+clock in the last column, and every output is driven from a register except
+``enq_ready`` and ``deq_ready``, which ``rst_n`` also gates.
+
+============================ ===== ====== =========== ==================================================
+Port                         Dir   Width  Clock       Function
+============================ ===== ====== =========== ==================================================
+``clk``                      in    1      none        Main clock, 800 MHz
+``rst_n``                    in    1      none        Main reset, active low, asserted asynchronously
+``enq_valid``                in    1      ``clk``     Enqueue event present
+``enq_qid``                  in    14     ``clk``     Queue id
+``enq_len``                  in    14     ``clk``     Bytes added to the queue
+``enq_flag``                 in    1      ``clk``     The queue went from empty to nonempty
+``enq_ready``                out   1      ``clk``     Enqueue event accepted at this edge if valid
+``deq_valid``                in    1      ``clk``     Dequeue event present
+``deq_qid``                  in    14     ``clk``     Queue id
+``deq_len``                  in    14     ``clk``     Bytes removed from the queue
+``deq_flag``                 in    1      ``clk``     The queue went from nonempty to empty
+``deq_ready``                out   1      ``clk``     Dequeue event accepted at this edge if valid
+``upd_l<L>_valid``           out   2      ``clk``     Update on lane 0 (bit 0) and lane 1 (bit 1)
+``upd_l<L>_node``            out   2N     ``clk``     Node id of each lane, lane 1 in the upper half
+``upd_l<L>_active``          out   2      ``clk``     Node active after the update
+``upd_l<L>_backlog``         out   56     ``clk``     Backlog after the update, lane 1 in bits 55:28
+``ring_clk``                 in    1      none        Register ring clock, 100 MHz
+``ring_rst_n``               in    1      ``ring_clk`` Ring reset, active low, synchronous
+``ring_in_valid``            in    1      ``ring_clk`` Flit present on the ring input
+``ring_in_data``             in    48     ``ring_clk`` Ring input flit
+``ring_out_valid``           out   1      ``ring_clk`` Flit present on the ring output
+``ring_out_data``            out   48     ``ring_clk`` Ring output flit
+``scan_en``                  in    1      both        Scan shift enable
+``scan_in``                  in    9      both        Scan chain inputs
+``scan_out``                 out   9      both        Scan chain outputs
+============================ ===== ====== =========== ==================================================
+
+The node id width N of ``upd_l<L>_node`` is 11, 8, 6, 4 and 2 bits for levels
+1 to 5, so the bus has 362 outputs.
+
+2.2 Node ids
+------------
+
+Every node id is a prefix of the queue id. The parent's bitmap holds one bit for
+each child, at the child index given in the following table.
+
+===== ======= ========= ============= ============= ============
+Level Nodes   Node id   Child index   Bitmap bits   Storage
+===== ======= ========= ============= ============= ============
+1     2,048   qid[13:3] qid[2:0]      8             SRAM
+2     256     qid[13:6] qid[5:3]      8             SRAM
+3     64      qid[13:8] qid[7:6]      4             flip-flops
+4     16      qid[13:10] qid[9:8]     4             flip-flops
+5     4       qid[13:12] qid[11:10]   4             flip-flops
+===== ======= ========= ============= ============= ============
+
+3. Event links
+==============
+
+3.1 Transfers
+-------------
+
+An event transfers at a rising edge of ``clk`` at which its link's valid and
+ready are both high. A presented event must be held, fields unchanged, until it
+transfers. ``enq_ready`` and ``deq_ready`` always have the same value: one ready
+register drives both, and it is high only when each link's two-entry buffer can
+take another event. No event transfers while ``rst_n`` is low, because ``rst_n``
+gates both ready outputs directly.
+
+3.2 Node state and event effect
+-------------------------------
+
+Every node holds a 28-bit backlog and a bitmap. A node is active when its bitmap
+is not zero. After a main reset every backlog and bitmap is zero.
+
+An enqueue event adds ``enq_len`` to the backlog of each of the five ancestors
+of ``enq_qid``. With ``enq_flag`` set, it also sets the queue's bit in its
+level-1 node's bitmap. A dequeue event subtracts ``deq_len`` from each ancestor,
+and with ``deq_flag`` set it clears the queue's bit. A bitmap at levels 2 to 5
+changes only when a child's active state changes: the parent's bit for that
+child then takes the child's new active state.
+
+A backlog saturates at 0 and at 2^28 - 1. Each saturated node update counts
+once in ``SAT_UNDERFLOW`` or ``SAT_OVERFLOW``. A saturation means that the queue
+manager and the engine disagree, and the engine does not correct it.
+
+3.3 Order
+---------
+
+Events are applied in the order in which they were first presented, where an
+event is first presented in the first cycle in which its valid is high. Events
+first presented in the same cycle are applied enqueue first. The buffers hold
+this order across cycles in which ready is low.
+
+3.4 Groups, merges and splits
+-----------------------------
+
+The next one or two events in order form a group, which issues in one cycle.
+Two events group only when they are one enqueue and one dequeue that are next to
+each other in the order. The outcome for each kind of group is given in the
+following table.
+
+==================================================== ==========================================================
+Group                                                Outcome
+==================================================== ==========================================================
+Both events on one level-1 node                      Merged: one update on lane 0 with delta enqueue length
+                                                     minus dequeue length, and both bitmap operations applied
+                                                     in the group's order (a later operation on the same bit
+                                                     wins). Lane 1 is idle at every level.
+Level-1 nodes differ but share a level-1 bank        Split: the older event issues alone, and the newer one
+(equal qid[6:3]), or level-2 nodes differ but share  issues alone in the next cycle.
+a level-2 bank (equal qid[8:6])
+Any other pair                                       The enqueue issues on lane 0 and the dequeue on lane 1.
+A lone event                                         Issues on lane 0.
+==================================================== ==========================================================
+
+Two lanes of one group meet at the lowest level at which their node ids are
+equal. From that level upward one combined update on lane 0 applies the sum of
+both deltas and both carries into the node's bitmap, and lane 1 is idle on the
+bus. The saturation of a merged or combined update acts on the net result. The
+order of the two events inside a group is therefore seen only when both act on
+one bit, and the final backlog of every node equals that of applying the events
+one at a time, except where a backlog saturates.
+
+3.5 Throughput and latency
+--------------------------
+
+A pair on different banks issues every cycle, so 2.0 events per cycle are
+accepted. Uniformly random queue ids on both links split 344 of 2,048 pairs,
+which gives 1.71 events per cycle. An event accepted at the edge that ends
+cycle 0 and issued without waiting puts its level-L update on the bus in cycle
+L + 5, so level 5 appears in cycle 10.
+
+4. Update bus
+=============
+
+Each level L has two lanes. In every cycle in which ``upd_l<L>_valid[i]`` is
+high, lane i reports one node update at level L: the node id, its active state
+and its backlog after the update. At level 5 the active bit is also zero while
+the port is disabled in ``PORT_ENABLE``. While a lane's valid is low, its node,
+active and backlog fields hold their last values, and after a main reset they
+are zero.
+
+Every event issued on a lane produces one update at each level on that lane,
+whether or not the backlog or bitmap changed, up to the level at which it meets
+the other lane. A merged pair produces one update at every level, on lane 0.
+Scrub and readback produce no bus update. A port-enable announcement produces
+one level-5 update of its port (section 6.6).
+
+Updates of one node appear in the order of the events that caused them, and the
+bus has no ready.
+
+5. Register ring
+================
+
+5.1 Flits
+---------
+
+The ring passes a 48-bit flit through each of the 16 engines of the switch, one
+``ring_clk`` cycle per engine. The flit fields are given in the following table.
+
+====== ====== =================================================
+Bits   Field  Meaning
+====== ====== =================================================
+47:46  op     0 idle, 1 read, 2 write, 3 response
+45:42  hop    Engines still to pass before the target
+41:32  addr   Register address (word address)
+31:0   data   Write data, read data or write status
+====== ====== =================================================
+
+5.2 Hop
+-------
+
+A flit on ``ring_in`` at one ``ring_clk`` edge appears on ``ring_out`` at the
+next edge. A read or write with hop count zero is performed by this engine and
+leaves as a response with the same hop count and address. Every other valid flit,
+responses and idle flits included, leaves with its hop count decremented
+modulo 16 and the rest unchanged. A read response carries the register's value.
+A write response carries a status in data bits 2:0: bit 0 is set when the write
+was accepted, bit 1 when it was refused because an earlier command is still in
+flight, and bit 2 when the address is read-only or unmapped. Other data bits
+are zero. Reads of unmapped addresses return zero.
+
+While ``ring_rst_n`` is low, at a ``ring_clk`` edge every ring register is
+cleared, ``ring_out_valid`` falls at that edge, and the flit presented at that
+edge is dropped. A flit presented at the first edge after ``ring_rst_n`` rises
+is handled.
+
+5.3 Commands and status copies
+------------------------------
+
+Registers marked *main* in the register map are held in the main clock domain.
+A write to one of them is accepted only while no earlier command is in flight
+(``CMD_STATUS.busy`` is zero). It then crosses to the main domain as a command
+and takes effect there within 8 ``ring_clk`` cycles. Reads of every register are
+answered in the same pass from a copy in the ring domain, which the main domain
+refreshes. A value that changes in the main domain is seen by ring reads within
+24 ``ring_clk`` cycles.
+
+A command that is in flight when the main domain resets is reported as aborted
+and has no effect. A command in flight when the ring domain resets either
+completes or is aborted, and the ring can issue the next command within 24
+``ring_clk`` cycles of the end of its reset.
+
+5.4 Register map
+----------------
+
+The registers are listed in the following table. Counters are 16 bits wide,
+saturate at 65,535 and are cleared by the main reset.
+
+======= ==================== ====== ====== ======= ==========================================================
+Address Name                 Access Domain Reset   Fields
+======= ==================== ====== ====== ======= ==========================================================
+0x000   ``ID``               R      ring   0x42504531 Engine identifier
+0x001   ``CMD_STATUS``       R      ring   0       [0] busy, [1] the last command was aborted
+0x010   ``PORT_ENABLE``      RW     main   0xF     [3:0] enable of ports 0 to 3
+0x011   ``SCRUB_CTRL``       RW     main   0       [0] enable, [31:16] interval in ``clk`` cycles
+0x012   ``INJECT_CTRL``      RW     main   0       [0] armed, [1] level (0 for level 1, 1 for level 2)
+0x013   ``INJECT_MASK_LO``   RW     main   0       [31:0] codeword bits 31:0 to invert
+0x014   ``INJECT_MASK_HI``   RW     main   0       [10:0] codeword bits 42:32 to invert
+0x015   ``READBACK_CMD``     RW     main   0       [2:0] level 1 to 5, [26:16] node id; a write starts a readback
+0x016   ``READBACK_STATUS``  R      main   0       [0] done, [1] pending
+0x017   ``READBACK_BACKLOG`` R      main   0       [27:0] backlog
+0x018   ``READBACK_BITMAP``  R      main   0       [7:0] bitmap
+0x020   ``L1_CORRECTED``     R      main   0       Corrected single-bit errors at level 1
+0x021   ``L1_UNCORRECTABLE`` R      main   0       Detected uncorrectable errors at level 1
+0x022   ``L1_LAST_ERROR``    R      main   0       [31] logged, [30] uncorrectable, [18:8] node, [6:0] syndrome
+0x024   ``L2_CORRECTED``     R      main   0       As at level 1
+0x025   ``L2_UNCORRECTABLE`` R      main   0       As at level 1
+0x026   ``L2_LAST_ERROR``    R      main   0       [31] logged, [30] uncorrectable, [15:8] node, [6:0] syndrome
+0x028   ``SAT_UNDERFLOW``    R      main   0       Node updates saturated at zero
+0x029   ``SAT_OVERFLOW``     R      main   0       Node updates saturated at 2^28 - 1
+0x02A   ``SCRUB_PASSES``     R      main   0       Completed scrub passes over every level-1 and level-2 node
+======= ==================== ====== ====== ======= ==========================================================
+
+6. Storage protection and pseudo-updates
+========================================
+
+6.1 Codeword
+------------
+
+Each level-1 and level-2 node is stored as one 43-bit extended Hamming codeword
+in its own SRAM word. The data bits are the backlog in data bits 27:0 and the
+bitmap in data bits 35:28. Codeword bit 0 is the overall parity, codeword bits
+1, 2, 4, 8, 16 and 32 are the check bits, and data bits 0 to 35 fill the other
+positions from bit 3 upward in order. Check bit 2^k is the parity of every
+position whose index has bit k set, and bit 0 makes the parity of all 43 bits
+even, so a word of zeros is a valid codeword.
+
+The syndrome is seven bits: bits 5:0 are the index of the flipped position,
+recomputed from the word, and bit 6 is set when the overall parity is odd. A
+nonzero syndrome with bit 6 set and an index below 43 is a single-bit error,
+which is corrected. Any other nonzero syndrome is uncorrectable, and the update
+then uses the data bits as read.
+
+6.2 Error checking and logging
+------------------------------
+
+Every read of a level-1 or level-2 word by an update or pseudo-update is
+checked, including a read whose data is then replaced by forwarding. Each
+error counts once in its level's counter, and the last one is logged with its
+node and syndrome. The update writes back a freshly encoded word, so a
+corrected error does not reappear.
+
+6.3 Error injection
+-------------------
+
+With ``INJECT_CTRL.armed`` set, the next write of a node at the level that
+``INJECT_CTRL.level`` selects stores its codeword with the bits of the mask
+inverted. The armed bit then clears itself. When both lanes write that level in
+one cycle, lane 0 takes the injection. Writes of the SRAM clear are never
+injected.
+
+6.4 Pseudo-updates
+------------------
+
+Scrub, node readback and port-enable announcements use pseudo-updates. A
+pseudo-update has a zero delta and no bitmap operation, targets one node at one
+level, and issues on lane 1 in a cycle in which lane 1 is free and, at levels 1
+and 2, its bank differs from lane 0's. It is forwarded like an event, so its
+write-back never overwrites a newer value. When lane 0's event meets its node at
+its level, it is folded into lane 0's update.
+
+When several are due, an announcement goes first, then a readback, then a
+scrub, and announcements go in port order. A readback or announcement that has
+waited 64 cycles holds the ready register low for one cycle, which frees a slot. Scrub never takes a slot, so at 2.0
+events per cycle it stops.
+
+6.5 Readback
+------------
+
+A write of ``READBACK_CMD`` clears ``done``, sets ``pending``, and reads the
+node once its pseudo-update issues. The result is the node's backlog and bitmap
+after every update issued before the readback and after the update that it is
+folded into. ``done`` then sets and ``pending`` clears. A write of
+``READBACK_CMD`` while a readback is pending replaces it. Bits of the bitmap above
+the level's child count read as zero.
+
+6.6 Port enables and announcements
+----------------------------------
+
+A disabled port keeps its backlog and bitmap, and its level-5 active bit reads
+as zero on the bus. A write of ``PORT_ENABLE`` that changes a port's enable
+produces one level-5 bus update for that port, showing its backlog and its
+active bit under the new enable. When the announcement is folded into an
+event's update of that port, that update is the announcement. Bus updates of the
+other events already show the new enable from the cycle after the command takes
+effect, so an update near that cycle may show either value.
+
+6.7 Scrub
+---------
+
+With ``SCRUB_CTRL.enable`` set, a scrub pseudo-update of the next node falls due
+``SCRUB_CTRL.interval`` cycles after the previous one issued. Scrub walks level-1
+nodes 0 to 2,047 and then level-2 nodes 0 to 255, and ``SCRUB_PASSES`` counts
+each completed walk. A scrub reads, corrects and rewrites its node's word.
+
+7. Resets
+=========
+
+7.1 Main reset
+--------------
+
+``rst_n`` may fall at any time. Both ready outputs fall with it. Two ``clk``
+edges later the main domain is in reset, which it holds while ``rst_n`` is low.
+A main reset clears every node, the update bus, the counters and logs, and the
+main-domain registers to their reset values, and aborts any command in flight.
+After ``rst_n`` rises, the main domain leaves reset within three edges, writes a
+zero codeword to every SRAM word in 128 cycles, and then raises ready. The first
+event presented after ready rises is accepted at that edge.
+
+The engine cannot rebuild the backlogs, so the queue manager must be reset with
+it. The ring keeps passing flits during a main reset.
+
+7.2 Ring reset
+--------------
+
+``ring_rst_n`` acts at ``ring_clk`` edges on every ring-domain register, as in
+section 5.2. A ring reset alone changes nothing on the event links, the update
+bus or the main-domain registers.
+
+8. Scan
+=======
+
+``scan_en`` high shifts nine chains from ``scan_in`` to ``scan_out``. Chains 0
+to 7 hold the ``clk`` flip-flops and chain 8 the ``ring_clk`` flip-flops, and
+both clocks run at 100 MHz while shifting. ``scan_en`` must be low in functional
+operation.
