@@ -89,8 +89,9 @@ Level Nodes   Node id   Child index   Bitmap bits   Storage
 An event transfers at a rising edge of ``clk`` at which its link's valid and
 ready are both high. A presented event must be held, fields unchanged, until it
 transfers. ``enq_ready`` and ``deq_ready`` always have the same value: one ready
-register drives both, and it is high only when each link's two-entry buffer can
-take another event. No event transfers while ``rst_n`` is low, because ``rst_n``
+register drives both. Ready is high in cycle n + 1 when, after edge n, each
+link's two-entry buffer holds at most one event, the SRAM clear has finished,
+and no pseudo-update is taking a slot (section 6.4). No event transfers while ``rst_n`` is low, because ``rst_n``
 gates both ready outputs directly.
 
 3.2 Node state and event effect
@@ -121,9 +122,11 @@ this order across cycles in which ready is low.
 3.4 Groups, merges and splits
 -----------------------------
 
-The next one or two events in order form a group, which issues in one cycle.
-Two events group only when they are one enqueue and one dequeue that are next to
-each other in the order. The outcome for each kind of group is given in the
+In every cycle the oldest buffered event and, where it qualifies, the next one
+form a group, which is loaded into the issue register at the end of that cycle.
+An event is buffered from the edge that accepts it, so it issues one edge after
+acceptance at the earliest. The second event joins the group only when it is the
+other link's buffered head and is next in the order. The outcome for each kind of group is given in the
 following table.
 
 ==================================================== ==========================================================
@@ -154,8 +157,11 @@ one at a time, except where a backlog saturates.
 A pair on different banks issues every cycle, so 2.0 events per cycle are
 accepted. Uniformly random queue ids on both links split 344 of 2,048 pairs,
 which gives 1.71 events per cycle. An event accepted at the edge that ends
-cycle 0 and issued without waiting puts its level-L update on the bus in cycle
-L + 5, so level 5 appears in cycle 10.
+cycle 0 and issued at edge 1 puts its level-L update on the bus in cycle
+L + 5, so level 5 appears in cycle 10. The latency of an event is the number of
+the first cycle in which its level-5 update is on the bus, counted from the
+accepting cycle as cycle 0. It is 10 without bank conflicts. Two splits in a row
+can delay an event by further cycles.
 
 4. Update bus
 =============
@@ -168,10 +174,11 @@ active and backlog fields hold their last values, and after a main reset they
 are zero.
 
 Every event issued on a lane produces one update at each level on that lane,
-whether or not the backlog or bitmap changed, up to the level at which it meets
-the other lane. A merged pair produces one update at every level, on lane 0.
+whether or not the backlog or bitmap changed. Lane 1 stops below the level at
+which it meets lane 0, and lane 0 reports the combined update from there. A merged pair produces one update at every level, on lane 0.
 Scrub and readback produce no bus update. A port-enable announcement produces
-one level-5 update of its port (section 6.6).
+one level-5 update of its port on lane 1, or on lane 0 when it is folded
+(section 6.6).
 
 Updates of one node appear in the order of the events that caused them, and the
 bus has no ready.
@@ -269,8 +276,8 @@ Each level-1 and level-2 node is stored as one 43-bit extended Hamming codeword
 in its own SRAM word. The data bits are the backlog in data bits 27:0 and the
 bitmap in data bits 35:28. Codeword bit 0 is the overall parity, codeword bits
 1, 2, 4, 8, 16 and 32 are the check bits, and data bits 0 to 35 fill the other
-positions from bit 3 upward in order. Check bit 2^k is the parity of every
-position whose index has bit k set, and bit 0 makes the parity of all 43 bits
+positions from bit 3 upward in order. Check bit 2^k makes the parity of every
+position whose index has bit k set even, and bit 0 makes the parity of all 43 bits
 even, so a word of zeros is a valid codeword.
 
 The syndrome is seven bits: bits 5:0 are the index of the flipped position,
@@ -339,7 +346,13 @@ effect, so an update near that cycle may show either value.
 With ``SCRUB_CTRL.enable`` set, a scrub pseudo-update of the next node falls due
 ``SCRUB_CTRL.interval`` cycles after the previous one issued. Scrub walks level-1
 nodes 0 to 2,047 and then level-2 nodes 0 to 255, and ``SCRUB_PASSES`` counts
-each completed walk. A scrub reads, corrects and rewrites its node's word.
+each completed walk. The first scrub falls due when scrub is enabled. A scrub
+reads, corrects and rewrites its node's word.
+
+The scrub rate follows from the free lane-1 slots. With uniformly random queue
+ids on both links every cycle and an interval of 1, about 0.26 scrubs issue per
+cycle, so a walk of the 2,304 words takes about 8,800 cycles (11 us). At an
+interval of 64 the rate is about 0.015 per cycle.
 
 7. Resets
 =========
