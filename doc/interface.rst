@@ -31,35 +31,35 @@ The ports are listed in the following table. Every port is timed against the
 clock in the last column, and every output is driven from a register except
 ``enq_ready`` and ``deq_ready``, which ``rst_n`` also gates.
 
-============================ ===== ====== =========== ==================================================
-Port                         Dir   Width  Clock       Function
-============================ ===== ====== =========== ==================================================
-``clk``                      in    1      none        Main clock, 800 MHz
-``rst_n``                    in    1      none        Main reset, active low, asserted asynchronously
-``enq_valid``                in    1      ``clk``     Enqueue event present
-``enq_qid``                  in    14     ``clk``     Queue id
-``enq_len``                  in    14     ``clk``     Bytes added to the queue
-``enq_flag``                 in    1      ``clk``     The queue went from empty to nonempty
-``enq_ready``                out   1      ``clk``     Enqueue event accepted at this edge if valid
-``deq_valid``                in    1      ``clk``     Dequeue event present
-``deq_qid``                  in    14     ``clk``     Queue id
-``deq_len``                  in    14     ``clk``     Bytes removed from the queue
-``deq_flag``                 in    1      ``clk``     The queue went from nonempty to empty
-``deq_ready``                out   1      ``clk``     Dequeue event accepted at this edge if valid
-``upd_l<L>_valid``           out   2      ``clk``     Update on lane 0 (bit 0) and lane 1 (bit 1)
-``upd_l<L>_node``            out   2N     ``clk``     Node id of each lane, lane 1 in the upper half
-``upd_l<L>_active``          out   2      ``clk``     Node active after the update
-``upd_l<L>_backlog``         out   56     ``clk``     Backlog after the update, lane 1 in bits 55:28
-``ring_clk``                 in    1      none        Register ring clock, 100 MHz
-``ring_rst_n``               in    1      ``ring_clk`` Ring reset, active low, synchronous
-``ring_in_valid``            in    1      ``ring_clk`` Flit present on the ring input
-``ring_in_data``             in    48     ``ring_clk`` Ring input flit
-``ring_out_valid``           out   1      ``ring_clk`` Flit present on the ring output
-``ring_out_data``            out   48     ``ring_clk`` Ring output flit
-``scan_en``                  in    1      both        Scan shift enable
-``scan_in``                  in    9      both        Scan chain inputs
-``scan_out``                 out   9      both        Scan chain outputs
-============================ ===== ====== =========== ==================================================
+==================== === ===== ============ ===============================================
+Port                 Dir Width Clock        Function
+==================== === ===== ============ ===============================================
+``clk``              in  1     none         Main clock, 800 MHz
+``rst_n``            in  1     none         Main reset, active low, asserted asynchronously
+``enq_valid``        in  1     ``clk``      Enqueue event present
+``enq_qid``          in  14    ``clk``      Queue id
+``enq_len``          in  14    ``clk``      Bytes added to the queue
+``enq_flag``         in  1     ``clk``      The queue went from empty to nonempty
+``enq_ready``        out 1     ``clk``      Enqueue event accepted at this edge if valid
+``deq_valid``        in  1     ``clk``      Dequeue event present
+``deq_qid``          in  14    ``clk``      Queue id
+``deq_len``          in  14    ``clk``      Bytes removed from the queue
+``deq_flag``         in  1     ``clk``      The queue went from nonempty to empty
+``deq_ready``        out 1     ``clk``      Dequeue event accepted at this edge if valid
+``upd_l<L>_valid``   out 2     ``clk``      Update on lane 0 (bit 0) and lane 1 (bit 1)
+``upd_l<L>_node``    out 2N    ``clk``      Node id of each lane, lane 1 in the upper half
+``upd_l<L>_active``  out 2     ``clk``      Node active after the update
+``upd_l<L>_backlog`` out 56    ``clk``      Backlog after the update, lane 1 in bits 55:28
+``ring_clk``         in  1     none         Register ring clock, 100 MHz
+``ring_rst_n``       in  1     ``ring_clk`` Ring reset, active low, synchronous
+``ring_in_valid``    in  1     ``ring_clk`` Flit present on the ring input
+``ring_in_data``     in  48    ``ring_clk`` Ring input flit
+``ring_out_valid``   out 1     ``ring_clk`` Flit present on the ring output
+``ring_out_data``    out 48    ``ring_clk`` Ring output flit
+``scan_en``          in  1     both         Scan shift enable
+``scan_in``          in  9     both         Scan chain inputs
+``scan_out``         out 9     both         Scan chain outputs
+==================== === ===== ============ ===============================================
 
 The node id width N of ``upd_l<L>_node`` is 11, 8, 6, 4 and 2 bits for levels
 1 to 5, so the bus has 362 outputs.
@@ -70,15 +70,15 @@ The node id width N of ``upd_l<L>_node`` is 11, 8, 6, 4 and 2 bits for levels
 Every node id is a prefix of the queue id. The parent's bitmap holds one bit for
 each child, at the child index given in the following table.
 
-===== ======= ========= ============= ============= ============
-Level Nodes   Node id   Child index   Bitmap bits   Storage
-===== ======= ========= ============= ============= ============
-1     2,048   qid[13:3] qid[2:0]      8             SRAM
-2     256     qid[13:6] qid[5:3]      8             SRAM
-3     64      qid[13:8] qid[7:6]      4             flip-flops
-4     16      qid[13:10] qid[9:8]     4             flip-flops
-5     4       qid[13:12] qid[11:10]   4             flip-flops
-===== ======= ========= ============= ============= ============
+=========== ======= =========== =========== ======= ==========
+Level Nodes Node id Child index Bitmap bits Storage
+=========== ======= =========== =========== ======= ==========
+1           2,048   qid[13:3]   qid[2:0]    8       SRAM
+2           256     qid[13:6]   qid[5:3]    8       SRAM
+3           64      qid[13:8]   qid[7:6]    4       flip-flops
+4           16      qid[13:10]  qid[9:8]    4       flip-flops
+5           4       qid[13:12]  qid[11:10]  4       flip-flops
+=========== ======= =========== =========== ======= ==========
 
 3. Event links
 ==============
@@ -192,14 +192,14 @@ bus has no ready.
 The ring passes a 48-bit flit through each of the 16 engines of the switch, one
 ``ring_clk`` cycle per engine. The flit fields are given in the following table.
 
-====== ====== =================================================
-Bits   Field  Meaning
-====== ====== =================================================
-47:46  op     0 idle, 1 read, 2 write, 3 response
-45:42  hop    Engines still to pass before the target
-41:32  addr   Register address (word address)
-31:0   data   Write data, read data or write status
-====== ====== =================================================
+===== ===== =======================================
+Bits  Field Meaning
+===== ===== =======================================
+47:46 op    0 idle, 1 read, 2 write, 3 response
+45:42 hop   Engines still to pass before the target
+41:32 addr  Register address (word address)
+31:0  data  Write data, read data or write status
+===== ===== =======================================
 
 5.2 Hop
 -------
@@ -227,7 +227,8 @@ A write to one of them is accepted only while no earlier command is in flight
 (``CMD_STATUS.busy`` is zero). It then crosses to the main domain as a command
 and takes effect there within 8 ``ring_clk`` cycles. Reads of every register are
 answered in the same pass from a copy in the ring domain, which the main domain
-refreshes. A value that changes in the main domain is seen by ring reads within
+refreshes as one snapshot, so registers read from one copy agree with each
+other. A value that changes in the main domain is seen by ring reads within
 24 ``ring_clk`` cycles.
 
 A command that is in flight when the main domain resets is reported as aborted
@@ -241,30 +242,30 @@ completes or is aborted, and the ring can issue the next command within 24
 The registers are listed in the following table. Counters are 16 bits wide,
 saturate at 65,535 and are cleared by the main reset.
 
-======= ==================== ====== ====== ======= ==========================================================
-Address Name                 Access Domain Reset   Fields
-======= ==================== ====== ====== ======= ==========================================================
-0x000   ``ID``               R      ring   0x42504531 Engine identifier
-0x001   ``CMD_STATUS``       R      ring   0       [0] busy, [1] the last command was aborted
-0x010   ``PORT_ENABLE``      RW     main   0xF     [3:0] enable of ports 0 to 3
-0x011   ``SCRUB_CTRL``       RW     main   0       [0] enable, [31:16] interval in ``clk`` cycles
-0x012   ``INJECT_CTRL``      RW     main   0       [0] armed, [1] level (0 for level 1, 1 for level 2)
-0x013   ``INJECT_MASK_LO``   RW     main   0       [31:0] codeword bits 31:0 to invert
-0x014   ``INJECT_MASK_HI``   RW     main   0       [10:0] codeword bits 42:32 to invert
-0x015   ``READBACK_CMD``     RW     main   0       [2:0] level 1 to 5, [26:16] node id; a write starts a readback
-0x016   ``READBACK_STATUS``  R      main   0       [0] done, [1] pending
-0x017   ``READBACK_BACKLOG`` R      main   0       [27:0] backlog
-0x018   ``READBACK_BITMAP``  R      main   0       [7:0] bitmap
-0x020   ``L1_CORRECTED``     R      main   0       Corrected single-bit errors at level 1
-0x021   ``L1_UNCORRECTABLE`` R      main   0       Detected uncorrectable errors at level 1
-0x022   ``L1_LAST_ERROR``    R      main   0       [31] logged, [30] uncorrectable, [18:8] node, [6:0] syndrome
-0x024   ``L2_CORRECTED``     R      main   0       As at level 1
-0x025   ``L2_UNCORRECTABLE`` R      main   0       As at level 1
-0x026   ``L2_LAST_ERROR``    R      main   0       [31] logged, [30] uncorrectable, [15:8] node, [6:0] syndrome
-0x028   ``SAT_UNDERFLOW``    R      main   0       Node updates saturated at zero
-0x029   ``SAT_OVERFLOW``     R      main   0       Node updates saturated at 2^28 - 1
-0x02A   ``SCRUB_PASSES``     R      main   0       Completed scrub passes over every level-1 and level-2 node
-======= ==================== ====== ====== ======= ==========================================================
+============ ==================== ====== ==== ========== ==============================================================
+Address Name Access Domain Reset  Fields
+============ ==================== ====== ==== ========== ==============================================================
+0x000        ``ID``               R      ring 0x42504531 Engine identifier
+0x001        ``CMD_STATUS``       R      ring 0          [0] busy, [1] the last command was aborted
+0x010        ``PORT_ENABLE``      RW     main 0xF        [3:0] enable of ports 0 to 3
+0x011        ``SCRUB_CTRL``       RW     main 0          [0] enable, [31:16] interval in ``clk`` cycles
+0x012        ``INJECT_CTRL``      RW     main 0          [0] armed, [1] level (0 for level 1, 1 for level 2)
+0x013        ``INJECT_MASK_LO``   RW     main 0          [31:0] codeword bits 31:0 to invert
+0x014        ``INJECT_MASK_HI``   RW     main 0          [10:0] codeword bits 42:32 to invert
+0x015        ``READBACK_CMD``     RW     main 0          [2:0] level 1 to 5, [26:16] node id; a write starts a readback
+0x016        ``READBACK_STATUS``  R      main 0          [0] done, [1] pending
+0x017        ``READBACK_BACKLOG`` R      main 0          [27:0] backlog
+0x018        ``READBACK_BITMAP``  R      main 0          [7:0] bitmap
+0x020        ``L1_CORRECTED``     R      main 0          Corrected single-bit errors at level 1
+0x021        ``L1_UNCORRECTABLE`` R      main 0          Detected uncorrectable errors at level 1
+0x022        ``L1_LAST_ERROR``    R      main 0          [31] logged, [30] uncorrectable, [18:8] node, [6:0] syndrome
+0x024        ``L2_CORRECTED``     R      main 0          As at level 1
+0x025        ``L2_UNCORRECTABLE`` R      main 0          As at level 1
+0x026        ``L2_LAST_ERROR``    R      main 0          [31] logged, [30] uncorrectable, [15:8] node, [6:0] syndrome
+0x028        ``SAT_UNDERFLOW``    R      main 0          Node updates saturated at zero
+0x029        ``SAT_OVERFLOW``     R      main 0          Node updates saturated at 2^28 - 1
+0x02A        ``SCRUB_PASSES``     R      main 0          Completed scrub passes over every level-1 and level-2 node
+============ ==================== ====== ==== ========== ==============================================================
 
 6. Storage protection and pseudo-updates
 ========================================
@@ -360,8 +361,8 @@ interval of 64 the rate is about 0.015 per cycle.
 7.1 Main reset
 --------------
 
-``rst_n`` may fall at any time. Both ready outputs fall with it. Two ``clk``
-edges later the main domain is in reset, which it holds while ``rst_n`` is low.
+``rst_n`` may fall at any time. Both ready outputs fall with it. At most three
+``clk`` edges later the main domain is in reset, which it holds while ``rst_n`` is low.
 A main reset clears every node, the update bus, the counters and logs, and the
 main-domain registers to their reset values, and aborts any command in flight.
 After ``rst_n`` rises, the main domain leaves reset within three edges, writes a

@@ -1,0 +1,114 @@
+.. ==============================================================================
+.. design_review.rst
+.. Design-review findings and their coverage
+.. ==============================================================================
+
+===================
+BPE design review
+===================
+
+1. Review
+=========
+
+The architecture plan was reviewed before any design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets, and each finding is a
+fault that they showed with a failing case.
+
+2. Findings
+===========
+
+The plan was fixed for every finding, and no requirement was eased. The
+findings are listed in the following table with the fix now in the plan and
+the run or check that covers each one. Runs named ``+test=`` are runs of the
+top-level testbench, and sign-off checks are named by their check names.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix                                        Covered by
+===== ============================================== ======== ========================================== ====================================
+R1    With one ready register per link, a split      High     One ready register drives both readies,    ``+test=workload``
+      leaves the dequeue buffer an entry ahead, the           high when both skid buffers can take an    (``uniform_events_per_kcycle`` at
+      two readies then fall in different cycles, the          event.                                     least 1,600) and ``+test=ordering``
+      heads come from different acceptance edges,                                                        (repeated splits, readies equal in
+      and every later group issues alone (1.0 events                                                     every cycle)
+      per cycle on uniform ids).
+
+R2    A dequeue of queue q with its flag waits on a  High     Events apply in the order first presented, ``+test=ordering`` (this sequence,
+      low ready, the enqueue of q with its flag is            with one age bit per link, and enqueue     checked against the scoreboard)
+      presented a cycle later, both are accepted on           first only for events first presented in
+      one edge, and the merge applies the set before          the same cycle.
+      the clear, so q holds data with its bit clear.
+
+R3    A lone enqueue to level-3 node 5 on lane 0 and High     Pseudo-updates join the other lane like    ``+test=pseudo`` (readback and
+      a readback of node 5 on lane 1 both read and            events and are folded into the combined    enable change beside a lone event to
+      write node 5, and the 64 bytes of the enqueue           update from the level where the nodes      the same level-3, level-4 and
+      are lost. An enable announcement beside an              meet.                                      level-5 node)
+      event to the same port gives two bus entries.
+
+R4    At ``L3_ENTRIES`` = 32, nodes 10 and 11 share  Medium   Write enable and node-id forwarding per    ``make bench-l3-32`` and the runs at
+      a word, and a whole-word write from either              node field. Cells are counted at both      64, and the counts at both values in
+      lane, or a write of node 10 forwarded while             values at the first synthesis, and the     the first synthesis run record
+      node 11 changes, overwrites the other half.             planned size is corrected if neither comes
+      Storage and read multiplexers are equal at 32           near it.
+      and 64, so the parameter may not move the
+      size.
+
+R5    The stage table had no cycle for the bank      Medium   Stage B added for the bank address         ``+test=hazards`` (one node at each
+      address registers. With the read latched one            registers, no bank register on the write   level repeated at distances of 1 to
+      edge later than the table said, a write                 path, level 5 on the bus in cycle 10,      6 groups) and ``latency_cycles``
+      latched on the same edge as a read four groups          forwarding depths of 3 (level 1) and 4     from ``+test=banked``
+      later is neither read nor forwarded, and node           (level 2).
+      0 ends at +64 instead of +128.
+
+R6    Port enables, scrub settings and the injection High     That control state is held in main-domain  ``+test=reset_ring`` (mid-traffic
+      mask were ring registers, so a ring reset in            registers cleared only by ``rst_n`` and    with a port disabled, bus checked
+      mid-traffic re-enabled a disabled port or               written through the command crossing.      against the scoreboard)
+      disabled all four.
+
+R7    A synchronised ring reset dropped the flit     High     ``ring_rst_n`` is synchronous to           ``+test=reset_main`` and
+      presented in the first cycle after release,             ``ring_clk`` and timed like the ring       ``+test=reset_ring`` (an access in
+      and both readies stayed high for two edges              ports. ``rst_n`` gates both readies at the the first cycle after each reset),
+      after ``rst_n`` fell.                                   pins.                                      and a bench assertion in every run
+                                                                                                         that no transfer completes during a
+                                                                                                         reset
+
+R8    At 2.0 events per cycle every lane slot is     Medium   A readback or announcement that has waited ``+test=pseudo`` (readback and
+      used, so a readback does not complete and a             64 cycles holds the ready register low for enable change in saturated
+      port-enable change is not announced.                    one cycle. Scrub takes free slots only.    bank-disjoint traffic, within the
+                                                                                                         bound that the run prints)
+
+R9    After a main reset alone in mid-traffic, a     Medium   The queue manager is reset with the engine ``+test=reset_main`` (mid-traffic)
+      dequeue of 64 bytes wraps a backlog to                  (BPE integration notes, section 6.1).      and ``+test=saturation`` (underflow
+      268,435,392 and strands a nonempty queue.               Backlogs saturate at 0 and at 2^28 - 1,    and overflow, counters read over the
+                                                              and each saturation is counted.            ring)
+
+R10   A level-5 word whose clock gate stays closed   Medium   Every clock gate's enable includes its     Sign-off ``gatesim`` (random and
+      through a synchronous reset keeps its old               domain's reset and the SRAM clear.         all-ones starts) and the four-state
+      backlog, and gate-level simulation from a                                                          reset simulation
+      random start fails.
+
+R11   OpenSTA applies the most specific derate, so   Medium   Derates multiply, giving 1.092 late on     ``scripts/check_derates.py`` (macro
+      the macros took 1.10 without the aging factor,          cells and 1.144 on the typical-only macro  cells included) and the aged-slack
+      and their read arc came to 239.8 ps instead of          views at SS, and 0.95 and 0.90 early.      report
+      249 ps.
+
+R12   At 1.345 pJ an edge, a macro clock pin draws   High     Each macro clock is gated by its bank's    Sign-off ``power`` and ``ir`` on the
+      2.15 mW when clocked every cycle, 103 mW for            read or write enable, and the grid is      first routed layout, with the
+      the 24 macros on top of the stated 29.6 mW,             sized for the Liberty power plus the       figures in its run record
+      and the power budget left it out.                       stated macro power.
+
+R13   79 um of macros and five 14 um channels take   Medium   Hard-blocked channels of about 5 um, outer Sign-off ``placement`` (tap rule) in
+      149 um a wing, so the two wings leave 37 um of          macros flush with the west and east core   the early run of CI, and
+      the 335 um core for the intake, the event pins          edges, level-2 banks paired in stacked     ``scripts/check_floorplan.py``
+      and the clock entry. Rows shorter than 14 um            columns, widths derived by the floorplan
+      beside a macro get no tap.                              script.
+
+Note  Registers on port paths must lie within the             Port registers stand beside their pins,    Sign-off ``clocks`` on the first
+      window that sign-off gives ASAP7 around the             and the tree keeps them near the mean      routed layout
+      mean clock arrival, the larger of 5% of the             arrival (BPE design specification, section
+      period and 30 ps (62.5 ps at ``clk``), which            8).
+      is tighter than the 80 ps skew target.
+===== ============================================== ======== ========================================== ====================================
+
+None of the covering runs and checks had been made when this table was last
+revised. Their results are kept in the run records.

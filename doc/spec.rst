@@ -1,0 +1,726 @@
+.. ==============================================================================
+.. spec.rst
+.. Design, floorplan, clocking and budgets of the engine
+.. ==============================================================================
+
+==========================
+BPE design specification
+==========================
+
+1. Design
+=========
+
+1.1 Function
+------------
+
+The backlog propagation engine (``bpe``) keeps the 28-bit byte backlog and the
+active state of every scheduling node above the 16,384 egress queues of one
+400 Gb/s slice. The queue manager on the south side presents one enqueue and
+one dequeue event per cycle. For each event the engine adds or subtracts the
+event's length at the queue's five ancestors, updates a parent's bitmap where a
+child's active state changes, and reports each node update to the dequeue
+scheduler on the north side. A register ring on a separate clock reaches the
+control and status registers.
+
+The block is one flat level on the stock ASAP7 kit at 800 MHz, with about
+49,000 placed standard cells (estimate) and 24 SRAM macros, and it is closed
+with the long-life rules of section 9. Ports, event semantics and registers are
+given in the BPE interface specification.
+
+1.2 Node tree and storage
+-------------------------
+
+The node tree and its storage are given in the following table. Node ids and
+bank bits are fields of the 14-bit queue id.
+
+===== ======= ======== ========== ========= ==========================================
+Level Nodes   Children Node id    Bank bits Storage
+===== ======= ======== ========== ========= ==========================================
+1     2,048   8        qid[13:3]  qid[6:3]  16 fakeregfile_128x64, word qid[13:7]
+2     256     8        qid[13:6]  qid[8:6]  8 fakeregfile_32x46, word qid[13:9]
+3     64      4        qid[13:8]  none      2R2W flip-flop file, ``L3_ENTRIES`` words
+4     16      4        qid[13:10] none      2R2W flip-flop file, 16 words
+5     4       4        qid[13:12] none      2R2W flip-flop file, 4 words (ports)
+===== ======= ======== ========== ========= ==========================================
+
+An SRAM word holds one node as a 43-bit SEC-DED codeword of its backlog and
+8-bit bitmap, in the layout of the BPE interface specification, section 6.1.
+The unused upper bits (21 at level 1, 3 at level 2) are written as zero, and
+the write mask is tied high. The bank bits are the low bits of the node id, so
+consecutive nodes fall in different banks. The file levels hold a 28-bit
+backlog and a 4-bit bitmap per node and have no check bits.
+
+1.3 Units
+---------
+
+The units are listed in the following table in data-flow order.
+
+============== =================== ================================================================
+Unit           Module              Function
+============== =================== ================================================================
+Event intake   ``bpe_intake``      Two-entry skid buffer per link, shared ready register, ordering,
+                                   merge, split and issue
+Group pipeline ``bpe_group_pipe``  Carries each issued group through stages 2 to 9
+Level-1 lanes  ``bpe_level1``      Bank crossbar to 16 macros, SEC-DED correction, forwarding,
+                                   backlog and bitmap update, encoding
+Level-2 lanes  ``bpe_level2``      The same on 8 macros
+Levels 3 to 5  ``bpe_file_level``  One 2R2W file per level with read, forward, combine and write
+Update bus     ``bpe_bus_reg``     Output registers of each level and lane
+Control        ``bpe_ctrl``        Reset synchroniser, SRAM clear, main-domain registers, counters,
+                                   pseudo-update requests
+Register ring  ``bpe_ring``        Ring hop, ring-domain registers, command and status crossings
+Wrappers       ``bpe_sram_l1``,    Macros with gated read and write clocks, clock gate,
+               ``bpe_sram_l2``,    synchroniser
+               ``bpe_clock_gate``,
+               ``bpe_sync``
+============== =================== ================================================================
+
+One ready register drives both ``enq_ready`` and ``deq_ready``. It is high when
+both skid buffers can take another event. The two links therefore accept in the
+same cycles, and a split cannot leave one link's buffer a cycle ahead of the
+other's. Events are applied in the order in which they were first presented, and
+the intake keeps one age bit per link for this, because an event can wait on a
+low ready while the other link presents a newer one. The next one or two events
+form a group, which is merged, split or issued as a pair by comparing the two
+level-1 nodes, level-1 banks and level-2 banks (BPE interface specification,
+section 3.4). With the group, the issue register takes the join level, which is
+the lowest level at which the two lanes' nodes are equal, and the sum of both
+deltas.
+
+The two lanes pass through the levels in lockstep. Below the join level each
+lane updates its node. From the join level upward, lane 0 applies the sum of
+both deltas and both bitmap carries in one update and lane 1 is idle, which is
+how the port level takes both lanes' deltas in one cycle. A bitmap at level 2
+and above changes only through the carry from the level below. A level-L update
+carries to level L+1 when its node's active state changes, and the carry moves
+up one level per stage.
+
+Scrub, node readback and port-enable announcements use pseudo-updates. The
+control unit requests them, and the intake grants one in a cycle in which lane 1
+is free and, at levels 1 and 2, its bank differs from lane 0's. A pseudo-update
+has a zero delta and no bitmap operation. It passes the same forwarding as an
+event, so its write-back cannot overwrite a newer value, and where it meets lane
+0's node it is folded into lane 0's update. A readback or announcement that has
+waited 64 cycles holds the ready register low for one cycle to make a slot.
+Scrub takes only free slots.
+
+2. Pipeline
+===========
+
+2.1 Stage plan
+--------------
+
+Cycle 0 ends at the clock edge that accepts the event, and edge n ends cycle n.
+A group that issues without waiting passes the stages in the following table.
+The pipeline does not stall.
+
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| Cycle | Stage | Level 1                    | Level 2                  | Levels 3 to 5              | Bus pins |
++=======+=======+============================+==========================+============================+==========+
+| 1     | I     | Intake orders, compares, merges or splits, finds the join level, loads the issue register     |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 2     | A     | Address crosses the strip  | As level 1               |                            |          |
+|       |       | to the bank address        |                          |                            |          |
+|       |       | register                   |                          |                            |          |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 3     | B     | Bank register drives the   | As level 1               |                            |          |
+|       |       | macro, read latched at     |                          |                            |          |
+|       |       | edge 3                     |                          |                            |          |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 4     | R     | Read data returns to the   | As level 1               |                            |          |
+|       |       | lane register, forwarding  |                          |                            |          |
+|       |       | select registered          |                          |                            |          |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 5     | M1    | Correct, forward, update,  | Correct                  |                            |          |
+|       |       | carry                      |                          |                            |          |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 6     | M2    | Encode, write latched at   | Forward, update, carry   | Level 3 read               | Level 1  |
+|       |       | edge 6                     |                          |                            |          |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 7     | M3    |                            | Encode, write latched at | Level 3 forward, combine,  | Level 2  |
+|       |       |                            | edge 7                   | carry, write. Level 4      |          |
+|       |       |                            |                          | read                       |          |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 8     | M4    |                            |                          | Level 4 update and write.  | Level 3  |
+|       |       |                            |                          | Level 5 read               |          |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 9     | M5    |                            |                          | Level 5 update of both     | Level 4  |
+|       |       |                            |                          | lanes, write               |          |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+| 10    | O     |                            |                          |                            | Level 5  |
++-------+-------+----------------------------+--------------------------+----------------------------+----------+
+
+The bank address registers stand beside their macros. The write path has no
+bank register, so the lane's result register drives the macro's write port
+through the crossbar, and the macro latches level-1 write data at the end of
+M2. Each level loads its bus registers at the end of its update cycle, so level
+L is on the pins in cycle L + 5.
+
+2.2 Forwarding
+--------------
+
+A macro latches a read at the edge that ends stage B. A read and a write of the
+same word at one edge return the old word, so the read misses every write
+latched at that edge or later, and those writes are forwarded. The write of a
+group k cycles older is latched at edge W - k in the reading group's count,
+where W is the level's write edge, and it is missed while W - k is at or after
+the read edge. The following table gives the resulting depths.
+
+========= ========== ========== ======================== ====================
+Level     Read edge  Write edge Older groups forwarded   Sources (both lanes)
+========= ========== ========== ======================== ====================
+1         3          6          3 (k = 1, 2, 3)          6
+2         3          7          4 (k = 1, 2, 3, 4)       8
+3 to 5    L + 3      L + 4      1 (k = 1)                2
+========= ========== ========== ======================== ====================
+
+The files of levels 3 to 5 are read in the cycle before their update, and the
+read register loads at the edge on which the group one cycle older writes, so
+only that group is forwarded. The youngest matching source wins. Node ids are
+compared one stage early, so the update stage sees a registered one-hot select.
+The same-edge write is always taken from forwarding. At ``L3_ENTRIES`` = 32,
+forwarding and write enables act per node field, so a write of one node in a
+word leaves its neighbour unchanged.
+
+2.3 Critical loops
+------------------
+
+The update stages hold the critical paths. Each closes a loop from its result
+register back to itself through the forwarding select, so it must fit in one
+cycle. At level 1 the stage is correction, forwarding select, 28-bit add with
+saturation, bitmap operation and carry. Level 2 corrects one stage earlier, so
+its update stage holds the select, the add, the bitmap operation and the carry.
+At the file levels the stage is forwarding select, three-input add, bitmap
+operation and write. The file read multiplexer lies outside the loop, because the read is
+registered one stage earlier. The level-1 crossbar spans the full strip, and
+stages A and R give each direction a whole cycle for it. The latency bound
+leaves one spare cycle (section 3.3). A long path found at placement is fixed
+in the RTL by moving work between stages, and a stage added there takes the
+spare cycle.
+
+3. Throughput and latency
+=========================
+
+3.1 Issue rate
+--------------
+
+A pair splits when its level-1 nodes differ but share a level-1 bank, or its
+level-2 nodes differ but share a level-2 bank. For two uniformly random queue
+ids, the cases are counted over the 2,048 equally likely relations of
+qid[13:3] in the following table.
+
+===== ==================================== ====================
+Case  Condition                            Count in 2,048
+===== ==================================== ====================
+A     qid[6:3] equal, level-1 nodes differ 128 - 1 = 127
+B     qid[8:6] equal, level-2 nodes differ 256 - 8 = 248
+A, B  qid[8:3] equal, qid[13:9] differ     32 - 1 = 31
+Split A or B                               127 + 248 - 31 = 344
+Merge Same level-1 node                    1
+===== ==================================== ====================
+
+A split pair takes two cycles and every other pair one, so a pair takes
+(2,048 + 344) / 2,048 = 1.168 cycles on average, and the intake issues
+2 / 1.168 = 1.71 events per cycle. This is 7% above the required 1.6 and 14%
+above the 1.5 that the slice needs at 64-byte packets. Pairs on different banks
+issue every cycle, at 2.0 events per cycle. The skid buffers and the shared
+ready register add no bubble, because the intake always holds a group to issue
+while both links are valid.
+
+3.2 Free slots and scrub rate
+-----------------------------
+
+Lane 1 is free in both cycles of a split and in a merged pair's cycle, which is
+(2 x 344 + 1) / 2,392 = 28.8% of cycles at the uniform load. A level-1
+pseudo-update also needs its bank to differ from lane 0's (15 in 16), which
+leaves 27.0% of cycles, and a level-2 one 25.2%. Free slots come in pairs after
+each split, and a scrub that falls due at a random cycle waits about 4.5 cycles
+for one
+(estimate, counted over a random sequence of uniform groups). A scrub pass over
+the 2,304 level-1 and level-2 nodes therefore takes about
+2,304 x (interval + 4.5) cycles at the uniform load. At an interval of 1,000
+cycles that is 2.3 million cycles (2.9 ms). At an interval of 0 a scrub issues
+about every 3.8 cycles, and a pass takes about 8,700 cycles. At 2.0 events per
+cycle no slot is free and scrub stops.
+
+3.3 Latency
+-----------
+
+An event accepted at edge 0 and issued at once puts its level-5 update on the
+bus in cycle 10, and the bench samples it at edge 10. The bound is 11 cycles
+without bank conflicts, so one cycle remains. The newer event of a split issues
+one cycle later and reaches the same bound.
+
+3.4 Measured figures
+--------------------
+
+The testbench prints the figures in the following table, which the locked goals
+read. No other run prints them, and they are measured with no ring activity.
+
+====================================== ================== ==================================================
+Line printed by the testbench          Run                Goal
+====================================== ================== ==================================================
+``FIGURE uniform_events_per_kcycle N`` ``+test=workload`` ``bench_uniform_events_per_kcycle`` at least 1,600
+``FIGURE banked_events_per_kcycle N``  ``+test=banked``   ``bench_banked_events_per_kcycle`` at least 2,000
+``FIGURE latency_cycles N``            ``+test=banked``   ``bench_max_latency_cycles`` at most 11
+====================================== ================== ==================================================
+
+A rate is the number of events accepted in a steady window with both links
+valid in every cycle, times 1,000, over the window's cycles. The latency is the
+largest number of ``clk`` edges, over the run, from the accepting edge to the
+first edge at which the event's level-5 update is sampled on the bus.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are given in the following table. They are asynchronous to each
+other.
+
+============ ============ ================= ======= =================================================
+Clock        Pin          Functional        Shift   Clocks
+============ ============ ================= ======= =================================================
+``clk``      ``clk``      800 MHz (1.25 ns) 100 MHz Everything except the ring domain
+``ring_clk`` ``ring_clk`` 100 MHz (10 ns)   100 MHz Ring hop, ring-domain registers, ring side of the
+                                                    crossings
+============ ============ ================= ======= =================================================
+
+Every register group with an enable is clocked through ``bpe_clock_gate``, an
+ICG cell whose test enable is ``scan_en``. Each macro's read and write clocks
+come from separate gates, enabled by the bank's read or write enable.
+
+4.2 Crossings
+-------------
+
+The crossings between the domains are listed in the following table. Each one
+is bounded by a maximum delay of one ``clk`` period (1,250 ps) that ignores
+clock latency, and none is checked for hold.
+
+==================== ======================= ==================================================================
+Crossing             Direction               Method
+==================== ======================= ==================================================================
+Register command     ``ring_clk`` to ``clk`` Request and acknowledge through two-stage synchronisers, address
+                                             and data held stable in ring-domain registers while the request
+                                             is up
+Status copy          ``clk`` to ``ring_clk`` The same, with a snapshot of the main-domain values held stable
+                                             in main-domain registers
+Main reset           ``rst_n`` to ``clk``    Two-stage synchroniser
+Ready gating         ``rst_n`` to the pins   AND gate on ``enq_ready`` and ``deq_ready``
+==================== ======================= ==================================================================
+
+A synchroniser's first stage feeds only its second stage, and no scan chain
+ends on a first stage.
+
+4.3 Resets
+----------
+
+The flip-flops have synchronous resets only, because the ASAP7 scan flip-flops
+have no asynchronous reset. ``rst_n`` is asserted asynchronously. It gates both
+ready outputs directly, so no event transfers while it is low, and it passes the
+two-stage synchroniser in ``bpe_ctrl`` to reset the main domain. After release
+the control unit writes a zero codeword to one word of every bank per cycle.
+Level 1 needs 128 cycles and level 2 only 32, so the clear takes 128 cycles,
+after which the ready register may rise.
+
+``ring_rst_n`` is synchronous to ``ring_clk`` and is timed like the ring ports.
+It acts at the next ``ring_clk`` edge on every ring-domain register. The control
+state that the main domain uses (port enables, scrub settings, error-injection
+mask) is held in main-domain registers that only ``rst_n`` clears, so a ring
+reset alone changes nothing on the event links, the update bus or those
+registers. A command crossing between the domains completes or is reported as
+aborted when either side resets. What each reset does alone is given in the BPE
+interface specification, section 7.
+
+Every clock gate's enable includes its domain's synchronous reset and, in the
+main domain, the SRAM clear. A gated register group therefore resets like the
+others, even when its enable stays low throughout the reset.
+
+4.4 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. Case analysis holds ``scan_en`` at 0 in
+``func`` and at 1 in ``shift``, where both clocks run at 100 MHz from their
+pins. Capture cycles are timed by ``func``.
+
+Full scan uses nine chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7
+hold the ``clk`` flip-flops and chain 8 the ``ring_clk`` flip-flops, so no chain
+crosses a domain, and the chains of one domain are balanced within 10%. Every
+flip-flop is on a chain. The plain flip-flops of the netlist are swapped for
+scan flip-flops after the floorplan, and the chains are stitched by location
+after the first global placement. The scan ports stand in the RTL, with
+``scan_out`` tied low until the chains are stitched.
+
+5. Sizing parameter
+===================
+
+``L3_ENTRIES`` sets the number of words of the level-3 file. At 64 (planned)
+each word holds one node, and at 32 each word holds two nodes, each field with
+a separate write enable and node-id forwarding. The value changes neither the
+function nor the throughput.
+
+The two values hold the same 2,048 bits of node state, and each read port
+selects among the same 2,048 bits (64 words of 32 bits or 32 words of 64 bits),
+so the cell counts are expected to be close. Cells are counted at the first
+synthesis with both values, and the value whose count lies nearest the planned
+49,000 is kept. If neither count lies within 10% of 49,000 (44,100 to 53,900),
+the planned size in this specification is corrected to the measured count, and
+no logic is added or removed to reach it. The first synthesis has not yet been
+run. The measured counts are recorded in the first synthesis run record.
+
+6. Floorplan
+============
+
+6.1 Cell area
+-------------
+
+The first area estimate is given in the following table. The macro sizes are
+those of the kit's LEF views, and the standard-cell counts are estimates until
+the first synthesis.
+
+======================================= ====== ========== =========
+Item                                    Count  Each (um2) Area (um2)
+======================================= ====== ========== =========
+Scan flip-flops (SDFHx1)                7,000  0.36       2,520
+Other standard cells                    42,000 0.08       3,360
+fakeregfile_128x64 (8.36 x 33.60 um)    16     280.9      4,494
+fakeregfile_32x46 (6.08 x 16.80 um)     8      102.1      817
+Total                                                     11,191
+======================================= ====== ========== =========
+
+The flip-flop estimate holds 2,688 bits of file state (64, 16 and 4 nodes of 32
+bits), about 860 bits of group pipeline (eight stages of a 108-bit group), and
+the lane, forwarding, bank, bus, intake, ring and control registers.
+
+6.2 Outline
+-----------
+
+The outline is a strip with an aspect ratio of 5:1 at 50% starting utilization,
+counting standard cells and macros over the core. The core area is then
+11,191 / 0.50 = 22,383 um2, its height is sqrt(22,383 / 5) = 66.9 um, and its
+width is 5 x 66.9 = 334.5 um, so the core is about 335 um by 67 um (estimate),
+or 248 rows of 0.27 um. The floorplan script computes the outline from the
+synthesized netlist until RTL freeze, when the outline is fixed.
+
+6.3 Macro row
+-------------
+
+The macros form one row, flush with the south core edge, in two mirrored wings.
+The content of one wing, from the centre outward, is given in the following
+table.
+
+=========== ================================================================== ==========
+Position    Content                                                            Width (um)
+=========== ================================================================== ==========
+1           Level-2 pair, two columns of two stacked 32x46 banks, one channel  17.16
+2 to 5      Four level-1 pairs, each two 128x64 banks and one channel          86.88
+Wing        8 x 8.36 + 2 x 6.08 + 5 x 5                                        104.04
+=========== ================================================================== ==========
+
+Two stacked level-2 banks are 2 x 16.8 = 33.6 um tall, the height of a level-1
+bank, so the row is 33.6 um tall and leaves a band of 33.4 um to the north. The
+two wings take 208 um, and the centre gap takes the remaining 335 - 208 = 127
+um. The outermost level-1 banks are flush with the west and east core edges.
+
+The macros have all signal pins on one edge, on M4. The two macros of a pair
+face their pin edges across a shared channel (MY on the left, R0 on the right),
+and pairs stand back to back. Each channel is about 5 um wide and carries a hard
+placement blockage, because rows that short get no tap cell. A level-1 macro
+uses 104 signal pins besides its tied-off data and mask pins, so a pair needs
+about 208 routes out of its channel, against about 240 vertical tracks on M3
+and M5 in 5 um. Routes can also leave over the macros on M5 to M7, because the
+macro obstructions stop at M4. The macro views ask for 50 ps of hold on every
+input at every corner, about five buffer delays at FF, so the hold buffers of
+each pair sit at the north mouth of its channel.
+
+The level-2 banks lie nearest the centre, because their update follows level 1
+by one stage. The pins of the farthest level-1 bank lie about 160 um from the
+centre, which stages A and R cover. The scripts find every macro and pin by
+query, by level and bank, and no coordinate is typed into a flow setting.
+
+6.4 Regions
+-----------
+
+The placement regions are given in the following table.
+
+======================== ============== ======================================================================
+Region                   Size (um)      Contents
+======================== ============== ======================================================================
+Centre gap               127 x 33.6     Event pins, clock entry, skid buffers, intake, issue register
+Band north of the macros 335 x 33.4     Bank address registers above their banks, lane logic, files of levels
+                                        3 to 5 near the centre, bus registers along the north edge
+West end of the band                    Ring hop and ring-domain registers, with a buffered path to the east
+                                        ring output
+======================== ============== ======================================================================
+
+After the macros and the ten channels (1,680 um2), 15,454 um2 remain for
+5,880 um2 of standard cells, a density of 38% at the start (estimate). Growth
+of a quarter from timing repair, hold buffers and the clock tree still leaves it
+under 50%.
+
+6.5 Pin edges
+-------------
+
+The pins are placed by edge as in the following table. Average pitch is the
+usable edge length over the number of pins.
+
+===== =========================================================== ==== ============== ========
+Edge  Ports                                                       Pins Usable length  Pitch
+===== =========================================================== ==== ============== ========
+South ``clk`` at mid-length, ``rst_n`` beside it, ``enq_*``,      64   127 um (gap)   2.0 um
+      ``deq_*``
+North ``upd_l1_*`` to ``upd_l5_*``                                362  335 um         0.93 um
+West  ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``scan_en``,   61   33.4 um        0.55 um
+      ``scan_in``
+East  ``ring_out_*``, ``scan_out``                                58   33.4 um        0.58 um
+===== =========================================================== ==== ============== ========
+
+The macros cover the south edge outside the centre gap, so the south pins lie in
+the gap. On the west and east edges the outer macros cover the lower 33.6 um,
+so the pins lie above the macro row. The densest edge still leaves about 11
+tracks of 48 nm per pin.
+
+7. Power grid
+=============
+
+7.1 Grid
+--------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid layers are given
+in the following table.
+
+===== ========== ================================================================
+Layer Direction  Use
+===== ========== ================================================================
+M1    along rows Rails
+M2    along rows Rails
+M5    vertical   Straps, and straps over every macro onto its M4 supply stripes
+M6    horizontal Straps
+M7    vertical   Straps
+M8    horizontal Mesh
+M9    vertical   Mesh, whose straps are the block's ``VDD`` and ``VSS`` pins
+===== ========== ================================================================
+
+The strap pitch on M5 to M7 leaves tracks for the clock trunk and branches of
+section 8. At least two M5 straps of each net cross every macro, one near each
+side (section 7.3).
+
+7.2 Power
+---------
+
+The grid is sized for the Liberty power of the workload plus the stated macro
+power, which sign-off adds on top. The parts known before layout are given in
+the following table.
+
+=============================== ============================================ ==================
+Part                            Basis                                        Power (mW)
+=============================== ============================================ ==================
+Level-1 macros, stated          16 x 1.5 mW                                  24.0
+Level-2 macros, stated          8 x 0.7 mW                                   5.6
+Macro clock pins, gated         1.345 pJ an edge, at the uniform load        14.7 (estimate)
+Macro clock pins, if ungated    48 pins x 2.15 mW                            103
+Standard cells                  Workload activity                            first power run
+=============================== ============================================ ==================
+
+A macro clock pin draws 2 x 1.345 pJ x 800 MHz = 2.15 mW when clocked every
+cycle, so the read and write clocks are gated by the bank's enables. At 1.71
+events per cycle each level-1 bank is read and written in 1.71 / 16 = 10.7% of
+cycles and each level-2 bank in 21.4%, which gives 32 x 2.15 x 0.107 +
+16 x 2.15 x 0.214 = 14.7 mW. The macro views have a typical corner only, so
+this figure is an estimate.
+
+7.3 Static IR drop
+------------------
+
+Power and drop are judged at the typical corner (0.7 V), where the limit of 2%
+per rail is 14 mV on ``VDD`` and 14 mV on ``VSS``. The block is fed over its M9
+pins.
+
+The macros are the densest load. A level-1 macro draws 1.5 + 0.46 = 1.96 mW,
+about 2.8 mA per rail, through 44 M4 stripes per net that are 0.096 um wide and
+8.3 um long (about 5 ohm/um). Fed from one side, a stripe drops about 1.3 mV,
+and fed from both sides about 0.3 mV (estimates), which is why two M5 straps of
+each net cross every macro. The measured drop comes from the power and ir
+checks of the first routed layout.
+
+Sign-off judges the block alone, fed at its M9 pins. In the switch, the drop of
+the chip's grid from the bumps to those pins adds to the block's drop.
+Where the chip holds one 2% budget from bump to cell, the top's share is 2%
+less the block's measured drop.
+
+8. Clock tree
+=============
+
+8.1 Structure
+-------------
+
+The ``clk`` tree starts at the south pin at mid-length. A trunk runs along the
+strip on M6 with M7 links, branches run north and south on M5, and leaf buffers
+drive the flip-flops and clock gates. Every clock net above the last buffer
+stage is routed on M5 to M7, apart from pin access. ``ring_clk`` has a small
+tree at the west end.
+
+Each macro's ``rclk`` and ``wclk`` come from a clock gate each. A macro clock
+pin presents 25 fF, and an ICGx1 holds a 40 ps transition at SS only up to
+about 2.5 fF, which is five flip-flop clock pins. A gate that drives more than
+that is upsized (an ICG of drive 8 holds about 30 ps into 28 fF at SS) or, where
+upsizing is not enough, followed by a buffer. Upsizing is preferred because a
+buffer after the gate adds a seventh stage (section 8.3).
+
+Sinks behind a gate have one stage more than ungated ones, and the tree
+balances the two within the skew target. It also balances each macro's clock
+pins with the registers that launch into them, because a late macro clock adds
+directly to the 50 ps of hold that its inputs need.
+
+8.2 Targets
+-----------
+
+The clock targets are given in the following table.
+
+=============================================== ==================== ===============================
+Target                                          Value                Judged
+=============================================== ==================== ===============================
+``clk`` skew                                    80 ps                At every corner
+``clk`` insertion delay                         350 ps               At every corner
+Transition at clock pins                        40 ps                SDC at every corner, sign-off
+                                                                     at TT
+Port registers from the mean ``clk`` arrival    62.5 ps              At every corner
+Port registers from the mean ``ring_clk``       500 ps               At every corner
+arrival
+Clock wire below M5 above the last buffer       Pin access only      Routed layout
+=============================================== ==================== ===============================
+
+The port-register window is the larger of 5% of the period and 30 ps, which is
+62.5 ps at 1.25 ns and is tighter than the skew target. Because the window is
+taken about the mean arrival of all sinks, the port registers must not sit at
+either end of the skew range.
+
+8.3 Insertion estimate
+----------------------
+
+From the pin, a path passes a root buffer, two trunk repeaters (one per about
+100 um of M6, to stay within 25 fF), a branch driver, a leaf buffer and a clock
+gate, which is six stages. At SS a BUFx12f with a 40 ps input transition and
+23 fF takes 44 ps, or 48 ps with the 1.092 derate, so six stages take about 290
+ps and the wire about 35 ps more. The estimate of 325 ps at SS leaves 25 ps
+against the 350 ps target, so no path may have a seventh stage.
+
+9. Timing budget
+================
+
+9.1 Corners and derates
+-----------------------
+
+The corners are given in the following table. Sign-off checks setup and hold at
+every corner with extracted parasitics, and ASAP7 has one set of extraction
+rules for all of them.
+
+====== ============== ==============================================
+Corner Supply, temp.  Binding checks
+====== ============== ==============================================
+SS     0.63 V, 100 C  Setup, hold, port budgets
+TT     0.70 V, 25 C   Clock transition, power, static IR drop
+FF     0.77 V, 0 C    Hold
+====== ============== ==============================================
+
+At SS the derates multiply OCV and the 4% aging derate as in the following
+table. OpenSTA applies the most specific derate instead of combining them, so a
+derate set on the macro cells replaces the design-wide one, and each product is
+set explicitly.
+
+=============================== ==================== ===========
+Object                          Late                 Early
+=============================== ==================== ===========
+Standard cells                  1.05 x 1.04 = 1.092  0.95
+fakeregfile macros (TT view)    1.10 x 1.04 = 1.144  0.90
+Nets                            1.05                 0.95
+=============================== ==================== ===========
+
+At TT and FF at least the OCV derates apply (1.05 and 0.95 on cells and nets,
+1.10 and 0.90 on the macros). The long-life settings are applied by one script
+that only tightens the kit.
+
+9.2 Limits
+----------
+
+The timing limits are given in the following table.
+
+============================= =====================================
+Item                          Value
+============================= =====================================
+Setup uncertainty             40 ps on both clocks
+Hold uncertainty              10 ps on both clocks
+Data transition               70 ps
+Clock transition              40 ps
+Threshold voltages            RVT first, then LVT and SLVT
+SLVT share                    35% of cells at most
+============================= =====================================
+
+RVT is named first, so the flip-flops and clock buffers are RVT.
+
+9.3 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers, so the tree's
+insertion is not charged to them and the port-register window is. The time left
+inside the block on each port path at SS is given in the following table. The
+register's clock-to-output (115 ps) and setup (40 ps) are estimates from the
+Liberty tables at a 40 ps clock transition, with the 1.092 derate.
+
+================================ ====== ======= =========== ====== ======== =========
+Path                             Period Outside Uncertainty Window Register Left (ps)
+================================ ====== ======= =========== ====== ======== =========
+Event inputs to skid registers   1,250  500     40          62.5   40       608
+Ready register to ``*_ready``    1,250  550     40          62.5   115      483
+Bus registers to ``upd_*``       1,250  625     40          62.5   115      408
+``ring_in_*``, ``ring_rst_n``    10,000 4,000   40          500    40       5,420
+Ring registers to ``ring_out_*`` 10,000 4,000   40          500    115      5,345
+================================ ====== ======= =========== ====== ======== =========
+
+Each port register stands beside its pin, so the time left pays for a buffer,
+a short wire and, on the ready pins, the AND gate with ``rst_n``. The ring
+output path also crosses the strip from the ring hop at the west end.
+
+The minimum port delays are 0 ps. An input register clocked later than the mean
+needs that lateness plus the 10 ps hold uncertainty and its hold time as delay
+ahead of it. An output register clocked earlier than the mean by more than its
+fast clock-to-output less 10 ps fails hold at the pin. The tree therefore puts
+input registers at or before the mean and output registers at or after it,
+within the window, which avoids hold buffers on the port paths.
+
+The path from ``rst_n`` to the ready pins, the path from ``rst_n`` to its
+synchroniser and the data of every crossing are bounded at 1,250 ps.
+
+9.4 Internal paths
+------------------
+
+The time left for logic and wire in the main internal stages at SS is given in
+the following table (estimates). The macro read takes 218 ps in its typical
+view, or 249 ps with the 1.144 derate, and a macro input needs 50 ps of setup.
+Local skew between launch and capture is not included.
+
+=============================================== ==================================== =========
+Path                                            Fixed costs (ps)                     Left (ps)
+=============================================== ==================================== =========
+Register to register                            40 + 115 + 40                        1,055
+Stage A, issue register to bank address         40 + 115 + 40                        1,055
+register, up to 160 um
+Stage B, bank address register to macro         40 + 115 + 50                        1,045
+Stage R, macro read to lane register, up to     40 + 249 + 40                        921
+160 um
+Stage M2, result register through encoder and   40 + 115 + 50                        1,045
+crossbar to the macro write port
+=============================================== ==================================== =========
+
+The 1,055 ps of the update loops is about 965 ps of Liberty delay before the
+derate.
+
+10. Status of figures
+=====================
+
+No synthesis, layout or testbench run has been made at this revision. The
+figures in this document are derived from the plan, the kit's Liberty and LEF
+views and the locked limits, and those marked as estimates rest on assumed cell
+counts or on the typical-only macro views. Measured figures are kept in the run
+records as each run is made.
