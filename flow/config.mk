@@ -1,0 +1,77 @@
+# ==============================================================================
+# config.mk
+# Layout settings of the backlog propagation engine
+# ==============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+PNR_DIR     ?= $(PROJECT_DIR)/build/pnr
+
+export DESIGN_NAME     = bpe
+export DESIGN_NICKNAME = bpe
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ------------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bpe.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/bpe_func.sdc
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeregfile_128x64 fakeregfile_32x46
+MACRO_LEFS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform assigns its own list after this file is read, and bars every
+# scan flop and clock gate. The list below keeps them usable for sizing and bars
+# the Q-output flops that have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+-include $(PNR_DIR)/floorplan.mk
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PNR_DIR)/macro_slots.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_insert.tcl
+
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 0.54
+export PIN_ORDER_FILE      = $(PNR_DIR)/pin_order.txt
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
+export SCAN_CHAIN_FILE               = $(PNR_DIR)/scan_chains.txt
+export RTL_DIR                       = $(PROJECT_DIR)/rtl
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+export GLOBAL_PLACEMENT_ARGS  = -overflow 0.05
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M5
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
