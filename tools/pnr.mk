@@ -1,0 +1,113 @@
+# ==============================================================================
+# pnr.mk
+# Floorplan and placement with laypnr in the ORFS make flow
+# ==============================================================================
+
+FLOW_HOME     ?= /opt/orfs/flow
+LAYPNR        ?= /usr/local/bin/laypnr
+OPENROAD      ?= openroad
+PNR_THREADS   ?= 8
+
+PNR_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PNR_DIR       ?= $(PNR_ROOT)/build/pnr
+PNR_NETLIST   ?= build/synth/bpe.v
+PNR_SDC       ?= constraints/bpe_func.sdc
+PNR_CONFIG    := $(PNR_ROOT)/flow/config.mk
+
+PNR_WORK      := $(PNR_DIR)/orfs
+PNR_RESULTS   := $(PNR_WORK)/results/asap7/bpe/base
+PNR_LOGS      := $(PNR_WORK)/logs/asap7/bpe/base
+PNR_REPORTS   := $(PNR_DIR)/reports
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+
+# ------------------------------------------------------------------------------
+# laypnr settings
+# ------------------------------------------------------------------------------
+# The synthesized netlist stands in for the flow's own synthesis, whose
+# outputs make must not remake.
+PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PNR_CONFIG) \
+  WORK_HOME=$(PNR_WORK) \
+  PNR_DIR=$(PNR_DIR) \
+  FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+  SDC_FILE=$(abspath $(PNR_SDC)) \
+  -o $(PNR_RESULTS)/1_2_yosys.v \
+  -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+PNR_FLOOR_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,config.mk pins.tcl macro_place.tcl \
+  tapcell.tcl pdn.tcl scan_insert.tcl)
+PNR_PLACE_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
+
+.PHONY: floorplan place pin_order clean_pnr
+
+floorplan: $(PNR_DIR)/bpe_floorplan.def
+
+place: $(PNR_DIR)/bpe_place.def
+
+# ------------------------------------------------------------------------------
+# Outline and macro row
+# ------------------------------------------------------------------------------
+$(PNR_DIR)/floorplan.mk $(PNR_DIR)/macro_slots.tcl &: $(PNR_NETLIST) $(PNR_ROOT)/flow/floorplan.py
+	mkdir -p $(PNR_DIR) $(PNR_REPORTS)
+	python3 $(PNR_ROOT)/flow/floorplan.py \
+	  --netlist $(abspath $(PNR_NETLIST)) \
+	  --liberty "$(PLATFORM_LIBS)/asap7sc7p5t_*_SS_*" "$(PLATFORM_LIBS)/fakeregfile_*.lib" \
+	  --lef $(PLATFORM_LEFS)/fakeregfile_128x64.lef $(PLATFORM_LEFS)/fakeregfile_32x46.lef \
+	  --make $(PNR_DIR)/floorplan.mk \
+	  --tcl $(PNR_DIR)/macro_slots.tcl \
+	  --report $(PNR_REPORTS)/floorplan_size.rpt
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Each new floorplan starts again from the netlist, since make is told to leave
+# the flow's synthesis outputs alone.
+$(PNR_DIR)/bpe_floorplan.def: $(PNR_DIR)/floorplan.mk $(PNR_DIR)/macro_slots.tcl \
+    $(PNR_NETLIST) $(PNR_SDC) $(PNR_FLOOR_SCRIPTS)
+	rm -rf $(PNR_RESULTS) $(PNR_LOGS)
+	mkdir -p $(PNR_RESULTS) $(PNR_REPORTS)
+	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	echo "source $(abspath $(PNR_SDC))" > $(PNR_RESULTS)/1_2_yosys.sdc
+	$(PNR_FLOW) floorplan
+	cp $(PNR_RESULTS)/2_floorplan.odb $(PNR_DIR)/bpe_floorplan.odb
+	LAYOUT_ODB=$(PNR_DIR)/bpe_floorplan.odb LAYOUT_DEF=$@ \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_def.tcl RUN_LOG_NAME_STEM=export_floorplan
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+# The flow's stages are 3_1 (scan stitching), 3_3 (global placement with
+# timing), 3_4 (repair_design) and 3_5 (detailed placement).
+$(PNR_DIR)/bpe_place.def: $(PNR_DIR)/bpe_floorplan.def $(PNR_PLACE_SCRIPTS) \
+    $(PNR_ROOT)/flow/place_report.tcl
+	rm -f $(PNR_RESULTS)/3_*
+	$(PNR_FLOW) place
+	for stage in 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place; do \
+	  LAYOUT_ODB=$(PNR_RESULTS)/$$stage.odb LAYOUT_DEF=$(PNR_DIR)/bpe_$$stage.def \
+	    $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_def.tcl RUN_LOG_NAME_STEM=export_$$stage \
+	    || exit 1; \
+	done
+	cp $(PNR_RESULTS)/3_place.odb $(PNR_DIR)/bpe_place.odb
+	REPORT_DIR=$(PNR_REPORTS) \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	LAYOUT_DEF=$(PNR_DIR)/bpe_3_place.def IMAGE_FILE=$(PNR_REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=place_image \
+	  OPENROAD_EXE=$$(command -v $(OPENROAD))
+	python3 $(PNR_ROOT)/scripts/check_floorplan.py --def $(PNR_DIR)/bpe_3_place.def \
+	  --floorplan-def $(PNR_DIR)/bpe_floorplan.def --config $(PNR_CONFIG) \
+	  --lef $(PLATFORM_LEFS) --rtl $(PNR_ROOT)/rtl
+	mv $(PNR_DIR)/bpe_3_place.def $@
+
+# ------------------------------------------------------------------------------
+# Pin order for hand-off
+# ------------------------------------------------------------------------------
+pin_order: $(PNR_DIR)/bpe_floorplan.def
+	cp $(PNR_DIR)/pin_order.txt $(PNR_ROOT)/flow/pin_order.txt
+
+clean_pnr:
+	rm -rf $(PNR_DIR)
