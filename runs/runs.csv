@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,note
+synth_first,2026-12-19,ae8e507-dirty,synth,44,0,,,,26425,9047.5,L3_ENTRIES 64 (kept); slack by the layout estimate; cells without macros; area with macros
+synth_first_l3_32,2026-12-19,ae8e507-dirty,synth,48,0,,,,26138,9028.3,L3_ENTRIES 32; slack by the layout estimate; cells without macros; area with macros
+place_first,2026-12-19,ae8e507-dirty,place,33.2,0,-3.7,259,,,11786,first placement; scan outputs got a kept buffer next to the last flop and broke the slew limit
+place_ties,2026-12-19,ae8e507-dirty,place,-3.2,-3.2,-4.2,1389,,,11820,one tie cell per macro; the repair added 1704 buffers behind them; rejected
+place_legalisation,2026-12-19,ae8e507-dirty,place,-20.3,-109.3,-3.8,695,,52130,11793,placement overflow 0.05 and a second repair after legalisation; kept
+place_l2_channel,2026-12-19,ae8e507-dirty,place,-29.1,-379.8,-10.9,631,,,11794,level-2 channels at 7.2 um; overflow stayed over the inner columns; rejected
+synth_second,2026-12-19,ae8e507-dirty,synth,-8,,,,,26437,9066.7,L3_ENTRIES 64 (kept); RTL with registered syndrome; slack by the layout estimate; cells without macros; area with macros
+synth_second_l3_32,2026-12-19,ae8e507-dirty,synth,-9,,,,,26407,9081.3,L3_ENTRIES 32; RTL with registered syndrome; slack by the layout estimate; cells without macros; area with macros
+place_repair_timing,2026-12-19,ae8e507-dirty,place,64.0,0,-2.1,1879,,52914,11935,setup repair after legalisation rebuilt the ripple-carry adders (-112.7 ps before); kept; the placement baseline
