@@ -1,0 +1,390 @@
+// ==============================================================================
+// bpe_level1.sv
+// Level-1 lanes on sixteen SRAM banks
+// ==============================================================================
+
+module bpe_level1
+  import bpe_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            scan_en,
+  input  group_t [STAGE_LAST:STAGE_FIRST] stage,
+  input  logic                            clear,
+  input  logic [L1_ADDR_W-1:0]            clear_addr,
+  input  logic                            inject_arm,
+  input  logic [CODEWORD_W-1:0]           inject_mask,
+  output logic                            inject_done,
+  output logic [1:0]                      carry_valid,
+  output logic [1:0]                      carry_set,
+  output logic [1:0]                      bus_valid,
+  output logic [1:0][L1_NODE_W-1:0]       bus_node,
+  output logic [1:0]                      bus_active,
+  output logic [1:0][BACKLOG_W-1:0]       bus_backlog,
+  output readback_t                       readback,
+  output ecc_report_t [1:0]               ecc,
+  output logic [1:0]                      sat_under,
+  output logic [1:0]                      sat_over
+);
+
+  localparam int ADDRESS_STAGE = 2;
+  localparam int RETURN_STAGE  = 4;
+  localparam int UPDATE_STAGE  = 5;
+  localparam int WRITE_STAGE   = 6;
+  localparam int FORWARD_DEPTH = 3;
+  localparam int BANK_W        = $clog2(L1_BANKS);
+
+  // ============================================================================
+  // Lanes at this level, per stage
+  // ============================================================================
+  logic [STAGE_LAST:STAGE_FIRST][1:0]                  active;
+  logic [STAGE_LAST:STAGE_FIRST][1:0]                  reported;
+  logic [STAGE_LAST:STAGE_FIRST][1:0][L1_NODE_W-1:0]   node;
+  logic [STAGE_LAST:STAGE_FIRST][1:0][DELTA_W-1:0]     delta;
+  logic [STAGE_LAST:STAGE_FIRST]                       readback_due;
+
+  for (genvar k = STAGE_FIRST; k <= STAGE_LAST; k++) begin : g_view
+    bpe_lane_view #(
+      .LEVEL   (1),
+      .NODE_W  (L1_NODE_W),
+      .CHILD_W (3)
+    ) u_view (
+      .group     (stage[k]),
+      .active    (active[k]),
+      .reported  (reported[k]),
+      .node      (node[k]),
+      .child     (),
+      .delta     (delta[k]),
+      .join_here (),
+      .readback  (readback_due[k])
+    );
+  end
+
+  // Lane register clocks, one gate per stage and lane
+  logic [UPDATE_STAGE+FORWARD_DEPTH-1:RETURN_STAGE][1:0] lane_clk;
+
+  for (genvar k = RETURN_STAGE; k < UPDATE_STAGE + FORWARD_DEPTH; k++) begin : g_lane_gate
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      bpe_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (active[k][l] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (lane_clk[k][l])
+      );
+    end
+  end
+
+  // ============================================================================
+  // Crossbar selects, registered one stage ahead
+  // ============================================================================
+  logic [1:0][L1_BANKS-1:0] return_sel_q;
+  logic [1:0][L1_BANKS-1:0] write_sel_q;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < L1_BANKS; b++) begin
+        return_sel_q[l][b] <= active[RETURN_STAGE-1][l] & (node[RETURN_STAGE-1][l][BANK_W-1:0] == BANK_W'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < L1_BANKS; b++) begin
+        if (rst) begin
+          write_sel_q[l][b] <= 1'b0;
+        end else begin
+          write_sel_q[l][b] <= active[WRITE_STAGE-1][l] & (node[WRITE_STAGE-1][l][BANK_W-1:0] == BANK_W'(b));
+        end
+      end
+    end
+  end
+
+  // ============================================================================
+  // Banks
+  // ============================================================================
+  logic [L1_BANKS-1:0][CODEWORD_W-1:0] bank_read_data;
+  logic [1:0][CODEWORD_W-1:0]          write_codeword;
+
+  for (genvar b = 0; b < L1_BANKS; b++) begin : g_bank
+    logic [1:0]            read_hit;
+    logic [1:0]            write_hit;
+    logic                  read_en_q;
+    logic [L1_ADDR_W-1:0]  read_addr_q;
+    logic                  write_en;
+    logic [L1_ADDR_W-1:0]  write_addr;
+    logic [CODEWORD_W-1:0] write_data;
+
+    // Address crossbar
+    always_comb begin
+      for (int l = 0; l < 2; l++) begin
+        read_hit[l]  = active[ADDRESS_STAGE][l] & (node[ADDRESS_STAGE][l][BANK_W-1:0] == BANK_W'(b));
+        write_hit[l] = write_sel_q[l][b];
+      end
+    end
+
+    // Bank address registers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_en_q <= 1'b0;
+      end else begin
+        read_en_q <= |read_hit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_addr_q <= read_hit[0] ? node[ADDRESS_STAGE][0][L1_NODE_W-1:BANK_W]
+                                 : node[ADDRESS_STAGE][1][L1_NODE_W-1:BANK_W];
+    end
+
+    // Write crossbar, the SRAM clear writes a zero codeword
+    assign write_en   = clear | (|write_hit);
+    assign write_addr = ({L1_ADDR_W{clear}} & clear_addr)
+                      | ({L1_ADDR_W{write_hit[0]}} & node[WRITE_STAGE][0][L1_NODE_W-1:BANK_W])
+                      | ({L1_ADDR_W{write_hit[1]}} & node[WRITE_STAGE][1][L1_NODE_W-1:BANK_W]);
+    assign write_data = ({CODEWORD_W{write_hit[0]}} & write_codeword[0])
+                      | ({CODEWORD_W{write_hit[1]}} & write_codeword[1]);
+
+    bpe_sram_l1 u_sram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .read_en    (read_en_q),
+      .read_addr  (read_addr_q),
+      .read_data  (bank_read_data[b]),
+      .write_en   (write_en),
+      .write_addr (write_addr),
+      .write_data (write_data)
+    );
+  end
+
+  // ============================================================================
+  // Read return, check and forwarding select
+  // ============================================================================
+  logic [1:0][CODEWORD_W-1:0]                   read_q;
+  logic [1:0][SYNDROME_W-1:0]                   syndrome_q;
+  logic [1:0][FORWARD_DEPTH-1:0][1:0]           forward_hit;
+  logic [1:0][FORWARD_DEPTH-1:0][1:0]           forward_sel;
+  logic [1:0][FORWARD_DEPTH-1:0][1:0]           forward_sel_q;
+  logic [1:0]                                   memory_sel_q;
+
+  // The syndrome is taken here and registered with the word, which keeps the
+  // parity trees out of the update loop in the next cycle.
+  for (genvar l = 0; l < 2; l++) begin : g_return
+    logic [CODEWORD_W-1:0] read_data;
+    logic [SYNDROME_W-1:0] syndrome;
+    logic [CODEWORD_W-1:0] lane_read_q;
+    logic [SYNDROME_W-1:0] lane_syndrome_q;
+
+    always_comb begin
+      read_data = '0;
+      for (int b = 0; b < L1_BANKS; b++) begin
+        read_data = read_data | ({CODEWORD_W{return_sel_q[l][b]}} & bank_read_data[b]);
+      end
+    end
+
+    bpe_secded_syndrome u_syndrome (
+      .codeword (read_data),
+      .syndrome (syndrome)
+    );
+
+    always_ff @(posedge lane_clk[RETURN_STAGE][l]) begin
+      if (rst) begin
+        lane_read_q     <= '0;
+        lane_syndrome_q <= '0;
+      end else begin
+        lane_read_q     <= read_data;
+        lane_syndrome_q <= syndrome;
+      end
+    end
+
+    assign read_q[l]     = lane_read_q;
+    assign syndrome_q[l] = lane_syndrome_q;
+  end
+
+  // Compare against the updates one to three groups older, youngest first
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      for (int d = 0; d < FORWARD_DEPTH; d++) begin
+        for (int m = 0; m < 2; m++) begin
+          forward_hit[l][d][m] = active[RETURN_STAGE+1+d][m]
+                               & (node[RETURN_STAGE+1+d][m] == node[RETURN_STAGE][l]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      forward_sel[l] = '0;
+      for (int d = FORWARD_DEPTH - 1; d >= 0; d--) begin
+        if (|forward_hit[l][d]) begin
+          forward_sel[l]       = '0;
+          forward_sel[l][d][0] = forward_hit[l][d][0];
+          forward_sel[l][d][1] = !forward_hit[l][d][0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_sel_q <= forward_sel;
+    for (int l = 0; l < 2; l++) begin
+      memory_sel_q[l] <= !(|forward_sel[l]);
+    end
+  end
+
+  // ============================================================================
+  // Correct, forward and update
+  // ============================================================================
+  logic [FORWARD_DEPTH-1:0][1:0][ECC_DATA_W-1:0] forward_q;
+  logic [FORWARD_DEPTH-1:0][1:0][ECC_DATA_W-1:0] forward_d;
+  logic [1:0][ECC_DATA_W-1:0]                    new_result;
+  logic [1:0][ECC_DATA_W-1:0]                    corrected;
+  logic [1:0]                                    uncorrectable;
+  logic [1:0][ECC_DATA_W-1:0]                    base;
+  logic [1:0][BACKLOG_W-1:0]                     new_backlog;
+  logic [1:0][L1_CHILDREN-1:0]                   new_bitmap;
+  logic [1:0]                                    underflow;
+  logic [1:0]                                    overflow;
+  logic [1:0]                                    changed;
+  logic [1:0]                                    new_active;
+
+  for (genvar l = 0; l < 2; l++) begin : g_update
+    bpe_secded_decode u_decode (
+      .codeword      (read_q[l]),
+      .syndrome      (syndrome_q[l]),
+      .data          (corrected[l]),
+      .single        (),
+      .uncorrectable (uncorrectable[l])
+    );
+
+    // Forwarded value or corrected read
+    always_comb begin
+      base[l] = {ECC_DATA_W{memory_sel_q[l]}} & corrected[l];
+      for (int d = 0; d < FORWARD_DEPTH; d++) begin
+        for (int m = 0; m < 2; m++) begin
+          base[l] = base[l] | ({ECC_DATA_W{forward_sel_q[l][d][m]}} & forward_q[d][m]);
+        end
+      end
+    end
+
+    bpe_node_update #(
+      .CHILDREN (L1_CHILDREN)
+    ) u_node_update (
+      .backlog     (base[l][BACKLOG_W-1:0]),
+      .bitmap      (base[l][ECC_DATA_W-1:BACKLOG_W]),
+      .delta       (delta[UPDATE_STAGE][l]),
+      .first       (l == 0 ? stage[UPDATE_STAGE].lane0.op_first : stage[UPDATE_STAGE].lane1.op_first),
+      .second      (l == 0 ? stage[UPDATE_STAGE].lane0.op_second : stage[UPDATE_STAGE].lane1.op_second),
+      .new_backlog (new_backlog[l]),
+      .new_bitmap  (new_bitmap[l]),
+      .underflow   (underflow[l]),
+      .overflow    (overflow[l]),
+      .changed     (changed[l]),
+      .active      (new_active[l])
+    );
+
+    assign new_result[l] = {new_bitmap[l], new_backlog[l]};
+
+    // Results of the three older updates
+    for (genvar d = 0; d < FORWARD_DEPTH; d++) begin : g_forward
+      logic [ECC_DATA_W-1:0] result_q;
+
+      always_ff @(posedge lane_clk[UPDATE_STAGE+d][l]) begin
+        if (rst) begin
+          result_q <= '0;
+        end else begin
+          result_q <= forward_d[d][l];
+        end
+      end
+
+      assign forward_q[d][l] = result_q;
+    end
+  end
+
+  assign forward_d = {forward_q[FORWARD_DEPTH-2:0], new_result};
+
+  // Update bus, registered outside
+  assign bus_valid   = reported[UPDATE_STAGE];
+  assign bus_node    = node[UPDATE_STAGE];
+  assign bus_active  = new_active;
+  assign bus_backlog = new_backlog;
+
+  // ============================================================================
+  // Carries, saturation and error reports
+  // ============================================================================
+  logic [1:0]                 ecc_valid_q;
+  logic [1:0]                 ecc_uncorrectable_q;
+  logic [1:0][SYNDROME_W-1:0] ecc_syndrome_q;
+  logic                       readback_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      carry_valid <= '0;
+      sat_under   <= '0;
+      sat_over    <= '0;
+      ecc_valid_q <= '0;
+      readback_q  <= 1'b0;
+    end else begin
+      carry_valid <= active[UPDATE_STAGE] & changed;
+      sat_under   <= active[UPDATE_STAGE] & underflow;
+      sat_over    <= active[UPDATE_STAGE] & overflow;
+      for (int l = 0; l < 2; l++) begin
+        ecc_valid_q[l] <= active[UPDATE_STAGE][l] & (syndrome_q[l] != '0);
+      end
+      readback_q  <= readback_due[UPDATE_STAGE];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    carry_set           <= new_active;
+    ecc_uncorrectable_q <= uncorrectable;
+    ecc_syndrome_q      <= syndrome_q;
+  end
+
+  // The report leaves one cycle after the check, with that group's node
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      ecc[l].valid         = ecc_valid_q[l];
+      ecc[l].uncorrectable = ecc_uncorrectable_q[l];
+      ecc[l].node          = node[UPDATE_STAGE+1][l];
+      ecc[l].syndrome      = ecc_syndrome_q[l];
+    end
+  end
+
+  // A level-1 pseudo-update never meets lane 0, so its result is lane 1's
+  assign readback.valid   = readback_q;
+  assign readback.backlog = forward_q[0][1][BACKLOG_W-1:0];
+  assign readback.bitmap  = forward_q[0][1][ECC_DATA_W-1:BACKLOG_W];
+
+  // ============================================================================
+  // Encode and error injection
+  // ============================================================================
+  logic [1:0] inject_q;
+
+  // The lane is chosen a cycle ahead to keep the arm off the write path. The
+  // group behind a chosen one must not take a second injection, because the
+  // arm clears only at the end of the write cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inject_q <= '0;
+    end else begin
+      inject_q[0] <= inject_arm & !inject_done & active[UPDATE_STAGE][0];
+      inject_q[1] <= inject_arm & !inject_done & !active[UPDATE_STAGE][0] & active[UPDATE_STAGE][1];
+    end
+  end
+
+  assign inject_done = |inject_q;
+
+  for (genvar l = 0; l < 2; l++) begin : g_encode
+    logic [CODEWORD_W-1:0] codeword;
+
+    bpe_secded_encode u_encode (
+      .data     (forward_q[0][l]),
+      .codeword (codeword)
+    );
+
+    assign write_codeword[l] = codeword ^ ({CODEWORD_W{inject_q[l]}} & inject_mask);
+  end
+
+endmodule
