@@ -214,9 +214,11 @@ was accepted, bit 1 when it was refused because an earlier command is still in
 flight, and bit 2 when the address is read-only or unmapped. Other data bits
 are zero. Reads of unmapped addresses return zero.
 
-While ``ring_rst_n`` is low, at a ``ring_clk`` edge every ring register is
-cleared, ``ring_out_valid`` falls at that edge, and the flit presented at that
-edge is dropped. A flit presented at the first edge after ``ring_rst_n`` rises
+While ``ring_rst_n`` is low, at a ``ring_clk`` edge every ring register but the
+status copy is cleared, ``ring_out_valid`` falls at that edge, and the flit
+presented at that edge is dropped. The status copy is kept, so reads of
+main-domain registers stay correct across a ring reset. Before the first copy
+after power-up, at most 24 ``ring_clk`` cycles, those reads are undefined. A flit presented at the first edge after ``ring_rst_n`` rises
 is handled.
 
 5.3 Commands and status copies
@@ -231,8 +233,9 @@ refreshes as one snapshot, so registers read from one copy agree with each
 other. A value that changes in the main domain is seen by ring reads within
 24 ``ring_clk`` cycles.
 
-A command that is in flight when the main domain resets is reported as aborted
-and has no effect. A command in flight when the ring domain resets either
+A command that reaches the main domain while it is in reset is reported as
+aborted and has no effect. A command applied just before the reset reports
+success, and the reset then clears its effect. A command in flight when the ring domain resets either
 completes or is aborted, and the ring can issue the next command within 24
 ``ring_clk`` cycles of the end of its reset.
 
@@ -293,7 +296,8 @@ then uses the data bits as read.
 Every read of a level-1 or level-2 word by an update or pseudo-update is
 checked, including a read whose data is then replaced by forwarding. Each
 error counts once in its level's counter, and the last one is logged with its
-node and syndrome. The update writes back a freshly encoded word, so a
+node and syndrome. When both lanes report an error in one cycle, lane 1's is
+logged last. The update writes back a freshly encoded word, so a
 corrected error does not reappear.
 
 6.3 Error injection
@@ -327,7 +331,9 @@ A write of ``READBACK_CMD`` clears ``done``, sets ``pending``, and reads the
 node once its pseudo-update issues. The result is the node's backlog and bitmap
 after every update issued before the readback and after the update that it is
 folded into. ``done`` then sets and ``pending`` clears. A write of
-``READBACK_CMD`` while a readback is pending replaces it. Bits of the bitmap above
+``READBACK_CMD`` while a readback is pending replaces it. A level outside 1 to 5
+completes at once with ``done`` set and a zero result, and node-id bits above
+the level's width are ignored. Bits of the bitmap above
 the level's child count read as zero.
 
 6.6 Port enables and announcements
@@ -337,7 +343,8 @@ A disabled port keeps its backlog and bitmap, and its level-5 active bit reads
 as zero on the bus. A write of ``PORT_ENABLE`` that changes a port's enable
 produces one level-5 bus update for that port, showing its backlog and its
 active bit under the new enable. When the announcement is folded into an
-event's update of that port, that update is the announcement. Bus updates of the
+event's update of that port, that update is the announcement. A second change of
+the same port while its announcement is still pending adds no second one. Bus updates of the
 other events already show the new enable from the cycle after the command takes
 effect, so an update near that cycle may show either value.
 
@@ -345,7 +352,8 @@ effect, so an update near that cycle may show either value.
 ---------
 
 With ``SCRUB_CTRL.enable`` set, a scrub pseudo-update of the next node falls due
-``SCRUB_CTRL.interval`` cycles after the previous one issued. Scrub walks level-1
+``SCRUB_CTRL.interval`` cycles after the previous one issued, and an interval
+below 2 acts as 2. Scrub walks level-1
 nodes 0 to 2,047 and then level-2 nodes 0 to 255, and ``SCRUB_PASSES`` counts
 each completed walk. The first scrub falls due when scrub is enabled. A scrub
 reads, corrects and rewrites its node's word.

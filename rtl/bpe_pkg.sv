@@ -125,4 +125,61 @@ package bpe_pkg;
   // ----------------------------------------------------------------------------
   localparam int SCAN_CHAINS = 9;
 
+  // ----------------------------------------------------------------------------
+  // Register map and status copy
+  // ----------------------------------------------------------------------------
+  localparam logic [ADDR_W-1:0] REG_ID               = 10'h000;
+  localparam logic [ADDR_W-1:0] REG_CMD_STATUS       = 10'h001;
+  localparam logic [ADDR_W-1:0] REG_PORT_ENABLE      = 10'h010;
+  localparam logic [ADDR_W-1:0] REG_SCRUB_CTRL       = 10'h011;
+  localparam logic [ADDR_W-1:0] REG_INJECT_CTRL      = 10'h012;
+  localparam logic [ADDR_W-1:0] REG_INJECT_MASK_LO   = 10'h013;
+  localparam logic [ADDR_W-1:0] REG_INJECT_MASK_HI   = 10'h014;
+  localparam logic [ADDR_W-1:0] REG_READBACK_CMD     = 10'h015;
+  localparam logic [ADDR_W-1:0] REG_READBACK_STATUS  = 10'h016;
+  localparam logic [ADDR_W-1:0] REG_READBACK_BACKLOG = 10'h017;
+  localparam logic [ADDR_W-1:0] REG_READBACK_BITMAP  = 10'h018;
+  localparam logic [ADDR_W-1:0] REG_L1_CORRECTED     = 10'h020;
+  localparam logic [ADDR_W-1:0] REG_L1_UNCORRECTABLE = 10'h021;
+  localparam logic [ADDR_W-1:0] REG_L1_LAST_ERROR    = 10'h022;
+  localparam logic [ADDR_W-1:0] REG_L2_CORRECTED     = 10'h024;
+  localparam logic [ADDR_W-1:0] REG_L2_UNCORRECTABLE = 10'h025;
+  localparam logic [ADDR_W-1:0] REG_L2_LAST_ERROR    = 10'h026;
+  localparam logic [ADDR_W-1:0] REG_SAT_UNDERFLOW    = 10'h028;
+  localparam logic [ADDR_W-1:0] REG_SAT_OVERFLOW     = 10'h029;
+  localparam logic [ADDR_W-1:0] REG_SCRUB_PASSES     = 10'h02A;
+
+  localparam int SCRUB_INTERVAL_W = 16;
+
+  // Main-domain values that the ring reads
+  typedef struct packed {
+    logic [3:0]                  port_enable;
+    logic                        scrub_enable;
+    logic [SCRUB_INTERVAL_W-1:0] scrub_interval;
+    logic                        inject_armed;
+    logic                        inject_level;
+    logic [CODEWORD_W-1:0]       inject_mask;
+    logic [2:0]                  readback_level;
+    logic [L1_NODE_W-1:0]        readback_node;
+    logic                        readback_done;
+    logic                        readback_pending;
+    logic [BACKLOG_W-1:0]        readback_backlog;
+    logic [7:0]                  readback_bitmap;
+    logic [COUNTER_W-1:0]        l1_corrected;
+    logic [COUNTER_W-1:0]        l1_uncorrectable;
+    logic                        l1_error_logged;
+    logic                        l1_error_uncorrectable;
+    logic [L1_NODE_W-1:0]        l1_error_node;
+    logic [SYNDROME_W-1:0]       l1_error_syndrome;
+    logic [COUNTER_W-1:0]        l2_corrected;
+    logic [COUNTER_W-1:0]        l2_uncorrectable;
+    logic                        l2_error_logged;
+    logic                        l2_error_uncorrectable;
+    logic [L2_NODE_W-1:0]        l2_error_node;
+    logic [SYNDROME_W-1:0]       l2_error_syndrome;
+    logic [COUNTER_W-1:0]        sat_underflow;
+    logic [COUNTER_W-1:0]        sat_overflow;
+    logic [COUNTER_W-1:0]        scrub_passes;
+  } status_t;
+
 endpackage
