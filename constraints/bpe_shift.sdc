@@ -83,5 +83,8 @@ set_false_path -hold                                 -from [get_clocks ring_clk]
 
 # rst_n is asserted asynchronously. Its paths to the reset synchroniser and to
 # enq_ready and deq_ready keep the functional bound and have no hold check.
+# The zero arrival only gives the timer a start point on the pin, so that the
+# bound also reaches the first synchroniser stage.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay  $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                                 -from [get_ports rst_n]

@@ -323,4 +323,8 @@ foreach buffer $tree {
   $buffer setDoNotTouch 1
   [[$buffer findITerm Y] getNet] setDoNotTouch 1
 }
+
+# New buffers take their supplies from the rules that the power grid stored
+global_connect
+
 utl::info FLW 933 "Built the scan_en tree: [llength $tree] buffers in $level levels."

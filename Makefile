@@ -1,0 +1,75 @@
+# ==============================================================================
+# Makefile
+# Build, test and sign-off targets of the engine
+# ==============================================================================
+
+.DEFAULT_GOAL := all
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_CONFIG := signoff/bpe.toml
+STAMPS         := build/stamps
+
+.PHONY: all netlist layout placed-netlist place-checks eqcheck-placed model-test \
+        early signoff-ci ci signoff
+
+all: layout
+
+# ==============================================================================
+# Stages, redone when the content of their inputs changes
+# ==============================================================================
+
+NETLIST_INPUTS := tools/synth.tcl tools/synth.mk design.json $(SYNTH_SOURCES) \
+                  $(SYNTH_SDC) constraints/long_life.tcl
+LAYOUT_INPUTS  := build/synth/bpe.v constraints/bpe_func.sdc constraints/long_life.tcl \
+                  tools/pnr.mk $(wildcard flow/*.tcl flow/*.py flow/*.mk) scripts/check_floorplan.py
+
+netlist:
+	python3 scripts/if_changed.py $(STAMPS)/netlist build/synth/bpe.v $(NETLIST_INPUTS) -- \
+	  $(MAKE) --no-print-directory -B build/synth/bpe.v
+
+layout: netlist
+	python3 scripts/if_changed.py $(STAMPS)/layout build/pnr/bpe_place.def $(LAYOUT_INPUTS) -- \
+	  $(MAKE) --no-print-directory -B -f tools/pnr.mk place
+
+# ------------------------------------------------------------------------------
+# Placed netlist and its checks
+# ------------------------------------------------------------------------------
+
+placed-netlist: layout
+	python3 scripts/if_changed.py $(STAMPS)/placed_netlist build/pnr/bpe_place.v build/pnr/bpe_place.odb -- \
+	  env LAYOUT_ODB=$(abspath build/pnr/bpe_place.odb) LAYOUT_NETLIST=$(abspath build/pnr/bpe_place.v) \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/export_netlist.tcl) RUN_LOG_NAME_STEM=export_netlist
+
+# Unconstrained endpoints, unmatched constraints, illegal macros and supplies
+place-checks: layout
+	CHECK_SDC=$(abspath constraints/bpe_func.sdc) \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=place_checks
+
+eqcheck-placed: placed-netlist
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/pnr/bpe_place.v
+
+# ==============================================================================
+# Tests and sign-off
+# ==============================================================================
+
+model-test:
+	python3 -m pytest -q tests
+
+early: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/pnr/bpe_place.def -j $(SIGNOFF_JOBS)
+
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci
+
+# The landing checks, as CI runs them
+ci:
+	bash .ci/run
+
+signoff: layout
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

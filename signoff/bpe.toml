@@ -1,0 +1,126 @@
+# ==============================================================================
+# bpe.toml
+# Sign-off configuration of the backlog propagation engine
+# ==============================================================================
+
+include = "signoff/bpe.limits.toml"
+design  = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/bpe.v"
+def   = "build/pnr/final.def"
+gds   = "build/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bpe_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Ports outside the locked budgets
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "ring_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_in[8]"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "ring_clk"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
