@@ -22,8 +22,9 @@ child's active state changes, and reports each node update to the dequeue
 scheduler on the north side. A register ring on a separate clock reaches the
 control and status registers.
 
-The block is one flat level on the stock ASAP7 kit at 800 MHz, with about
-49,000 placed standard cells (estimate) and 24 SRAM macros, and it is closed
+The block is one flat level on the stock ASAP7 kit at 800 MHz, with 26,400
+synthesized logic cells, about 53,000 placed standard cells and 24 SRAM macros
+(section 5), and it is closed
 with the long-life rules of section 9. Ports, event semantics and registers are
 given in the BPE interface specification.
 
@@ -366,8 +367,25 @@ so the cell counts are expected to be close. Cells are counted at the first
 synthesis with both values, and the value whose count lies nearest the planned
 49,000 is kept. If neither count lies within 10% of 49,000 (44,100 to 53,900),
 the planned size in this specification is corrected to the measured count, and
-no logic is added or removed to reach it. The first synthesis has not yet been
-run. The measured counts are recorded in the first synthesis run record.
+no logic is added or removed to reach it.
+
+The counts of the first synthesis and of a placement at each value are given in
+the following table (first synthesis run record, and the run record of the
+placed-design checks).
+
+====================================== ============ ============
+Figure                                 64 words     32 words
+====================================== ============ ============
+Synthesized logic cells                26,425       26,395
+Placed standard cells, without taps    52,914       51,958
+====================================== ============ ============
+
+Neither synthesized count lies within 10% of 49,000, so the planned size is
+corrected to 26,400 synthesized logic cells. The values differ by 0.1%, and 64,
+the planned value, is kept. The placed count is about twice the synthesized one
+because every scan flip-flop is followed by an inverter and the 70 ps slew limit
+and setup repair add about 17,000 buffers. It lies 8% above the 49,000 of the
+first estimate.
 
 6. Floorplan
 ============
