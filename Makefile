@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/bpe.toml
 STAMPS         := build/stamps
 
 .PHONY: all netlist layout placed-netlist place-checks eqcheck-placed model-test \
-        early signoff-ci ci signoff
+        early signoff-ci ci signoff picture
 
 all: layout
 
@@ -52,6 +52,10 @@ place-checks: layout
 
 eqcheck-placed: placed-netlist
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/pnr/bpe_place.v
+
+# The README's picture, reduced from the flow's image of the placed layout
+picture: layout
+	convert build/pnr/reports/place.png -resize 900x -strip -colors 64 PNG8:doc/images/bpe_place.png
 
 # ==============================================================================
 # Tests and sign-off
