@@ -49,6 +49,7 @@
   "bench": {
     "top": "bpe_tb",
     "files": [
+      "tb/bpe_tb_pkg.sv",
       "tb/bpe_tb.sv"
     ],
     "inc": [],
@@ -56,8 +57,18 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=banked"
-    ]
+      "+test=banked",
+      "+test=ordering",
+      "+test=hazards",
+      "+test=pseudo",
+      "+test=ecc",
+      "+test=saturation",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/bpe_model.py",

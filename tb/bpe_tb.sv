@@ -1,0 +1,2494 @@
+// ==============================================================================
+// bpe_tb.sv
+// Self-checking top-level testbench of the engine
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module bpe_tb;
+
+  import bpe_tb_pkg::*;
+
+  // ============================================================================
+  // Run options and clocks
+  // ============================================================================
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_PHASE  = 3.17;
+
+  string test_name;
+  int    seed;
+  real   clk_period = 0.0;
+
+  logic clk      = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
+  end
+
+  initial begin
+    wait (clk_period > 0.0);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts at an odd phase so that its edges never meet clk edges
+  initial begin
+    #(RING_PHASE);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ============================================================================
+  // Design under test
+  // ============================================================================
+  logic        rst_n         = 1'b0;
+  logic        enq_valid     = 1'b0;
+  logic [13:0] enq_qid       = '0;
+  logic [13:0] enq_len       = '0;
+  logic        enq_flag      = 1'b0;
+  logic        enq_ready;
+  logic        deq_valid     = 1'b0;
+  logic [13:0] deq_qid       = '0;
+  logic [13:0] deq_len       = '0;
+  logic        deq_flag      = 1'b0;
+  logic        deq_ready;
+  logic [1:0]  upd_l1_valid;
+  logic [21:0] upd_l1_node;
+  logic [1:0]  upd_l1_active;
+  logic [55:0] upd_l1_backlog;
+  logic [1:0]  upd_l2_valid;
+  logic [15:0] upd_l2_node;
+  logic [1:0]  upd_l2_active;
+  logic [55:0] upd_l2_backlog;
+  logic [1:0]  upd_l3_valid;
+  logic [11:0] upd_l3_node;
+  logic [1:0]  upd_l3_active;
+  logic [55:0] upd_l3_backlog;
+  logic [1:0]  upd_l4_valid;
+  logic [7:0]  upd_l4_node;
+  logic [1:0]  upd_l4_active;
+  logic [55:0] upd_l4_backlog;
+  logic [1:0]  upd_l5_valid;
+  logic [3:0]  upd_l5_node;
+  logic [1:0]  upd_l5_active;
+  logic [55:0] upd_l5_backlog;
+  logic        ring_rst_n    = 1'b0;
+  logic        ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data  = '0;
+  logic        ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic        scan_en       = 1'b0;
+  logic [8:0]  scan_in       = '0;
+  logic [8:0]  scan_out;
+
+  bpe dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .enq_valid      (enq_valid),
+    .enq_qid        (enq_qid),
+    .enq_len        (enq_len),
+    .enq_flag       (enq_flag),
+    .enq_ready      (enq_ready),
+    .deq_valid      (deq_valid),
+    .deq_qid        (deq_qid),
+    .deq_len        (deq_len),
+    .deq_flag       (deq_flag),
+    .deq_ready      (deq_ready),
+    .upd_l1_valid   (upd_l1_valid),
+    .upd_l1_node    (upd_l1_node),
+    .upd_l1_active  (upd_l1_active),
+    .upd_l1_backlog (upd_l1_backlog),
+    .upd_l2_valid   (upd_l2_valid),
+    .upd_l2_node    (upd_l2_node),
+    .upd_l2_active  (upd_l2_active),
+    .upd_l2_backlog (upd_l2_backlog),
+    .upd_l3_valid   (upd_l3_valid),
+    .upd_l3_node    (upd_l3_node),
+    .upd_l3_active  (upd_l3_active),
+    .upd_l3_backlog (upd_l3_backlog),
+    .upd_l4_valid   (upd_l4_valid),
+    .upd_l4_node    (upd_l4_node),
+    .upd_l4_active  (upd_l4_active),
+    .upd_l4_backlog (upd_l4_backlog),
+    .upd_l5_valid   (upd_l5_valid),
+    .upd_l5_node    (upd_l5_node),
+    .upd_l5_active  (upd_l5_active),
+    .upd_l5_backlog (upd_l5_backlog),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Bus by level and lane
+  logic [1:0]  bus_valid   [6];
+  logic [21:0] bus_node    [6];
+  logic [1:0]  bus_active  [6];
+  logic [55:0] bus_backlog [6];
+
+  assign bus_valid[0]   = '0;
+  assign bus_node[0]    = '0;
+  assign bus_active[0]  = '0;
+  assign bus_backlog[0] = '0;
+  assign bus_valid[1]   = upd_l1_valid;
+  assign bus_node[1]    = upd_l1_node;
+  assign bus_active[1]  = upd_l1_active;
+  assign bus_backlog[1] = upd_l1_backlog;
+  assign bus_valid[2]   = upd_l2_valid;
+  assign bus_node[2]    = {6'd0, upd_l2_node};
+  assign bus_active[2]  = upd_l2_active;
+  assign bus_backlog[2] = upd_l2_backlog;
+  assign bus_valid[3]   = upd_l3_valid;
+  assign bus_node[3]    = {10'd0, upd_l3_node};
+  assign bus_active[3]  = upd_l3_active;
+  assign bus_backlog[3] = upd_l3_backlog;
+  assign bus_valid[4]   = upd_l4_valid;
+  assign bus_node[4]    = {14'd0, upd_l4_node};
+  assign bus_active[4]  = upd_l4_active;
+  assign bus_backlog[4] = upd_l4_backlog;
+  assign bus_valid[5]   = upd_l5_valid;
+  assign bus_node[5]    = {18'd0, upd_l5_node};
+  assign bus_active[5]  = upd_l5_active;
+  assign bus_backlog[5] = upd_l5_backlog;
+
+  function automatic int node_width(int level);
+    case (level)
+      1:       return 11;
+      2:       return 8;
+      3:       return 6;
+      4:       return 4;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic bit [10:0] lane_node(int level, int lane);
+    bit [21:0] both;
+    int        width;
+    both  = bus_node[level];
+    width = node_width(level);
+    return (lane == 0) ? 11'(both & ((22'd1 << width) - 1)) : 11'(both >> width);
+  endfunction
+
+  // One generator for every process, so that a seed gives the same run in any simulator
+  int unsigned random_state = 32'h1;
+
+  function automatic int unsigned rand32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned rand_range(int unsigned max);
+    return rand32() % (max + 1);
+  endfunction
+
+  // ============================================================================
+  // Verdict
+  // ============================================================================
+  int cycle      = 0;
+  int ring_cycle = 0;
+  bit failed     = 1'b0;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s [test %s, clk edge %0d, ring edge %0d, %0t]",
+               reason, test_name, cycle, ring_cycle, $realtime);
+      $finish;
+    end
+  endfunction
+
+  // ============================================================================
+  // Scoreboard state
+  // ============================================================================
+  bpe_model model;
+
+  initial model = new();
+
+  typedef enum int {
+    MAIN_RESET,
+    MAIN_CLEAR,
+    MAIN_RUN,
+    MAIN_ENTER
+  } main_state_t;
+
+  // Edges at which the main domain still runs after rst_n falls
+  localparam int RESET_ENTRY_EDGES = 2;
+  // Edges from the rise of rst_n to the rise of ready
+  localparam int READY_RISE_MIN = 129;
+  localparam int READY_RISE_MAX = 132;
+  // Waiting cycles after which a readback or announcement may hold ready low
+  localparam int STARVE_CYCLES = 64;
+
+  main_state_t main_state = MAIN_RESET;
+  int          reset_fall_edge;
+  int          reset_rise_edge;
+  int          ready_rise_edge;
+
+  lane_expect_t schedule     [16][6][2];
+  bit [27:0]    snap_backlog [16][4];
+  bit [7:0]     snap_bitmap  [16][4];
+  real          edge_time    [64];
+
+  bit [10:0] last_node    [6][2];
+  bit        last_active  [6][2];
+  bit [27:0] last_backlog [6][2];
+
+  typedef struct {
+    bit        lane1_busy;
+    bit        lane0_valid;
+    bit [13:0] lane0_qid;
+    real       time_ns;
+  } issue_record_t;
+
+  issue_record_t issue_log [32];
+
+  // Gate-level runs fill uninitialised bench variables at random, so clear these
+  initial begin
+    for (int slot = 0; slot < 16; slot++) begin
+      for (int level = 0; level < 6; level++) begin
+        schedule[slot][level][0] = '{default: 0};
+        schedule[slot][level][1] = '{default: 0};
+      end
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        last_node[level][lane]    = '0;
+        last_active[level][lane]  = 1'b0;
+        last_backlog[level][lane] = '0;
+      end
+    end
+    for (int slot = 0; slot < 32; slot++) issue_log[slot] = '{default: 0};
+  end
+
+  // Statistics and figures
+  int  events_accepted  = 0;
+  int  groups_issued    = 0;
+  int  splits_seen      = 0;
+  int  merges_seen      = 0;
+  int  pairs_seen       = 0;
+  int  updates_checked  = 0;
+  int  flits_checked    = 0;
+  int  hold_count       = 0;
+  bit  window_on        = 1'b0;
+  int  window_events    = 0;
+  int  window_cycles    = 0;
+  bit  latency_on       = 1'b0;
+  int  max_latency      = 0;
+  int  rise_transfers   = 0;
+  real last_accept_time = 0.0;
+
+  // ============================================================================
+  // Pseudo-update bookkeeping
+  // ============================================================================
+  bit        readback_pending = 1'b0;
+  int        readback_level;
+  int        readback_node;
+  real       readback_time;
+  real       readback_deadline;
+  int        readback_blocked;
+  int        readback_slot_edge;
+  real       readback_slot_time;
+  bit [35:0] readback_candidates[$];
+  bit        prior_pending = 1'b0;
+  int        prior_level;
+  int        prior_node;
+  int        prior_blocked;
+
+  int  announce_expected  [4];
+  real announce_time      [4];
+  bit  announce_enable    [4];
+  bit  announce_foldable  [4];
+  real announce_seen_time [4];
+  bit  announce_in_order = 1'b0;
+  int  announce_blocked  = 0;
+  int  announcements     = 0;
+
+  bit  enable_now      [4];
+  bit  enable_window   [4];
+  bit  enable_old      [4];
+  bit  enable_new      [4];
+  bit  enable_seen_new [4];
+  real enable_deadline [4];
+
+  initial begin
+    for (int port = 0; port < 4; port++) begin
+      announce_expected[port] = 0;
+      announce_foldable[port] = 1'b0;
+      enable_now[port]        = 1'b1;
+      enable_window[port]     = 1'b0;
+    end
+  end
+
+  function automatic bit announcement_due();
+    for (int port = 0; port < 4; port++) begin
+      if (announce_expected[port] > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void enable_window_close(int port);
+    enable_window[port] = 1'b0;
+    enable_now[port]    = enable_new[port];
+  endfunction
+
+  // Called at the ring edge that samples a PORT_ENABLE write
+  function automatic void enable_command_sampled(bit [3:0] value, real sampled_at);
+    for (int port = 0; port < 4; port++) begin
+      if (enable_window[port]) enable_window_close(port);
+      if (value[port] != enable_now[port]) begin
+        announce_expected[port] = announce_expected[port] + 1;
+        announce_time[port]     = sampled_at;
+        announce_enable[port]   = value[port];
+        announce_foldable[port] = 1'b0;
+        enable_window[port]     = 1'b1;
+        enable_old[port]        = enable_now[port];
+        enable_new[port]        = value[port];
+        enable_seen_new[port]   = 1'b0;
+        enable_deadline[port]   = sampled_at + 8.0 * RING_PERIOD + clk_period;
+      end
+    end
+    announce_blocked = 0;
+  endfunction
+
+  // A readback written while another is pending replaces it, and the one
+  // replaced may still hold ready until the command reaches the main domain
+  function automatic void readback_command_sampled(int level, int node, real sampled_at);
+    prior_pending = readback_pending;
+    prior_level   = readback_level;
+    prior_node    = readback_node;
+    prior_blocked = readback_blocked;
+    readback_pending   = 1'b1;
+    readback_level     = level;
+    readback_node      = node;
+    readback_time      = sampled_at;
+    readback_deadline  = sampled_at + 8.0 * RING_PERIOD + (STARVE_CYCLES + 8) * clk_period;
+    readback_blocked   = 0;
+    readback_slot_edge = -1;
+    readback_candidates.delete();
+  endfunction
+
+  // A main reset aborts every command and clears the enables
+  function automatic void abort_pseudo_updates();
+    readback_pending = 1'b0;
+    prior_pending    = 1'b0;
+    announce_blocked = 0;
+    for (int port = 0; port < 4; port++) begin
+      announce_expected[port] = 0;
+      enable_window[port]     = 1'b0;
+      enable_now[port]        = 1'b1;
+    end
+  endfunction
+
+  // ============================================================================
+  // Event links
+  // ============================================================================
+  typedef struct {
+    bit        gap;
+    int        cycles;
+    bit [13:0] qid;
+    bit [13:0] len;
+    bit        flag;
+  } stimulus_t;
+
+  typedef enum int {
+    TRAFFIC_IDLE,
+    TRAFFIC_MANAGER,
+    TRAFFIC_BANKED,
+    TRAFFIC_SPLITS,
+    TRAFFIC_RANDOM
+  } traffic_t;
+
+  traffic_t traffic = TRAFFIC_IDLE;
+
+  stimulus_t  enqueue_stimulus[$];
+  stimulus_t  dequeue_stimulus[$];
+  bit     link_busy  [2];
+  int     link_gap   [2];
+  event_t link_event [2];
+
+  initial begin
+    link_busy[0] = 1'b0;
+    link_busy[1] = 1'b0;
+    link_gap[0]  = 0;
+    link_gap[1]  = 0;
+  end
+
+  function automatic void push_event(int link, bit [13:0] qid, int len, bit flag);
+    stimulus_t item;
+    item.gap    = 1'b0;
+    item.cycles = 0;
+    item.qid    = qid;
+    item.len    = len[13:0];
+    item.flag   = flag;
+    if (link == 0) enqueue_stimulus.push_back(item);
+    else           dequeue_stimulus.push_back(item);
+  endfunction
+
+  function automatic void push_gap(int link, int cycles);
+    stimulus_t item;
+    item        = '{default: 0};
+    item.gap    = 1'b1;
+    item.cycles = cycles;
+    if (link == 0) enqueue_stimulus.push_back(item);
+    else           dequeue_stimulus.push_back(item);
+  endfunction
+
+  function automatic int stimulus_size(int link);
+    return (link == 0) ? enqueue_stimulus.size() : dequeue_stimulus.size();
+  endfunction
+
+  // Queue manager: every dequeue removes a packet enqueued MANAGER_DEPTH packets earlier
+  localparam int MANAGER_DEPTH = 64;
+
+  typedef struct {
+    bit [13:0] qid;
+    bit [13:0] len;
+  } packet_t;
+
+  int      manager_packets [16384];
+  packet_t manager_fifo[$];
+
+  initial begin
+    for (int queue = 0; queue < 16384; queue++) manager_packets[queue] = 0;
+  end
+
+  function automatic bit [13:0] random_qid(bit [3:0] ports);
+    bit [13:0] qid;
+    do begin
+      qid = 14'(rand32());
+    end while (!ports[qid[13:12]]);
+    return qid;
+  endfunction
+
+  function automatic void manager_enqueue(bit [13:0] qid);
+    packet_t packet;
+    packet.qid = qid;
+    packet.len = 14'(64 + rand_range(1454));
+    push_event(0, qid, packet.len, manager_packets[qid] == 0);
+    manager_packets[qid]++;
+    manager_fifo.push_back(packet);
+  endfunction
+
+  function automatic void manager_dequeue();
+    packet_t packet;
+    packet = manager_fifo.pop_front();
+    manager_packets[packet.qid]--;
+    push_event(1, packet.qid, packet.len, manager_packets[packet.qid] == 0);
+  endfunction
+
+  // Random traffic settings
+  int        random_enq_percent  = 90;
+  int        random_deq_percent  = 90;
+  int        random_hot_percent  = 40;
+  bit [3:0]  random_ports        = 4'hF;
+  int        random_len_max      = 4000;
+  int        random_flag_percent = 30;
+  bit [13:0] hot_qids[$];
+
+  function automatic void random_single(int link);
+    bit [13:0] qid;
+    int        percent;
+    percent = (link == 0) ? random_enq_percent : random_deq_percent;
+    if (rand_range(99) >= percent) begin
+      push_gap(link, 1 + rand_range(2));
+      return;
+    end
+    if (hot_qids.size() > 0 && rand_range(99) < random_hot_percent) begin
+      qid = hot_qids[rand_range(hot_qids.size() - 1)];
+      if (!random_ports[qid[13:12]]) qid = random_qid(random_ports);
+    end else begin
+      qid = random_qid(random_ports);
+    end
+    push_event(link, qid, 1 + rand_range(random_len_max - 1), rand_range(99) < random_flag_percent);
+  endfunction
+
+  // Ordering cases started at a cycle in which ready is low
+  bit        age_case_pending = 1'b0;
+  int        age_case_first_link;
+  bit [13:0] age_case_first_qid;
+  bit [13:0] age_case_second_qid;
+  bit        age_case_first_flag;
+  bit        age_case_second_flag;
+  int        age_cases_done = 0;
+  int        splits_bank    = -1;
+
+  function automatic void generate_pair();
+    packet_t   packet;
+    bit [13:0] enqueue_qid;
+    bit [13:0] dequeue_qid;
+    case (traffic)
+      TRAFFIC_BANKED: begin
+        if (manager_fifo.size() > MANAGER_DEPTH) begin
+          packet = manager_fifo[0];
+          do begin
+            enqueue_qid = random_qid(random_ports);
+          end while (enqueue_qid[6:3] == packet.qid[6:3] || enqueue_qid[8:6] == packet.qid[8:6]);
+          manager_enqueue(enqueue_qid);
+          manager_dequeue();
+        end else begin
+          manager_enqueue(random_qid(random_ports));
+          push_gap(1, 1);
+        end
+      end
+      TRAFFIC_SPLITS: begin
+        if (age_case_pending && enq_ready === 1'b0) begin
+          age_case_pending = 1'b0;
+          age_cases_done++;
+          push_event(age_case_first_link, age_case_first_qid, 1 + rand_range(999), age_case_first_flag);
+          push_gap(1 - age_case_first_link, 1);
+          push_event(1 - age_case_first_link, age_case_second_qid, 1 + rand_range(999),
+                     age_case_second_flag);
+          push_gap(age_case_first_link, 1);
+        end else begin
+          enqueue_qid = 14'(rand32());
+          if (splits_bank >= 0) enqueue_qid[6:3] = 4'(splits_bank);
+          do begin
+            dequeue_qid = 14'(rand32());
+            if (rand_range(1) == 0 || splits_bank >= 0) dequeue_qid[6:3] = enqueue_qid[6:3];
+            else                                         dequeue_qid[8:6] = enqueue_qid[8:6];
+          end while (dequeue_qid[13:6] == enqueue_qid[13:6]);
+          push_event(0, enqueue_qid, 1 + rand_range(999), rand_range(3) == 0);
+          push_event(1, dequeue_qid, 1 + rand_range(999), rand_range(3) == 0);
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void generate_single(int link);
+    case (traffic)
+      TRAFFIC_MANAGER: begin
+        if (link == 0) manager_enqueue(random_qid(random_ports));
+        else if (manager_fifo.size() > MANAGER_DEPTH) manager_dequeue();
+        else push_gap(1, 1);
+      end
+      TRAFFIC_RANDOM: random_single(link);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic bit traffic_in_pairs();
+    return traffic == TRAFFIC_BANKED || traffic == TRAFFIC_SPLITS;
+  endfunction
+
+  // Inputs change at the falling edge, half a period from every sampling edge
+  always @(negedge clk) begin : driver
+    stimulus_t item;
+    if (traffic_in_pairs() && !link_busy[0] && !link_busy[1] && link_gap[0] == 0 && link_gap[1] == 0 &&
+        enqueue_stimulus.size() == 0 && dequeue_stimulus.size() == 0) begin
+      generate_pair();
+    end
+    for (int link = 0; link < 2; link++) begin
+      if (!link_busy[link]) begin
+        if (link_gap[link] > 0) begin
+          link_gap[link]--;
+        end else begin
+          if (stimulus_size(link) == 0 && !traffic_in_pairs()) generate_single(link);
+          if (stimulus_size(link) > 0) begin
+            item = (link == 0) ? enqueue_stimulus.pop_front() : dequeue_stimulus.pop_front();
+            if (item.gap) begin
+              link_gap[link] = item.cycles - 1;
+            end else begin
+              link_event[link].is_deq    = (link == 1);
+              link_event[link].qid       = item.qid;
+              link_event[link].len       = item.len;
+              link_event[link].flag      = item.flag;
+              link_event[link].presented = cycle;
+              link_event[link].accepted  = -1;
+              link_busy[link]            = 1'b1;
+            end
+          end
+        end
+      end
+    end
+    enq_valid = link_busy[0];
+    deq_valid = link_busy[1];
+    if (link_busy[0]) begin
+      enq_qid  = link_event[0].qid;
+      enq_len  = link_event[0].len;
+      enq_flag = link_event[0].flag;
+    end else begin
+      enq_qid  = 14'(rand32());
+      enq_len  = 14'(rand32());
+      enq_flag = 1'(rand32());
+    end
+    if (link_busy[1]) begin
+      deq_qid  = link_event[1].qid;
+      deq_len  = link_event[1].len;
+      deq_flag = link_event[1].flag;
+    end else begin
+      deq_qid  = 14'(rand32());
+      deq_len  = 14'(rand32());
+      deq_flag = 1'(rand32());
+    end
+  end
+
+  // ============================================================================
+  // Bus checks
+  // ============================================================================
+  function automatic bit level5_active_ok(int port, bit raw, bit seen, real issue_time);
+    if (enable_window[port] && issue_time > enable_deadline[port]) enable_window_close(port);
+    if (!raw) return seen == 1'b0;
+    if (!enable_window[port]) return seen == enable_now[port];
+    if (seen == enable_new[port]) begin
+      enable_seen_new[port] = 1'b1;
+      return 1'b1;
+    end
+    return !enable_seen_new[port];
+  endfunction
+
+  function automatic void check_announcement(int port, bit seen_active, bit [27:0] seen_backlog);
+    issue_record_t record;
+    bit            expect_active;
+    record = issue_log[(cycle - 9) % 32];
+    if (announce_expected[port] <= 0)
+      fail($sformatf("level-5 update of port %0d on lane 1 with no event and no enable change", port));
+    if (record.lane1_busy)
+      fail($sformatf("announcement of port %0d issued beside an event on lane 1", port));
+    if (record.lane0_valid && port_of(record.lane0_qid) == port)
+      fail($sformatf("announcement of port %0d not folded into the event update of that port", port));
+    if (record.time_ns < announce_time[port])
+      fail($sformatf("announcement of port %0d issued before its command", port));
+    if (announce_in_order) begin
+      for (int lower = 0; lower < port; lower++) begin
+        if (announce_expected[lower] > 0)
+          fail($sformatf("announcement of port %0d ahead of port %0d", port, lower));
+      end
+    end
+    expect_active = (snap_bitmap[cycle % 16][port] != '0) && announce_enable[port];
+    if (seen_backlog !== snap_backlog[cycle % 16][port] || seen_active !== expect_active)
+      fail($sformatf("announcement of port %0d: backlog %0d active %0b, expected %0d %0b", port,
+                     seen_backlog, seen_active, snap_backlog[cycle % 16][port], expect_active));
+    announce_expected[port]--;
+    announce_seen_time[port] = record.time_ns;
+    announcements++;
+    if (enable_window[port]) enable_seen_new[port] = 1'b1;
+  endfunction
+
+  function automatic void check_bus();
+    int           slot;
+    lane_expect_t expected;
+    bit           seen_valid;
+    bit [10:0]    seen_node;
+    bit           seen_active;
+    bit [27:0]    seen_backlog;
+    real          issue_time;
+    slot = cycle % 16;
+    if (cycle >= 4) begin
+      for (int level = 1; level <= 5; level++) begin
+        if ($isunknown(bus_valid[level]) || $isunknown(bus_node[level]) ||
+            $isunknown(bus_active[level]) || $isunknown(bus_backlog[level]))
+          fail($sformatf("level-%0d bus has unknown bits", level));
+        for (int lane = 0; lane < 2; lane++) begin
+          expected     = schedule[slot][level][lane];
+          seen_valid   = bus_valid[level][lane];
+          seen_node    = lane_node(level, lane);
+          seen_active  = bus_active[level][lane];
+          seen_backlog = (lane == 0) ? bus_backlog[level][27:0] : bus_backlog[level][55:28];
+          if (expected.valid) begin
+            if (!seen_valid)
+              fail($sformatf("level-%0d lane %0d: expected update of node %0d (backlog %0d) missing",
+                             level, lane, expected.node, expected.backlog));
+            if (seen_node != expected.node || seen_backlog != expected.backlog)
+              fail($sformatf("level-%0d lane %0d: node %0d backlog %0d, expected node %0d backlog %0d",
+                             level, lane, seen_node, seen_backlog, expected.node, expected.backlog));
+            if (level < 5) begin
+              if (seen_active != expected.active)
+                fail($sformatf("level-%0d lane %0d node %0d: active %0b, expected %0b", level, lane,
+                               seen_node, seen_active, expected.active));
+            end else begin
+              issue_time = edge_time[(cycle - 9) % 64];
+              if (!level5_active_ok(int'(expected.node), expected.active, seen_active, issue_time))
+                fail($sformatf("port %0d: active %0b with bitmap %s and enable %0b", expected.node,
+                               seen_active, expected.active ? "nonzero" : "zero", enable_now[expected.node]));
+              if (latency_on) begin
+                if (expected.accepted_a >= 0 && cycle - expected.accepted_a > max_latency)
+                  max_latency = cycle - expected.accepted_a;
+                if (expected.accepted_b >= 0 && cycle - expected.accepted_b > max_latency)
+                  max_latency = cycle - expected.accepted_b;
+              end
+            end
+            updates_checked++;
+          end else if (seen_valid) begin
+            if (level == 5 && lane == 1 && (main_state == MAIN_RUN || main_state == MAIN_ENTER))
+              check_announcement(int'(seen_node), seen_active, seen_backlog);
+            else
+              fail($sformatf("level-%0d lane %0d: unexpected update of node %0d", level, lane, seen_node));
+          end else if (seen_node != last_node[level][lane] || seen_active != last_active[level][lane] ||
+                       seen_backlog != last_backlog[level][lane]) begin
+            fail($sformatf("level-%0d lane %0d: fields changed while valid is low", level, lane));
+          end
+          last_node[level][lane]    = seen_node;
+          last_active[level][lane]  = seen_active;
+          last_backlog[level][lane] = seen_backlog;
+        end
+      end
+    end
+    for (int level = 0; level < 6; level++) begin
+      schedule[slot][level][0].valid = 1'b0;
+      schedule[slot][level][1].valid = 1'b0;
+    end
+  endfunction
+
+  // ============================================================================
+  // Ready checks
+  // ============================================================================
+  function automatic void check_ready(bit ready, int enqueue_before, int dequeue_before, int enqueue_pops,
+                                      int dequeue_pops);
+    bit may_hold;
+    if (ready) begin
+      if (enqueue_before - enqueue_pops + 1 > 2 || dequeue_before - dequeue_pops + 1 > 2)
+        fail($sformatf("ready high while a buffer is full (enqueue %0d, dequeue %0d)", enqueue_before,
+                       dequeue_before));
+    end else if (enqueue_before <= 1 && dequeue_before <= 1) begin
+      may_hold = (readback_pending && readback_blocked >= STARVE_CYCLES) ||
+                 (prior_pending && prior_blocked >= STARVE_CYCLES) ||
+                 (announcement_due() && announce_blocked >= STARVE_CYCLES);
+      if (!may_hold)
+        fail($sformatf("ready low with room in both buffers (enqueue %0d, dequeue %0d)", enqueue_before,
+                       dequeue_before));
+      hold_count++;
+    end
+  endfunction
+
+  // ============================================================================
+  // Scoreboard, at every rising clk edge
+  // ============================================================================
+  event clk_tick;
+
+  function automatic void apply_and_schedule(group_t group);
+    int        port;
+    bit        lane1_free;
+    bit        slot_free;
+    bit [35:0] state;
+    model.apply_group(group, cycle);
+    for (int level = 1; level <= 5; level++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (model.result[level][lane].valid)
+          schedule[(cycle + level + 4) % 16][level][lane] = model.result[level][lane];
+      end
+    end
+    for (port = 0; port < 4; port++) begin
+      snap_backlog[(cycle + 9) % 16][port] = model.backlog[level_base(5) + port];
+      snap_bitmap[(cycle + 9) % 16][port]  = model.bitmap[level_base(5) + port];
+    end
+    lane1_free                        = (group.kind != GROUP_PAIR);
+    issue_log[cycle % 32].lane1_busy  = !lane1_free;
+    issue_log[cycle % 32].lane0_valid = (group.kind != GROUP_NONE);
+    issue_log[cycle % 32].lane0_qid   = group.first.qid;
+    issue_log[cycle % 32].time_ns     = $realtime;
+
+    case (group.kind)
+      GROUP_NONE:   ;
+      GROUP_MERGED: merges_seen++;
+      GROUP_PAIR:   pairs_seen++;
+      default:      ;
+    endcase
+    if (group.kind != GROUP_NONE) groups_issued++;
+    if (model.split_pending) splits_seen++;
+
+    // Announcements waiting for a free lane 1
+    if (announcement_due()) begin
+      if (lane1_free) announce_blocked = 0;
+      else            announce_blocked++;
+      for (port = 0; port < 4; port++) begin
+        if (announce_expected[port] > 0 && lane1_free && group.kind != GROUP_NONE &&
+            port_of(group.first.qid) == port && $realtime > announce_time[port])
+          announce_foldable[port] = 1'b1;
+      end
+    end
+
+    // Readback slots, with the bank rule at levels 1 and 2
+    if (prior_pending) begin
+      if (lane1_free && (prior_level > 2 || group.kind == GROUP_NONE ||
+          bank_of(prior_level, node_of(group.first.qid, prior_level)) != bank_of(prior_level, prior_node)))
+        prior_blocked = 0;
+      else
+        prior_blocked++;
+    end
+    if (readback_pending && $realtime > readback_time && $realtime <= readback_deadline) begin
+      slot_free = lane1_free;
+      if (slot_free && readback_level <= 2 && group.kind != GROUP_NONE &&
+          bank_of(readback_level, node_of(group.first.qid, readback_level)) ==
+          bank_of(readback_level, readback_node))
+        slot_free = 1'b0;
+      if (slot_free) begin
+        readback_blocked = 0;
+        state            = model.node_state(readback_level, readback_node);
+        if (readback_candidates.size() == 0 || readback_candidates[readback_candidates.size() - 1] != state)
+          readback_candidates.push_back(state);
+        if (readback_slot_edge < 0) begin
+          readback_slot_edge = cycle;
+          readback_slot_time = $realtime;
+        end
+      end else begin
+        readback_blocked++;
+      end
+    end
+  endfunction
+
+  function automatic void main_reset_takes_hold();
+    model.clear();
+    abort_pseudo_updates();
+    for (int ahead = 1; ahead < 16; ahead++) begin
+      for (int level = 0; level < 6; level++) begin
+        schedule[(cycle + ahead) % 16][level][0].valid = 1'b0;
+        schedule[(cycle + ahead) % 16][level][1].valid = 1'b0;
+      end
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        last_node[level][lane]    = '0;
+        last_active[level][lane]  = 1'b0;
+        last_backlog[level][lane] = '0;
+      end
+    end
+  endfunction
+
+  // Events on the links at an edge at which ready is high
+  function automatic int accept_events();
+    event_t item;
+    int     taken;
+    taken = 0;
+    for (int link = 0; link < 2; link++) begin
+      if ((link == 0) ? enq_valid : deq_valid) begin
+        item            = link_event[link];
+        item.accepted   = cycle;
+        link_busy[link] = 1'b0;
+        model.push(item);
+        events_accepted++;
+        taken++;
+        if (window_on) window_events++;
+      end
+    end
+    if (taken > 0) last_accept_time = $realtime;
+    return taken;
+  endfunction
+
+  always @(posedge clk) begin : scoreboard
+    bit     ready;
+    group_t group;
+    int     enqueue_before;
+    int     dequeue_before;
+    int     enqueue_after;
+    int     dequeue_after;
+
+    edge_time[cycle % 64] = $realtime;
+    ready                 = enq_ready;
+
+    if (enq_ready !== deq_ready)
+      fail($sformatf("enq_ready %b and deq_ready %b differ", enq_ready, deq_ready));
+    if (rst_n !== 1'b1 && enq_ready !== 1'b0)
+      fail("ready high while rst_n is low");
+
+    check_bus();
+
+    if (main_state == MAIN_RUN && rst_n !== 1'b1) begin
+      main_state      = MAIN_ENTER;
+      reset_fall_edge = cycle;
+    end
+
+    case (main_state)
+      MAIN_RUN, MAIN_ENTER: begin
+        enqueue_before = model.enq_buffer.size();
+        dequeue_before = model.deq_buffer.size();
+        group          = model.issue();
+        enqueue_after  = model.enq_buffer.size();
+        dequeue_after  = model.deq_buffer.size();
+        if (main_state == MAIN_RUN) begin
+          check_ready(ready, enqueue_before, dequeue_before, enqueue_before - enqueue_after,
+                      dequeue_before - dequeue_after);
+          if (ready) void'(accept_events());
+          if (window_on) window_cycles++;
+        end
+        apply_and_schedule(group);
+        if (main_state == MAIN_ENTER && cycle == reset_fall_edge + RESET_ENTRY_EDGES - 1) begin
+          main_state = MAIN_RESET;
+        end
+      end
+      MAIN_RESET: begin
+        if (ready === 1'b1) fail("ready high during main reset");
+        if (cycle == reset_fall_edge + RESET_ENTRY_EDGES) main_reset_takes_hold();
+        else if (rst_n === 1'b1 && cycle > reset_fall_edge + RESET_ENTRY_EDGES) begin
+          main_state      = MAIN_CLEAR;
+          reset_rise_edge = cycle;
+        end
+      end
+      MAIN_CLEAR: begin
+        if (rst_n !== 1'b1) begin
+          main_state      = MAIN_RESET;
+          reset_fall_edge = cycle - RESET_ENTRY_EDGES;
+        end else if (ready) begin
+          ready_rise_edge = cycle;
+          if (cycle - reset_rise_edge < READY_RISE_MIN || cycle - reset_rise_edge > READY_RISE_MAX)
+            fail($sformatf("ready rose %0d edges after rst_n, expected %0d to %0d",
+                           cycle - reset_rise_edge, READY_RISE_MIN, READY_RISE_MAX));
+          main_state     = MAIN_RUN;
+          group          = model.issue();
+          rise_transfers = accept_events();
+          apply_and_schedule(group);
+        end else if (cycle - reset_rise_edge > READY_RISE_MAX) begin
+          fail($sformatf("ready still low %0d edges after rst_n rose", cycle - reset_rise_edge));
+        end
+      end
+      default: ;
+    endcase
+
+    cycle++;
+    -> clk_tick;
+  end
+
+  // Power-up counts as a reset that took hold before the first edge
+  initial begin
+    reset_fall_edge = -RESET_ENTRY_EDGES - 1;
+  end
+
+  // ============================================================================
+  // Register ring
+  // ============================================================================
+  event      ring_tick;
+  bit        ring_prev_valid   = 1'b0;
+  bit [47:0] ring_prev_data    = '0;
+  bit        ring_prev_reset_n = 1'b0;
+  bit        ring_last_valid;
+  bit [47:0] ring_last_data;
+
+  function automatic bit register_mapped(bit [9:0] addr);
+    case (addr)
+      REG_ID, REG_CMD_STATUS, REG_PORT_ENABLE, REG_SCRUB_CTRL, REG_INJECT_CTRL, REG_INJECT_MASK_LO,
+      REG_INJECT_MASK_HI, REG_READBACK_CMD, REG_READBACK_STATUS, REG_READBACK_BACKLOG,
+      REG_READBACK_BITMAP, REG_L1_CORRECTED, REG_L1_UNCORRECTABLE, REG_L1_LAST_ERROR,
+      REG_L2_CORRECTED, REG_L2_UNCORRECTABLE, REG_L2_LAST_ERROR, REG_SAT_UNDERFLOW,
+      REG_SAT_OVERFLOW, REG_SCRUB_PASSES: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit register_writable(bit [9:0] addr);
+    return addr >= REG_PORT_ENABLE && addr <= REG_READBACK_CMD;
+  endfunction
+
+  function automatic void check_ring_output();
+    bit [1:0]  op;
+    bit [3:0]  hop;
+    bit [9:0]  addr;
+    bit [47:0] expected;
+    if (ring_cycle < 2) return;
+    if ($isunknown(ring_out_valid)) fail("ring_out_valid is unknown");
+    if (!ring_prev_reset_n || !ring_prev_valid) begin
+      if (ring_out_valid) fail("flit on ring_out with no flit taken at the edge before");
+      return;
+    end
+    if (!ring_out_valid) fail("flit lost in the ring hop");
+    if ($isunknown(ring_out_data)) fail("ring_out_data is unknown");
+    op   = ring_prev_data[47:46];
+    hop  = ring_prev_data[45:42];
+    addr = ring_prev_data[41:32];
+    if ((op == OP_READ || op == OP_WRITE) && hop == 4'd0) begin
+      if (ring_out_data[47:32] != {OP_RESPONSE, 4'd0, addr})
+        fail($sformatf("response header %h to request %h", ring_out_data[47:32], ring_prev_data[47:32]));
+      if (op == OP_READ && addr == REG_ID && ring_out_data[31:0] != ENGINE_ID)
+        fail($sformatf("ID reads %h", ring_out_data[31:0]));
+      if (op == OP_READ && !register_mapped(addr) && ring_out_data[31:0] != '0)
+        fail($sformatf("unmapped address %h reads %h", addr, ring_out_data[31:0]));
+      if (op == OP_READ && addr == REG_CMD_STATUS && ring_out_data[31:2] != '0)
+        fail($sformatf("CMD_STATUS reads %h", ring_out_data[31:0]));
+      if (op == OP_WRITE) begin
+        if (ring_out_data[31:3] != '0)
+          fail($sformatf("write status %h has bits above 2", ring_out_data[31:0]));
+        if (!register_writable(addr) && ring_out_data[2:0] != STATUS_READ_ONLY)
+          fail($sformatf("write of read-only address %h answered %b", addr, ring_out_data[2:0]));
+        if (register_writable(addr) && ring_out_data[2:0] != STATUS_ACCEPTED &&
+            ring_out_data[2:0] != STATUS_BUSY)
+          fail($sformatf("write of %h answered %b", addr, ring_out_data[2:0]));
+      end
+    end else begin
+      expected        = ring_prev_data;
+      expected[45:42] = hop - 4'd1;
+      if (ring_out_data != expected)
+        fail($sformatf("passing flit %h left as %h, expected %h", ring_prev_data, ring_out_data, expected));
+    end
+    flits_checked++;
+  endfunction
+
+  always @(posedge ring_clk) begin : ring_monitor
+    check_ring_output();
+    ring_last_valid   = ring_out_valid;
+    ring_last_data    = ring_out_data;
+    ring_prev_valid   = ring_in_valid;
+    ring_prev_data    = ring_in_data;
+    ring_prev_reset_n = ring_rst_n;
+    ring_cycle++;
+    -> ring_tick;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Ring server
+  // ----------------------------------------------------------------------------
+
+  // Every ring access runs in one server process, and tests post jobs to it.
+  // Tasks that wait are expanded at each call, so this keeps the compiled
+  // bench small.
+  typedef enum int {
+    JOB_BURST,
+    JOB_COMMAND,
+    JOB_WAIT_IDLE,
+    JOB_READBACK,
+    JOB_REPLACED_READBACK
+  } job_kind_t;
+
+  typedef enum int {
+    HOOK_NONE,
+    HOOK_ENABLE,
+    HOOK_READBACK
+  } hook_t;
+
+  localparam int COMMAND_LIMIT = 32;
+  localparam int REFRESH_LIMIT = 24;
+
+  job_kind_t job_kind;
+  hook_t     job_hook;
+  bit [47:0] job_flits[$];
+  bit [47:0] job_outs[$];
+  bit        job_valids[$];
+  bit [31:0] job_addr;
+  bit [31:0] job_data;
+  real       job_sampled_at;
+  bit [27:0] job_backlog;
+  bit [7:0]  job_bitmap;
+  int        jobs_posted = 0;
+  int        jobs_done   = 0;
+
+  function automatic bit [47:0] flit(bit [1:0] op, bit [3:0] hop, bit [9:0] addr, bit [31:0] data);
+    return {op, hop, addr, data};
+  endfunction
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(ring_tick);
+  endtask
+
+  // Flits go out on consecutive ring cycles, and what leaves for each is kept
+  task automatic server_burst(hook_t hook, bit [31:0] hook_value);
+    job_outs.delete();
+    job_valids.delete();
+    job_sampled_at = 0.0;
+    for (int index = 0; index < job_flits.size(); index++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = job_flits[index];
+      @(ring_tick);
+      if (index == 0) begin
+        job_sampled_at = $realtime;
+        case (hook)
+          HOOK_ENABLE:   enable_command_sampled(hook_value[3:0], job_sampled_at);
+          HOOK_READBACK: readback_command_sampled(int'(hook_value[2:0]), int'(hook_value[26:16]),
+                                                  job_sampled_at);
+          default: ;
+        endcase
+      end else begin
+        job_outs.push_back(ring_last_data);
+        job_valids.push_back(ring_last_valid);
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = {16'(rand32()), 32'(rand32())};
+    @(ring_tick);
+    job_outs.push_back(ring_last_data);
+    job_valids.push_back(ring_last_valid);
+  endtask
+
+  task automatic server_read(bit [9:0] addr, output bit [31:0] data);
+    job_flits.delete();
+    job_flits.push_back(flit(OP_READ, 4'd0, addr, rand32()));
+    server_burst(HOOK_NONE, 0);
+    data = job_outs[0][31:0];
+  endtask
+
+  task automatic server_wait_idle();
+    bit [31:0] status;
+    int        attempt;
+    attempt = 0;
+    do begin
+      server_read(REG_CMD_STATUS, status);
+      attempt++;
+      if (attempt > COMMAND_LIMIT) fail("CMD_STATUS.busy did not clear");
+    end while (status[0]);
+  endtask
+
+  // Write a main-domain register and wait until the command completes
+  task automatic server_command(bit [9:0] addr, bit [31:0] data, hook_t hook);
+    bit [31:0] status;
+    real       sampled_at;
+    server_wait_idle();
+    job_flits.delete();
+    job_flits.push_back(flit(OP_WRITE, 4'd0, addr, data));
+    job_flits.push_back(flit(OP_READ, 4'd0, REG_CMD_STATUS, rand32()));
+    server_burst(hook, data);
+    sampled_at = job_sampled_at;
+    if (job_outs[0][2:0] != STATUS_ACCEPTED)
+      fail($sformatf("write of %h refused with status %b", addr, job_outs[0][2:0]));
+    if (!job_outs[1][0])
+      fail("CMD_STATUS.busy low in the cycle after an accepted write");
+    do begin
+      server_read(REG_CMD_STATUS, status);
+      if ($realtime - sampled_at > (COMMAND_LIMIT + 2) * RING_PERIOD)
+        fail($sformatf("command to %h still busy after %0d ring cycles", addr, COMMAND_LIMIT));
+    end while (status[0]);
+    if (status[1]) fail($sformatf("command to %h reported as aborted", addr));
+    job_sampled_at = sampled_at;
+  endtask
+
+  // Start a readback and check its result against the states it may have seen
+  task automatic server_readback(int level, int node);
+    bit [31:0] status;
+    bit [31:0] value;
+    bit [31:0] map;
+    bit [35:0] result;
+    bit        found;
+    server_command(REG_READBACK_CMD, {5'd0, 11'(node), 13'd0, 3'(level)}, HOOK_READBACK);
+    while ($realtime < readback_deadline) begin
+      server_read(REG_READBACK_STATUS, status);
+      if (status[1:0] == 2'b11) fail("READBACK_STATUS shows done and pending together");
+    end
+    ring_cycles(REFRESH_LIMIT + 2);
+    server_read(REG_READBACK_STATUS, status);
+    if (status[1:0] != 2'b01)
+      fail($sformatf("READBACK_STATUS %b after the readback of level %0d node %0d", status[1:0], level, node));
+    server_read(REG_READBACK_BACKLOG, value);
+    server_read(REG_READBACK_BITMAP, map);
+    if (value[31:28] != '0 || map[31:8] != '0 || (level >= 3 && map[7:4] != '0))
+      fail($sformatf("readback bits beyond the fields: backlog %h bitmap %h", value, map));
+    result = {map[7:0], value[27:0]};
+    found  = 1'b0;
+    foreach (readback_candidates[index]) begin
+      if (readback_candidates[index] == result) found = 1'b1;
+    end
+    if (!found) begin
+      foreach (readback_candidates[index])
+        $display("  candidate %0d: backlog %0d bitmap %h", index, readback_candidates[index][27:0],
+                 readback_candidates[index][35:28]);
+      fail($sformatf("readback of level %0d node %0d gave backlog %0d bitmap %h, none of %0d possible states",
+                     level, node, value[27:0], map[7:0], readback_candidates.size()));
+    end
+    readback_pending = 1'b0;
+    prior_pending    = 1'b0;
+    job_backlog      = value[27:0];
+    job_bitmap       = map[7:0];
+  endtask
+
+  initial begin : ring_server
+    forever begin
+      wait (jobs_done != jobs_posted);
+      case (job_kind)
+        JOB_BURST:     server_burst(HOOK_NONE, 0);
+        JOB_COMMAND:   server_command(job_addr[9:0], job_data, job_hook);
+        JOB_WAIT_IDLE: server_wait_idle();
+        JOB_READBACK:  server_readback(int'(job_data[2:0]), int'(job_data[26:16]));
+        JOB_REPLACED_READBACK: begin
+          server_command(REG_READBACK_CMD, job_addr, HOOK_READBACK);
+          server_readback(int'(job_data[2:0]), int'(job_data[26:16]));
+        end
+        default: ;
+      endcase
+      jobs_done++;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Ring jobs for the tests
+  // ----------------------------------------------------------------------------
+  task automatic run_job(job_kind_t kind);
+    job_kind = kind;
+    jobs_posted++;
+    wait (jobs_done == jobs_posted);
+  endtask
+
+  task automatic ring_read(bit [9:0] addr, output bit [31:0] data);
+    job_flits.delete();
+    job_flits.push_back(flit(OP_READ, 4'd0, addr, rand32()));
+    run_job(JOB_BURST);
+    data = job_outs[0][31:0];
+  endtask
+
+  task automatic ring_write(bit [9:0] addr, bit [31:0] data, output bit [2:0] status);
+    job_flits.delete();
+    job_flits.push_back(flit(OP_WRITE, 4'd0, addr, data));
+    run_job(JOB_BURST);
+    status = job_outs[0][2:0];
+  endtask
+
+  task automatic wait_not_busy();
+    run_job(JOB_WAIT_IDLE);
+  endtask
+
+  task automatic expect_register(bit [9:0] addr, bit [31:0] expected, bit [31:0] mask, string name);
+    bit [31:0] data;
+    ring_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s reads %h, expected %h", name, data & mask, expected & mask));
+  endtask
+
+  task automatic command(bit [9:0] addr, bit [31:0] data);
+    job_addr = addr;
+    job_data = data;
+    job_hook = HOOK_NONE;
+    run_job(JOB_COMMAND);
+  endtask
+
+  task automatic set_port_enable(bit [3:0] value, output real sampled_at);
+    job_addr = REG_PORT_ENABLE;
+    job_data = {28'd0, value};
+    job_hook = HOOK_ENABLE;
+    run_job(JOB_COMMAND);
+    sampled_at = job_sampled_at;
+  endtask
+
+  // Let every status copy catch up with the main domain
+  task automatic settle();
+    ring_cycles(REFRESH_LIMIT + 2);
+  endtask
+
+  task automatic readback(int level, int node, output bit [27:0] backlog, output bit [7:0] bitmap);
+    job_data = {5'd0, 11'(node), 13'd0, 3'(level)};
+    run_job(JOB_READBACK);
+    backlog = job_backlog;
+    bitmap  = job_bitmap;
+  endtask
+
+  // A readback that replaces one still waiting for its slot
+  task automatic replaced_readback(int first_level, int first_node, int level, int node,
+                                   output bit [27:0] backlog, output bit [7:0] bitmap);
+    job_addr = {5'd0, 11'(first_node), 13'd0, 3'(first_level)};
+    job_data = {5'd0, 11'(node), 13'd0, 3'(level)};
+    run_job(JOB_REPLACED_READBACK);
+    backlog = job_backlog;
+    bitmap  = job_bitmap;
+  endtask
+
+  // Readback of a quiet node, which has one possible result
+  task automatic readback_exact(int level, int node);
+    bit [27:0] backlog;
+    bit [7:0]  bitmap;
+    readback(level, node, backlog, bitmap);
+    if ({bitmap, backlog} != model.node_state(level, node))
+      fail($sformatf("readback of level %0d node %0d differs from the model", level, node));
+  endtask
+
+  // ============================================================================
+  // Reset and traffic tasks
+  // ============================================================================
+  task automatic clk_cycles(int count);
+    repeat (count) @(clk_tick);
+  endtask
+
+  task automatic wait_ready();
+    int limit;
+    limit = 0;
+    while (main_state != MAIN_RUN) begin
+      @(clk_tick);
+      limit++;
+      if (limit > 1000) fail("ready never rose after reset");
+    end
+  endtask
+
+  // Every queued event applied and its updates off the bus
+  task automatic drain();
+    int limit;
+    traffic = TRAFFIC_IDLE;
+    limit   = 0;
+    while (enqueue_stimulus.size() > 0 || dequeue_stimulus.size() > 0 || link_busy[0] || link_busy[1] ||
+           link_gap[0] > 0 || link_gap[1] > 0 || model.enq_buffer.size() > 0 ||
+           model.deq_buffer.size() > 0 || model.split_pending) begin
+      @(clk_tick);
+      limit++;
+      if (limit > 100000) fail("events were never accepted");
+    end
+    clk_cycles(12);
+  endtask
+
+  task automatic wait_announcements(int limit_cycles);
+    int waited;
+    waited = 0;
+    while (announcement_due()) begin
+      @(clk_tick);
+      waited++;
+      if (waited > limit_cycles) fail("port-enable announcement missing");
+    end
+  endtask
+
+  task automatic start_engine();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_cycles(3);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic bit [13:0] qid_under(int level, int node);
+    bit [13:0] qid;
+    int        shift;
+    shift = level_shift(level);
+    qid   = 14'(rand32());
+    qid   = 14'((node << shift) | (int'(qid) & ((1 << shift) - 1)));
+    return qid;
+  endfunction
+
+  // A queue whose node at the given level differs from the node of avoid
+  function automatic bit [13:0] qid_away(int level, bit [13:0] avoid);
+    bit [13:0] qid;
+    do begin
+      qid = 14'(rand32());
+    end while (node_of(qid, level) == node_of(avoid, level));
+    return qid;
+  endfunction
+
+  // Lowest level at which two queues share a node, 6 for none
+  function automatic int meeting_level(bit [13:0] first, bit [13:0] second);
+    int meet;
+    meet = 6;
+    for (int check = 5; check >= 1; check--) begin
+      if (node_of(first, check) == node_of(second, check)) meet = check;
+    end
+    return meet;
+  endfunction
+
+  // A pair that issues together and meets first at the given level (6 for never),
+  // under the given node of that level when node is not negative
+  function automatic void pair_meeting(int level, output bit [13:0] enqueue_qid, output bit [13:0] dequeue_qid,
+                                       input int node = -1);
+    do begin
+      enqueue_qid = (node >= 0 && level <= 5) ? qid_under(level, node) : 14'(rand32());
+      dequeue_qid = 14'(rand32());
+      if (level <= 5) dequeue_qid = 14'((int'(dequeue_qid) & ((1 << level_shift(level)) - 1)) |
+                                        (int'(enqueue_qid) & ~((1 << level_shift(level)) - 1)));
+    end while (meeting_level(enqueue_qid, dequeue_qid) != level || pair_splits(enqueue_qid, dequeue_qid));
+  endfunction
+
+  // A queue under the given node of a level whose ancestors below that level are all inactive
+  function automatic bit [13:0] idle_qid_under(int level, int node, bit [13:0] apart, int apart_level);
+    bit [13:0] qid;
+    bit        busy;
+    int        tries;
+    tries = 0;
+    do begin
+      qid  = (level <= 5) ? qid_under(level, node) : 14'(rand32());
+      busy = (apart_level > 0 && node_of(qid, apart_level) == node_of(apart, apart_level));
+      for (int below = 1; below < level && below <= 5; below++) begin
+        if (model.bitmap[level_base(below) + node_of(qid, below)] != '0) busy = 1'b1;
+      end
+      tries++;
+      if (tries > 10000) begin
+        fail("no idle subtree left");
+        return qid;
+      end
+    end while (busy);
+    return qid;
+  endfunction
+
+  // ============================================================================
+  // Tests
+  // ============================================================================
+
+  // ----------------------------------------------------------------------------
+  // Uniform workload
+  // ----------------------------------------------------------------------------
+  task automatic test_workload();
+    traffic = TRAFFIC_MANAGER;
+    clk_cycles(400);
+    window_on = 1'b1;
+    clk_cycles(4000);
+    window_on = 1'b0;
+    $display("FIGURE uniform_events_per_kcycle %0d", window_events * 1000 / window_cycles);
+    $display("workload: %0d events in %0d cycles, %0d splits, %0d merges", window_events, window_cycles,
+             splits_seen, merges_seen);
+    drain();
+    settle();
+    expect_register(REG_SAT_UNDERFLOW, model.sat_underflow, 32'hFFFF, "SAT_UNDERFLOW");
+    expect_register(REG_SAT_OVERFLOW, model.sat_overflow, 32'hFFFF, "SAT_OVERFLOW");
+    expect_register(REG_L1_CORRECTED, 0, 32'hFFFF, "L1_CORRECTED");
+    expect_register(REG_L2_UNCORRECTABLE, 0, 32'hFFFF, "L2_UNCORRECTABLE");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Bank-disjoint pairs
+  // ----------------------------------------------------------------------------
+  task automatic test_banked();
+    latency_on = 1'b1;
+    traffic    = TRAFFIC_BANKED;
+    clk_cycles(200);
+    window_on = 1'b1;
+    clk_cycles(2000);
+    window_on = 1'b0;
+    drain();
+    latency_on = 1'b0;
+    if (splits_seen != 0) fail("a bank-disjoint pair was split");
+    $display("FIGURE banked_events_per_kcycle %0d", window_events * 1000 / window_cycles);
+    $display("FIGURE latency_cycles %0d", max_latency);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Order, merges and splits
+  // ----------------------------------------------------------------------------
+  task automatic age_case(int first_link, bit [13:0] first_qid, bit first_flag, bit [13:0] second_qid,
+                          bit second_flag);
+    int limit;
+    age_case_first_link  = first_link;
+    age_case_first_qid   = first_qid;
+    age_case_first_flag  = first_flag;
+    age_case_second_qid  = second_qid;
+    age_case_second_flag = second_flag;
+    age_case_pending     = 1'b1;
+    limit                = 0;
+    while (age_case_pending) begin
+      @(clk_tick);
+      limit++;
+      if (limit > 2000) fail("ready never fell under repeated splits");
+    end
+    clk_cycles(10);
+  endtask
+
+  task automatic test_ordering();
+    bit [13:0] queue;
+    bit [13:0] other;
+
+    // Dequeue waited on the low ready of the SRAM clear, enqueue presented a cycle later
+    queue = 14'h1A5B;
+    drain();
+    if (model.bitmap[level_base(1) + node_of(queue, 1)] == '0)
+      fail("model lost the order of the waiting dequeue");
+    readback_exact(1, node_of(queue, 1));
+
+    // Repeated splits with ordering cases started on low ready
+    traffic = TRAFFIC_SPLITS;
+    clk_cycles(200);
+    for (int round = 0; round < 4; round++) begin
+      queue = 14'(rand32());
+      other = {queue[13:3], ~queue[2:0]};
+      age_case(1, queue, 1'b1, queue, 1'b1);
+      age_case(0, queue, 1'b1, queue, 1'b1);
+      age_case(1, queue, 1'b0, queue, 1'b1);
+      age_case(0, other, 1'b1, queue, 1'b1);
+      age_case(1, other, 1'b1, queue, 1'b0);
+      age_case(0, queue, 1'b1, other, 1'b1);
+    end
+    drain();
+    if (splits_seen < 100) fail("too few splits under repeated bank conflicts");
+
+    // Same-cycle merges, enqueue applied first
+    for (int round = 0; round < 24; round++) begin
+      queue = 14'(rand32());
+      other = {queue[13:3], 3'(rand32())};
+      push_event(0, queue, 1 + rand_range(2000), rand_range(1));
+      push_event(1, (rand_range(1) == 0) ? queue : other, 1 + rand_range(2000), rand_range(1));
+      if (rand_range(2) == 0) begin
+        push_gap(0, 1 + rand_range(3));
+        push_gap(1, 1 + rand_range(3));
+      end
+    end
+    drain();
+
+    // Same-bit operations in consecutive groups
+    queue = 14'h2C41;
+    for (int round = 0; round < 40; round++) begin
+      push_event(rand_range(1), queue, 1 + rand_range(500), 1'b1);
+      if (rand_range(3) == 0) push_gap(0, 1);
+    end
+    drain();
+
+    // Lone events on each link
+    for (int round = 0; round < 60; round++) begin
+      push_event(0, 14'(rand32()), 1 + rand_range(3000), rand_range(1));
+      if (round % 7 == 0) push_gap(0, 2);
+    end
+    drain();
+    for (int round = 0; round < 60; round++) begin
+      push_event(1, 14'(rand32()), 1 + rand_range(300), rand_range(1));
+      if (round % 5 == 0) push_gap(1, 1);
+    end
+    drain();
+
+    readback_exact(1, node_of(queue, 1));
+    readback_exact(2, node_of(queue, 2));
+    readback_exact(5, port_of(queue));
+    $display("ordering: %0d age cases, %0d splits, %0d merges, %0d pairs", age_cases_done, splits_seen,
+             merges_seen, pairs_seen);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Pipeline hazards
+  // ----------------------------------------------------------------------------
+  task automatic hazard_filler(int level, bit [13:0] target);
+    bit [13:0] filler;
+    filler = qid_away(level, target);
+    push_event(0, filler, 1 + rand_range(3000), rand_range(1));
+  endtask
+
+  task automatic test_hazards();
+    bit [13:0] target;
+    bit [13:0] enqueue_qid;
+    bit [13:0] dequeue_qid;
+    int        node;
+
+    // Lanes meeting at each level with an active-state carry from each lane:
+    // lane 0 wakes one idle subtree while lane 1 empties another
+    for (int level = 2; level <= 5; level++) begin
+      for (int round = 0; round < 3; round++) begin
+        node        = rand_range(level_nodes(level) - 1);
+        dequeue_qid = idle_qid_under(level, node, 0, 0);
+        push_event(0, dequeue_qid, 1 + rand_range(3000), 1'b1);
+        drain();
+        do begin
+          enqueue_qid = idle_qid_under(level, node, dequeue_qid, level - 1);
+        end while (pair_splits(enqueue_qid, dequeue_qid));
+        push_event(0, enqueue_qid, 1 + rand_range(3000), 1'b1);
+        push_event(1, dequeue_qid, 1 + rand_range(3000), 1'b1);
+        push_event(1, enqueue_qid, 1 + rand_range(3000), 1'b1);
+        drain();
+      end
+    end
+
+    // One node at each level, repeated at every distance
+    for (int level = 1; level <= 5; level++) begin
+      node = rand_range(level_nodes(level) - 1);
+      for (int distance = 1; distance <= 6; distance++) begin
+        for (int round = 0; round < 3; round++) begin
+          target = qid_under(level, node);
+          push_event(0, target, 1 + rand_range(5000), rand_range(1));
+          for (int filler = 1; filler < distance; filler++) hazard_filler(level, target);
+        end
+      end
+      // Dequeues of the same node on lane 1 beside enqueue fillers
+      for (int distance = 1; distance <= 6; distance++) begin
+        for (int round = 0; round < 2; round++) begin
+          target = qid_under(level, node);
+          do begin
+            enqueue_qid = qid_away(level, target);
+          end while (pair_splits(enqueue_qid, target) || enqueue_qid[13:3] == target[13:3]);
+          push_event(0, enqueue_qid, 1 + rand_range(5000), rand_range(1));
+          push_event(1, target, 1 + rand_range(3000), rand_range(1));
+          for (int filler = 1; filler < distance; filler++) begin
+            hazard_filler(level, target);
+            push_gap(1, 1);
+          end
+        end
+      end
+      drain();
+    end
+
+    // Lanes meeting at each level, on one node at every distance
+    for (int level = 2; level <= 6; level++) begin
+      node = (level <= 5) ? rand_range(level_nodes(level) - 1) : 0;
+      for (int distance = 1; distance <= 6; distance++) begin
+        for (int round = 0; round < 2; round++) begin
+          pair_meeting(level, enqueue_qid, dequeue_qid, node);
+          push_event(0, enqueue_qid, 1 + rand_range(8000), rand_range(1));
+          push_event(1, dequeue_qid, 1 + rand_range(8000), rand_range(1));
+          for (int filler = 1; filler < distance; filler++) begin
+            hazard_filler((level <= 5) ? level : 5, enqueue_qid);
+            push_gap(1, 1);
+          end
+        end
+      end
+      drain();
+    end
+
+    // Lane 1 and then lane 0 on one node, and the reverse
+    for (int level = 1; level <= 5; level++) begin
+      node = rand_range(level_nodes(level) - 1);
+      for (int distance = 1; distance <= 4; distance++) begin
+        target = qid_under(level, node);
+        do begin
+          enqueue_qid = qid_away(level, target);
+        end while (pair_splits(enqueue_qid, target));
+        push_event(0, enqueue_qid, 1 + rand_range(2000), rand_range(1));
+        push_event(1, target, 1 + rand_range(2000), rand_range(1));
+        for (int filler = 1; filler < distance; filler++) hazard_filler(level, target);
+        push_event(0, qid_under(level, node), 1 + rand_range(2000), rand_range(1));
+        push_gap(1, distance);
+        push_event(1, qid_under(level, node), 1 + rand_range(2000), rand_range(1));
+        push_gap(0, 1);
+      end
+      drain();
+    end
+
+    // Merged pairs on one node at every distance
+    node = rand_range(2047);
+    for (int distance = 1; distance <= 6; distance++) begin
+      for (int round = 0; round < 3; round++) begin
+        push_event(0, qid_under(1, node), 1 + rand_range(4000), rand_range(1));
+        push_event(1, qid_under(1, node), 1 + rand_range(4000), rand_range(1));
+        for (int filler = 1; filler < distance; filler++) begin
+          hazard_filler(1, qid_under(1, node));
+          push_gap(1, 1);
+        end
+      end
+    end
+    drain();
+
+    // Random mix on a few hot nodes of every level
+    hot_qids.delete();
+    for (int index = 0; index < 6; index++) hot_qids.push_back(qid_under(3, 5));
+    for (int index = 0; index < 4; index++) hot_qids.push_back(qid_under(1, 700));
+    for (int index = 0; index < 6; index++) hot_qids.push_back(qid_under(4, 9));
+    for (int index = 0; index < 4; index++) hot_qids.push_back(qid_under(2, 77));
+    random_hot_percent = 85;
+    for (int round = 0; round < 4; round++) begin
+      random_enq_percent = 40 + 20 * round;
+      random_deq_percent = 100 - 20 * round;
+      traffic            = TRAFFIC_RANDOM;
+      clk_cycles(400);
+    end
+    drain();
+    readback_exact(3, 5);
+    readback_exact(1, 700);
+    readback_exact(4, 9);
+    $display("hazards: %0d groups, %0d pairs, %0d merges, %0d splits", groups_issued, pairs_seen, merges_seen,
+             splits_seen);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Readback, port enables and starvation
+  // ----------------------------------------------------------------------------
+  task automatic lone_stream(int level, int node, int count, int len_base, int link = 0);
+    bit [13:0] qid;
+    for (int index = 0; index < count; index++) begin
+      qid = (rand_range(1) == 0) ? 14'(node << level_shift(level)) : qid_under(level, node);
+      push_event(link, qid, len_base + index % 97, rand_range(3) == 0);
+    end
+  endtask
+
+  task automatic test_pseudo();
+    int        level;
+    bit [27:0] backlog;
+    bit [7:0]  bitmap;
+    real       sampled_at;
+    int        node;
+    int        holds_before;
+    int        bound;
+    int        port;
+    int        delay;
+
+    // Readback beside lone events to the same node at levels 3 to 5
+    for (int round = 0; round < 6; round++) begin
+      level = 3 + round % 3;
+      node  = rand_range(level_nodes(level) - 1);
+      lone_stream(level, node, 400, 1 + 200 * level);
+      clk_cycles(40);
+      readback(level, node, backlog, bitmap);
+      if (readback_candidates.size() < 2) fail("readback finished before the lone events reached its node");
+      drain();
+      readback_exact(level, node);
+    end
+
+    // Same at levels 1 and 2 on either link, where the bank rule forces one held-ready cycle
+    for (int round = 0; round < 4; round++) begin
+      level = 1 + round % 2;
+      node  = rand_range(level_nodes(level) - 1);
+      lone_stream(level, node, 500, 1 + 300 * level, round / 2);
+      clk_cycles(40);
+      holds_before = hold_count;
+      readback(level, node, backlog, bitmap);
+      if (hold_count != holds_before + 1)
+        fail($sformatf("level-%0d readback beside its own bank held ready %0d times", level,
+                       hold_count - holds_before));
+      if (readback_candidates.size() != 1) fail("readback beside its own bank had more than one slot");
+      drain();
+      readback_exact(level, node);
+    end
+
+    // Split pairs that all use one level-1 bank leave no slot for a readback
+    // of that bank, even after the held-ready cycle, so it stays pending
+    // until a readback written later replaces it
+    node        = rand_range(2047);
+    splits_bank = bank_of(1, node);
+    traffic     = TRAFFIC_SPLITS;
+    clk_cycles(100);
+    replaced_readback(1, node, 3, node >> 5, backlog, bitmap);
+    drain();
+    splits_bank = -1;
+    settle();
+    expect_register(REG_READBACK_BACKLOG, backlog, 32'hFFF_FFFF, "READBACK_BACKLOG after the replacement");
+    expect_register(REG_READBACK_BITMAP, bitmap, 32'hFF, "READBACK_BITMAP after the replacement");
+    readback_exact(1, node);
+
+    // Enable change beside lone events to the same port is folded into them
+    port = rand_range(3);
+    lone_stream(5, port, 800, 9);
+    clk_cycles(40);
+    set_port_enable(4'hF & ~(4'h1 << port), sampled_at);
+    clk_cycles(150);
+    if (announce_expected[port] != 1 || !announce_foldable[port])
+      fail("announcement beside the lone events of its port was not folded");
+    announce_expected[port] = 0;
+    drain();
+    lone_stream(5, port, 800, 9);
+    clk_cycles(40);
+    set_port_enable(4'hF, sampled_at);
+    clk_cycles(150);
+    if (announce_expected[port] != 1 || !announce_foldable[port])
+      fail("announcement beside the lone events of its port was not folded");
+    announce_expected[port] = 0;
+    drain();
+
+    // A disabled port keeps its state and announces each change once
+    port         = rand_range(3);
+    random_ports = 4'hF & ~(4'h1 << port);
+    traffic      = TRAFFIC_RANDOM;
+    set_port_enable(4'hF & ~(4'h1 << port), sampled_at);
+    wait_announcements(400);
+    drain();
+    random_ports = 4'hF;
+    traffic      = TRAFFIC_RANDOM;
+    clk_cycles(300);
+    drain();
+    readback_exact(5, port);
+    random_ports = 4'hF & ~(4'h1 << port);
+    traffic      = TRAFFIC_RANDOM;
+    set_port_enable(4'hF, sampled_at);
+    wait_announcements(400);
+    drain();
+
+    // Two ports at once, in port order
+    announce_in_order = 1'b1;
+    random_ports      = 4'b1010;
+    traffic           = TRAFFIC_RANDOM;
+    set_port_enable(4'b1010, sampled_at);
+    wait_announcements(400);
+    set_port_enable(4'b1111, sampled_at);
+    wait_announcements(400);
+    drain();
+    announce_in_order = 1'b0;
+    random_ports      = 4'hF;
+
+    // Readback and enable change under saturated bank-disjoint traffic
+    bound   = $rtoi($ceil(8.0 * RING_PERIOD / clk_period)) + STARVE_CYCLES + 3;
+    traffic = TRAFFIC_BANKED;
+    clk_cycles(200);
+    holds_before = hold_count;
+    node         = rand_range(255);
+    readback(2, node, backlog, bitmap);
+    if (hold_count != holds_before + 1)
+      fail($sformatf("readback under saturated traffic held ready %0d times", hold_count - holds_before));
+    if (readback_candidates.size() != 1) fail("readback under saturated traffic found more than one slot");
+    delay = $rtoi((readback_slot_time - readback_time) / clk_period);
+    $display("pseudo: readback took its slot %0d cycles after its command (bound %0d)", delay, bound);
+    if (delay > bound) fail("readback under saturated traffic exceeded its bound");
+
+    holds_before = hold_count;
+    port         = rand_range(3);
+    set_port_enable(4'hF & ~(4'h1 << port), sampled_at);
+    wait_announcements(400);
+    delay = $rtoi((announce_seen_time[port] - sampled_at) / clk_period);
+    if (hold_count != holds_before + 1)
+      fail($sformatf("announcement under saturated traffic held ready %0d times", hold_count - holds_before));
+    $display("pseudo: announcement took its slot %0d cycles after its command (bound %0d)", delay, bound);
+    if (delay > bound) fail("announcement under saturated traffic exceeded its bound");
+    drain();
+    set_port_enable(4'hF, sampled_at);
+    wait_announcements(400);
+    $display("pseudo: %0d announcements, %0d held-ready cycles", announcements, hold_count);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Error correction, logging and scrub
+  // ----------------------------------------------------------------------------
+  task automatic arm_injection(int level, bit [42:0] mask);
+    command(REG_INJECT_MASK_LO, mask[31:0]);
+    command(REG_INJECT_MASK_HI, {21'd0, mask[42:32]});
+    command(REG_INJECT_CTRL, {30'd0, 1'(level - 1), 1'b1});
+    model.inject_armed = 1'b1;
+    model.inject_level = level;
+    model.inject_mask  = mask;
+  endtask
+
+  task automatic check_error_registers();
+    settle();
+    expect_register(REG_L1_CORRECTED, model.corrected[1], 32'hFFFF, "L1_CORRECTED");
+    expect_register(REG_L1_UNCORRECTABLE, model.uncorrectable[1], 32'hFFFF, "L1_UNCORRECTABLE");
+    expect_register(REG_L1_LAST_ERROR, model.last_error[1], 32'hC007_FF7F, "L1_LAST_ERROR");
+    expect_register(REG_L2_CORRECTED, model.corrected[2], 32'hFFFF, "L2_CORRECTED");
+    expect_register(REG_L2_UNCORRECTABLE, model.uncorrectable[2], 32'hFFFF, "L2_UNCORRECTABLE");
+    expect_register(REG_L2_LAST_ERROR, model.last_error[2], 32'hC000_FF7F, "L2_LAST_ERROR");
+  endtask
+
+  // Inject through one event's write and read the word with an event the given
+  // number of groups later. Below the forwarding depth that read misses the
+  // damaged word, and the next write replaces it.
+  task automatic error_case(int level, bit [42:0] mask, int distance);
+    bit [13:0] queue;
+    queue = 14'(rand32());
+    arm_injection(level, mask);
+    push_event(0, queue, 1 + rand_range(9000), 1'b1);
+    for (int filler = 1; filler < distance; filler++) push_event(0, qid_away(2, queue), 10, 1'b0);
+    push_gap(1, distance);
+    push_event(1, qid_under(level, node_of(queue, level)), 1 + rand_range(500), 1'b0);
+    drain();
+    if (model.inject_armed) fail("model did not take the injection");
+    settle();
+    expect_register(REG_INJECT_CTRL, 0, 32'h1, "INJECT_CTRL.armed");
+    push_event(1, qid_under(level, node_of(queue, level)), 1 + rand_range(500), 1'b0);
+    drain();
+    check_error_registers();
+  endtask
+
+  // Whole-word masks, so that every mask bit at both levels changes the syndrome
+  localparam int MASK_ALL  = 100;
+  localparam int MASK_ODD  = 101;
+  localparam int MASK_EVEN = 102;
+
+  function automatic bit [42:0] position_mask(int first, int second);
+    bit [42:0] mask;
+    mask = '0;
+    case (first)
+      MASK_ALL:  mask = '1;
+      MASK_ODD:  mask = 43'h2AA_AAAA_AAAA;
+      MASK_EVEN: mask = 43'h555_5555_5555;
+      default: begin
+        mask[first] = 1'b1;
+        if (second >= 0) mask[second] = 1'b1;
+      end
+    endcase
+    return mask;
+  endfunction
+
+  localparam int ERROR_CASES    = 18;
+  localparam int SCRUB_INTERVAL = 3;
+
+  int error_levels   [ERROR_CASES] = '{1, 1, 1, 1, 1, 2, 2, 2, 1, 1, 2, 2, 1, 2, 1, 2, 1, 2};
+  int error_distance [ERROR_CASES] = '{8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 8, 2, 3, 8, 8, 8, 8};
+  int error_first    [ERROR_CASES];
+  int error_second   [ERROR_CASES];
+
+  initial begin
+    error_first  = '{data_position(5), 0, 16, 42, data_position(31), data_position(12), 32, data_position(35),
+                     data_position(20), 1, data_position(3), data_position(26), data_position(7),
+                     data_position(9), MASK_ALL, MASK_ALL, MASK_ODD, MASK_EVEN};
+    error_second = '{-1, -1, -1, -1, -1, -1, -1, -1, data_position(24), 2, 8, data_position(27), -1, -1,
+                     -1, -1, -1, -1};
+  end
+
+  // One flipped bit written by a lone enqueue and read eight groups later
+  task automatic sweep_case(int level, int position, int lane);
+    bit [13:0] queue;
+    bit [13:0] other;
+    bit [42:0] mask;
+    mask           = '0;
+    mask[position] = 1'b1;
+    if (position < 32) command(REG_INJECT_MASK_LO, mask[31:0]);
+    else if (position == 32 && lane == 0) begin
+      command(REG_INJECT_MASK_LO, 0);
+      command(REG_INJECT_MASK_HI, {21'd0, mask[42:32]});
+    end else command(REG_INJECT_MASK_HI, {21'd0, mask[42:32]});
+    if (position == 0 && lane == 0) command(REG_INJECT_MASK_HI, 0);
+    command(REG_INJECT_CTRL, {30'd0, 1'(level - 1), 1'b1});
+    model.inject_armed = 1'b1;
+    model.inject_level = level;
+    model.inject_mask  = mask;
+    queue = 14'(rand32());
+    push_event(0, queue, 1 + rand_range(9000), 1'b1);
+    for (int filler = 0; filler < 7; filler++) push_event(0, qid_away(2, queue), 1 + rand_range(99), 1'b0);
+    if (lane == 1) begin
+      do begin
+        other = qid_away(2, queue);
+      end while (pair_splits(other, queue));
+      push_event(0, other, 1 + rand_range(99), 1'b0);
+    end
+    push_gap(1, 8);
+    push_event(1, qid_under(level, node_of(queue, level)), 1 + rand_range(500), rand_range(1));
+    drain();
+  endtask
+
+  task automatic test_ecc();
+    bit [13:0] queue_a;
+    bit [13:0] queue_b;
+    bit [31:0] passes;
+    real       started_at;
+    real       first_pass_at;
+    real       pass_ns;
+
+    // Single-bit errors, double-bit errors that leave the data as read, and
+    // reads that miss the damaged word because its write is still in flight
+    for (int index = 0; index < ERROR_CASES; index++) begin
+      error_case(error_levels[index],
+                 position_mask(error_first[index], error_second[index]),
+                 error_distance[index]);
+    end
+
+    // Every codeword bit corrected at both levels, by a read on each lane
+    for (int level = 1; level <= 2; level++) begin
+      for (int position = 0; position < 43; position++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          sweep_case(level, position, lane);
+        end
+      end
+    end
+    command(REG_INJECT_MASK_LO, 0);
+    command(REG_INJECT_MASK_HI, 0);
+    check_error_registers();
+
+    // Readback of a damaged level-2 word corrects it
+    queue_a = 14'(rand32());
+    arm_injection(2, position_mask(data_position(2), -1));
+    push_event(0, queue_a, 77, 1'b1);
+    drain();
+    readback_exact(2, node_of(queue_a, 2));
+    model.pseudo_touch(2, node_of(queue_a, 2), cycle);
+    check_error_registers();
+
+    // Scrub finds one damaged word at each level in an idle engine
+    queue_a = 14'(rand32());
+    queue_b = qid_away(2, queue_a);
+    arm_injection(1, position_mask(data_position(11), -1));
+    push_event(0, queue_a, 123, 1'b1);
+    drain();
+    arm_injection(2, position_mask(4, -1));
+    push_event(0, queue_b, 321, 1'b1);
+    drain();
+    // An idle engine scrubs one node every interval, 2,304 nodes a pass
+    command(REG_SCRUB_CTRL, {16'(SCRUB_INTERVAL), 15'd0, 1'b1});
+    started_at    = $realtime;
+    first_pass_at = 0.0;
+    do begin
+      ring_cycles(4);
+      ring_read(REG_SCRUB_PASSES, passes);
+      if (passes[15:0] == 1 && first_pass_at == 0.0) first_pass_at = $realtime;
+      if ($realtime - started_at > 3.0 * 2304.0 * (SCRUB_INTERVAL + 1) * clk_period + 100.0 * RING_PERIOD)
+        fail("SCRUB_PASSES did not advance");
+    end while (passes[15:0] < 2);
+    pass_ns = $realtime - first_pass_at;
+    command(REG_SCRUB_CTRL, 0);
+    $display("ecc: scrub pass of %0d cycles at interval %0d", $rtoi(pass_ns / clk_period), SCRUB_INTERVAL);
+    if (pass_ns < 2304.0 * SCRUB_INTERVAL * clk_period - 30.0 * RING_PERIOD ||
+        pass_ns > 2304.0 * (SCRUB_INTERVAL + 1) * clk_period + 30.0 * RING_PERIOD)
+      fail("scrub pass length does not match SCRUB_CTRL.interval");
+    model.pseudo_touch(1, node_of(queue_a, 1), cycle);
+    model.pseudo_touch(2, node_of(queue_b, 2), cycle);
+    check_error_registers();
+    readback_exact(1, node_of(queue_a, 1));
+    readback_exact(2, node_of(queue_b, 2));
+    $display("ecc: %0d + %0d corrected, %0d + %0d uncorrectable, scrub passes %0d", model.corrected[1],
+             model.corrected[2], model.uncorrectable[1], model.uncorrectable[2], passes[15:0]);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Backlog saturation
+  // ----------------------------------------------------------------------------
+  task automatic check_saturation_counters();
+    settle();
+    expect_register(REG_SAT_UNDERFLOW, model.sat_underflow, 32'hFFFF, "SAT_UNDERFLOW");
+    expect_register(REG_SAT_OVERFLOW, model.sat_overflow, 32'hFFFF, "SAT_OVERFLOW");
+  endtask
+
+  task automatic test_saturation();
+    int        seen_at;
+    bit [13:0] queue;
+    bit [13:0] enqueue_qid;
+    bit [13:0] dequeue_qid;
+
+    // Dequeue from an empty queue underflows at every level, and the count
+    // reaches the ring within the refresh bound
+    queue = 14'h0123;
+    job_flits.delete();
+    repeat (40) job_flits.push_back(flit(OP_READ, 4'd0, REG_SAT_UNDERFLOW, 0));
+    fork
+      run_job(JOB_BURST);
+      begin
+        clk_cycles(24);
+        push_event(1, queue, 100, 1'b1);
+      end
+    join
+    if (model.sat_underflow != 5) fail("model missed the underflows");
+    seen_at = -1;
+    for (int index = 0; index < job_outs.size(); index++) begin
+      if (index > 0 && job_outs[index][15:0] < job_outs[index - 1][15:0]) fail("SAT_UNDERFLOW went down");
+      if (job_outs[index][15:0] > 5) fail("SAT_UNDERFLOW above the underflows made");
+      if (job_outs[index][15:0] == 5 && seen_at < 0) seen_at = index;
+    end
+    if (seen_at < 0 || job_sampled_at + seen_at * RING_PERIOD >
+                       last_accept_time + 12 * clk_period + REFRESH_LIMIT * RING_PERIOD)
+      fail("SAT_UNDERFLOW not refreshed within 24 ring cycles");
+    drain();
+    check_saturation_counters();
+
+    // Merged and combined updates saturate on their net result
+    push_event(0, 14'h0208, 10, 1'b1);
+    push_event(1, 14'h020C, 50, 1'b0);
+    pair_meeting(3, enqueue_qid, dequeue_qid);
+    push_event(0, enqueue_qid, 20, 1'b1);
+    push_event(1, dequeue_qid, 900, 1'b1);
+    push_event(0, 14'h0208, 30, 1'b0);
+    push_event(1, 14'h020C, 10, 1'b0);
+    drain();
+    check_saturation_counters();
+
+    // Overflow of one queue's ancestors
+    queue = 14'h3ABC;
+    for (int index = 0; index < 16390; index++) push_event(0, queue, 16383, index == 0);
+    drain();
+    if (model.sat_overflow < 20) fail("model missed the overflows");
+    push_event(1, queue, 1000, 1'b0);
+    push_event(0, queue, 999, 1'b0);
+    push_event(0, queue, 2, 1'b0);
+    drain();
+    check_saturation_counters();
+    readback_exact(1, node_of(queue, 1));
+    readback_exact(5, port_of(queue));
+    $display("saturation: %0d underflows, %0d overflows", model.sat_underflow, model.sat_overflow);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Main reset in mid-traffic
+  // ----------------------------------------------------------------------------
+  // Enqueues to the first and last word of every level-1 and level-2 bank
+  function automatic void clear_probe_events();
+    for (int bank = 0; bank < 16; bank++) begin
+      push_event(0, 14'((bank << 3) | rand_range(7)), 100 + bank, 1'b1);
+      push_event(0, 14'((((127 << 4) | bank) << 3) | rand_range(7)), 200 + bank, 1'b1);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      push_event(0, 14'((bank << 6) | rand_range(63)), 300 + bank, 1'b1);
+      push_event(0, 14'((((31 << 3) | bank) << 6) | rand_range(63)), 400 + bank, 1'b1);
+    end
+  endfunction
+
+  task automatic test_reset_main();
+    real       sampled_at;
+    bit [31:0] status;
+    bit [13:0] queue;
+    int        limit;
+
+    queue = 14'h15A7;
+    push_event(0, queue, 4444, 1'b1);
+    clear_probe_events();
+    drain();
+    random_len_max = 3000;
+    traffic        = TRAFFIC_RANDOM;
+    clk_cycles(300);
+
+    // rst_n falls between clock edges, and a write is taken about a ring cycle later
+    @(negedge ring_clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    #(0.01);
+    if (enq_ready !== 1'b0 || deq_ready !== 1'b0) fail("ready did not fall with rst_n");
+    traffic = TRAFFIC_IDLE;
+    push_event(0, 14'(rand32()), 555, 1'b1);
+    push_event(1, 14'(rand32()), 66, 1'b0);
+    job_flits.delete();
+    job_flits.push_back(flit(OP_WRITE, 4'd0, REG_PORT_ENABLE, 32'h5));
+    job_flits.push_back(flit(OP_READ, 4'd3, REG_ID, 32'h1234_5678));
+    job_flits.push_back(flit(OP_RESPONSE, 4'd0, REG_SCRUB_CTRL, 32'hCAFE_0001));
+    job_flits.push_back(flit(OP_READ, 4'd0, REG_ID, 32'h0));
+    run_job(JOB_BURST);
+    if (job_outs[0][2:0] != STATUS_ACCEPTED) fail("write during main reset was refused");
+
+    // Hold the reset while the ring keeps passing flits
+    job_flits.delete();
+    for (int index = 0; index < 6; index++)
+      job_flits.push_back(flit(2'(rand32()), 4'(1 + rand_range(14)), 10'(rand32()), rand32()));
+    run_job(JOB_BURST);
+
+    // The first event offered on the new ready is taken at that edge
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    if (rise_transfers != 2) fail($sformatf("%0d events accepted at the first ready edge", rise_transfers));
+    $display("reset_main: ready rose %0d edges after rst_n", ready_rise_edge - reset_rise_edge);
+
+    // The command in flight ends as aborted
+    limit = 0;
+    do begin
+      ring_read(REG_CMD_STATUS, status);
+      limit++;
+      if (limit > COMMAND_LIMIT) fail("command in flight at main reset never ended");
+    end while (status[0]);
+    if (!status[1]) fail("command in flight at main reset not reported as aborted");
+
+    // First and last word of every bank start from zero
+    clear_probe_events();
+    drain();
+    traffic = TRAFFIC_RANDOM;
+    clk_cycles(200);
+    drain();
+    settle();
+    expect_register(REG_PORT_ENABLE, 32'hF, 32'hF, "PORT_ENABLE");
+    check_saturation_counters();
+    readback_exact(1, node_of(queue, 1));
+    readback_exact(5, port_of(queue));
+    command(REG_SCRUB_CTRL, 0);
+    ring_read(REG_CMD_STATUS, status);
+    if (status[1:0] != 2'b00) fail("CMD_STATUS still reports an abort after a completed command");
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Ring reset in mid-traffic
+  // ----------------------------------------------------------------------------
+  task automatic test_reset_ring();
+    real       sampled_at;
+    bit [31:0] value;
+    int        port;
+
+    // A command aborted by a main reset leaves CMD_STATUS.aborted set
+    @(negedge clk);
+    rst_n = 1'b0;
+    job_flits.delete();
+    job_flits.push_back(flit(OP_WRITE, 4'd0, REG_PORT_ENABLE, 32'h7));
+    run_job(JOB_BURST);
+    if (job_outs[0][2:0] != STATUS_ACCEPTED) fail("write during main reset was refused");
+    clk_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    wait_not_busy();
+    expect_register(REG_CMD_STATUS, 32'h2, 32'h3, "CMD_STATUS after an aborted command");
+
+    // A ring reset alone clears it, as the flit at the first edge after it shows
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_cycles(2);
+    @(negedge ring_clk);
+    ring_rst_n    = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data  = flit(OP_READ, 4'd0, REG_CMD_STATUS, 32'h0);
+    @(ring_tick);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    @(ring_tick);
+    if (!ring_last_valid || ring_last_data[31:0] != 32'h0)
+      fail($sformatf("CMD_STATUS reads %h after a ring reset", ring_last_data[31:0]));
+
+    port = 2;
+    set_port_enable(4'hF & ~(4'h1 << port), sampled_at);
+    wait_announcements(400);
+    command(REG_INJECT_MASK_LO, 32'h0000_1111);
+    command(REG_SCRUB_CTRL, 32'h0040_0001);
+    random_len_max = 3000;
+    traffic        = TRAFFIC_RANDOM;
+    clk_cycles(200);
+
+    // A command in flight when the ring resets
+    wait_not_busy();
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data  = flit(OP_WRITE, 4'd0, REG_INJECT_MASK_LO, 32'h0000_2222);
+    @(ring_tick);
+    @(negedge ring_clk);
+    ring_rst_n    = 1'b0;
+    ring_in_valid = 1'b0;
+    @(ring_tick);
+    if (!ring_last_valid || ring_last_data[2:0] != STATUS_ACCEPTED)
+      fail("write before the ring reset was refused");
+    job_flits.delete();
+    job_flits.push_back(flit(OP_READ, 4'd0, REG_ID, 32'h0));
+    job_flits.push_back(flit(OP_WRITE, 4'd0, REG_SCRUB_CTRL, 32'h0001_0001));
+    job_flits.push_back(flit(OP_IDLE, 4'd5, 10'h3FF, 32'hFFFF_FFFF));
+    job_flits.push_back(flit(OP_READ, 4'd0, REG_CMD_STATUS, 32'h0));
+    run_job(JOB_BURST);
+    foreach (job_valids[index]) if (job_valids[index]) fail("flit passed during the ring reset");
+
+    // The flit at the first edge after the reset ends is handled
+    @(negedge ring_clk);
+    ring_rst_n    = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data  = flit(OP_READ, 4'd0, REG_ID, 32'h0);
+    @(ring_tick);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    @(ring_tick);
+    if (!ring_last_valid || ring_last_data[31:0] != ENGINE_ID) fail("first flit after the ring reset lost");
+
+    // The next command within 24 cycles, and the main domain untouched
+    ring_cycles(REFRESH_LIMIT - 3);
+    ring_read(REG_CMD_STATUS, value);
+    if (value[0]) fail("ring still busy 24 cycles after its reset");
+    settle();
+    expect_register(REG_PORT_ENABLE, 4'hF & ~(4'h1 << port), 32'hF, "PORT_ENABLE");
+    expect_register(REG_SCRUB_CTRL, 32'h0040_0001, 32'hFFFF_0001, "SCRUB_CTRL");
+    ring_read(REG_INJECT_MASK_LO, value);
+    if (value != 32'h0000_1111 && value != 32'h0000_2222)
+      fail($sformatf("INJECT_MASK_LO reads %h after the ring reset", value));
+    command(REG_INJECT_MASK_LO, 32'h0000_3333);
+    command(REG_SCRUB_CTRL, 0);
+    settle();
+    expect_register(REG_INJECT_MASK_LO, 32'h0000_3333, 32'hFFFF_FFFF, "INJECT_MASK_LO");
+    clk_cycles(200);
+    drain();
+    readback_exact(5, port);
+    set_port_enable(4'hF, sampled_at);
+    wait_announcements(400);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Random traffic with ring reads and writes
+  // ----------------------------------------------------------------------------
+  bit [31:0] shadow_scrub  = 0;
+  bit [31:0] shadow_mask   = 0;
+  bit [3:0]  shadow_enable = 4'hF;
+
+  task automatic random_ring_operation();
+    real       sampled_at;
+    bit [31:0] value;
+    bit [9:0]  addr;
+    bit [3:0]  enable;
+    int        level;
+    bit [27:0] backlog;
+    bit [7:0]  bitmap;
+    case (rand_range(7))
+      0: begin
+        job_flits.delete();
+        repeat (1 + rand_range(5))
+          job_flits.push_back(flit(2'(rand32()), 4'(1 + rand_range(14)), 10'(rand32()), rand32()));
+        job_flits.push_back(flit(OP_RESPONSE, 4'd0, 10'(rand32()), rand32()));
+        job_flits.push_back(flit(OP_IDLE, 4'd0, 10'(rand32()), rand32()));
+        run_job(JOB_BURST);
+      end
+      1: begin
+        addr = (rand_range(1) == 0) ? 10'(rand_range(47)) : 10'(rand32());
+        ring_read(addr, value);
+        if (addr == REG_SCRUB_CTRL && (value & 32'hFFFF_0001) != shadow_scrub)
+          fail($sformatf("SCRUB_CTRL reads %h", value));
+        if (addr == REG_INJECT_MASK_LO && value != shadow_mask)
+          fail($sformatf("INJECT_MASK_LO reads %h", value));
+        if (addr == REG_PORT_ENABLE && value[3:0] != shadow_enable)
+          fail($sformatf("PORT_ENABLE reads %h", value));
+        if (addr == REG_L1_CORRECTED && value[15:0] != 0) fail("L1_CORRECTED nonzero");
+      end
+      2: begin
+        wait_not_busy();
+        job_flits.delete();
+        job_flits.push_back(flit(OP_WRITE, 4'd0, REG_INJECT_MASK_LO, rand32()));
+        job_flits.push_back(flit(OP_WRITE, 4'd0, REG_INJECT_MASK_LO, rand32()));
+        run_job(JOB_BURST);
+        if (job_outs[0][2:0] != STATUS_ACCEPTED || job_outs[1][2:0] != STATUS_BUSY)
+          fail($sformatf("back-to-back writes answered %b and %b", job_outs[0][2:0], job_outs[1][2:0]));
+        shadow_mask = job_flits[0][31:0];
+        wait_not_busy();
+        settle();
+      end
+      3: begin
+        addr = (rand_range(1) == 0) ? REG_ID + 10'(rand_range(1)) : 10'(REG_READBACK_STATUS + rand_range(20));
+        if (!register_writable(addr)) begin
+          wait_not_busy();
+          ring_write(addr, rand32(), value[2:0]);
+        end
+      end
+      4: begin
+        shadow_scrub = (rand_range(1) == 0) ? 32'h0 : {16'(1 + rand_range(40)), 15'd0, 1'b1};
+        command(REG_SCRUB_CTRL, shadow_scrub);
+        settle();
+      end
+      5: begin
+        resolve_folded();
+        if (!announcement_due()) begin
+          enable = 4'(rand32());
+          set_port_enable(enable, sampled_at);
+          shadow_enable = enable;
+          settle();
+        end
+      end
+      default: begin
+        level = 1 + rand_range(4);
+        readback(level, rand_range(level_nodes(level) - 1), backlog, bitmap);
+      end
+    endcase
+  endtask
+
+  // An announcement that had a chance to fold into an event update of its port
+  function automatic void resolve_folded();
+    for (int port = 0; port < 4; port++) begin
+      if (announce_expected[port] > 0 && announce_foldable[port] &&
+          $realtime > announce_time[port] + 8.0 * RING_PERIOD + (STARVE_CYCLES + 20) * clk_period)
+        announce_expected[port] = 0;
+    end
+  endfunction
+
+  task automatic test_random();
+    hot_qids.delete();
+    for (int index = 0; index < 12; index++) begin
+      hot_qids.push_back(14'(rand32()));
+      hot_qids.push_back({hot_qids[index * 2][13:3], 3'(rand32())});
+    end
+    random_enq_percent = 60 + rand_range(40);
+    random_deq_percent = 60 + rand_range(40);
+    random_len_max     = 1 + rand_range(16000);
+    traffic            = TRAFFIC_RANDOM;
+    for (int operation = 0; operation < 40; operation++) begin
+      random_ring_operation();
+      if (rand_range(5) == 0) begin
+        random_enq_percent  = rand_range(100);
+        random_deq_percent  = rand_range(100);
+        random_flag_percent = rand_range(100);
+        random_hot_percent  = rand_range(100);
+      end
+    end
+    command(REG_SCRUB_CTRL, 0);
+    drain();
+    for (int port = 0; port < 4; port++) begin
+      if (announce_expected[port] > 0) begin
+        if (!announce_foldable[port]) fail($sformatf("announcement of port %0d missing", port));
+        announce_expected[port] = 0;
+      end
+    end
+    check_saturation_counters();
+    for (int index = 0; index < 3; index++) begin
+      readback_exact(1, node_of(hot_qids[index], 1));
+      readback_exact(3, node_of(hot_qids[index], 3));
+    end
+    $display("random: %0d events, %0d groups, %0d splits, %0d merges, %0d announcements", events_accepted,
+             groups_issued, splits_seen, merges_seen, announcements);
+  endtask
+
+  // ============================================================================
+  // Run
+  // ============================================================================
+  bit engine_up = 1'b0;
+
+  initial begin : run
+    int watchdog_cycles;
+    wait (clk_period > 0.0);
+    random_state = (seed * 32'd2654435761) ^ 32'h9E37_79B9;
+    if (random_state == 0) random_state = 32'h1;
+    case (test_name)
+      "workload", "banked", "ordering", "hazards", "pseudo", "reset_main", "reset_ring":
+                    watchdog_cycles = 40000;
+      "saturation": watchdog_cycles = 60000;
+      "ecc":        watchdog_cycles = 150000;
+      "random":     watchdog_cycles = 80000;
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    fork
+      begin
+        #(watchdog_cycles * clk_period);
+        fail("watchdog expired");
+      end
+    join_none
+
+    start_engine();
+    if (test_name == "ordering") begin
+      @(clk_tick);
+      push_event(1, 14'h1A5B, 700, 1'b1);
+      push_gap(0, 1);
+      push_event(0, 14'h1A5B, 300, 1'b1);
+    end
+    wait_ready();
+    engine_up = 1'b1;
+  end
+
+  task automatic finish_run();
+    drain();
+    if (announcement_due()) fail("port-enable announcement missing at the end of the run");
+    check_error_registers();
+    check_saturation_counters();
+    $display("%s: %0d events, %0d bus updates and %0d ring flits checked", test_name, events_accepted,
+             updates_checked, flits_checked);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Each test runs in a process of its own
+  initial begin
+    wait (engine_up);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "banked") begin
+      test_banked();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "ordering") begin
+      test_ordering();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "hazards") begin
+      test_hazards();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "pseudo") begin
+      test_pseudo();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "ecc") begin
+      test_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "saturation") begin
+      test_saturation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "reset_main") begin
+      test_reset_main();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "reset_ring") begin
+      test_reset_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+  // ============================================================================
+  // Reset assertions
+  // ============================================================================
+  property no_event_in_reset;
+    @(posedge clk) !rst_n |-> !(enq_valid && enq_ready) && !(deq_valid && deq_ready);
+  endproperty
+
+  property no_flit_in_ring_reset;
+    @(posedge ring_clk) !ring_rst_n |=> !ring_out_valid;
+  endproperty
+
+  assert property (no_event_in_reset) else fail("event transferred while rst_n is low");
+  assert property (no_flit_in_ring_reset) else fail("flit passed while ring_rst_n was low");
+
+endmodule
