@@ -321,7 +321,10 @@ its level, it is folded into lane 0's update.
 
 When several are due, an announcement goes first, then a readback, then a
 scrub, and announcements go in port order. A readback or announcement that has
-waited 64 cycles holds the ready register low for one cycle, which frees a slot. Scrub never takes a slot, so at 2.0
+waited 64 cycles holds the ready register low until it issues. The buffers then
+drain and leave it a slot within three cycles. One cycle of low ready is not
+enough when every pair splits on the pseudo-update's own level-1 bank, because
+the newer half of each split keeps lane 1 busy. Scrub never takes a slot, so at 2.0
 events per cycle it stops.
 
 6.5 Readback

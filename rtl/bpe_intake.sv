@@ -55,13 +55,12 @@ module bpe_intake
 
   // The age bit is set while the waiting dequeue was presented strictly
   // before the enqueue. Events that transfer together go enqueue first
-  // otherwise, so the enqueue link needs no bit of its own.
+  // otherwise, so the enqueue link needs no bit of its own. It has no reset,
+  // because an event presented while the main domain is still in reset or
+  // clearing the SRAMs keeps its age, and it clears itself once no dequeue
+  // waits.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      deq_earlier <= 1'b0;
-    end else begin
-      deq_earlier <= deq_valid & !ready & (deq_earlier | !enq_valid);
-    end
+    deq_earlier <= deq_valid & !ready & (deq_earlier | !enq_valid);
   end
 
   // ============================================================================
@@ -74,6 +73,7 @@ module bpe_intake
   logic         head_order;
   logic         tail_deq_first;
   logic         split_pending;
+  logic         urgent_hold;
   event_t       enq_head;
   event_t       deq_head;
 
@@ -365,7 +365,14 @@ module bpe_intake
   end
 
   // Occupancy, order and the shared ready. An urgent pseudo-update request
-  // holds ready low for one cycle, so the buffers drain and leave it a slot.
+  // holds ready low until both buffers have drained, which leaves it an empty
+  // slot in the next cycle. One cycle is not enough when every pair splits on
+  // the request's own bank, because the newer half of each split still blocks
+  // lane 1.
+  logic drained;
+
+  assign drained = !enq_held_next[0] & !deq_held_next[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       enq_held       <= '0;
@@ -373,6 +380,7 @@ module bpe_intake
       head_order     <= 1'b0;
       tail_deq_first <= 1'b0;
       split_pending  <= 1'b0;
+      urgent_hold    <= 1'b0;
       ready          <= 1'b0;
     end else begin
       enq_held       <= enq_held_next;
@@ -380,7 +388,8 @@ module bpe_intake
       head_order     <= head_order_next;
       tail_deq_first <= deq_earlier;
       split_pending  <= split;
-      ready          <= accept_enable & !ps_urgent & !enq_held_next[1] & !deq_held_next[1];
+      urgent_hold    <= (urgent_hold | ps_urgent) & !ps_grant;
+      ready          <= accept_enable & !ps_urgent & !(urgent_hold & !ps_grant & !drained) & !enq_held_next[1] & !deq_held_next[1];
     end
   end
 

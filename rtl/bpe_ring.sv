@@ -105,21 +105,18 @@ module bpe_ring
 
   // Address and data stay still while the request is up. The writable
   // registers lie at 0x010 to 0x015, so only the low address bits are held.
+  // They have no reset: a ring reset drops the request at any point, and the
+  // main domain may still be sampling the command then, at any clock ratio.
   bpe_clock_gate u_cmd_gate (
     .clk         (ring_clk),
-    .enable      (write_accepted | ring_rst),
+    .enable      (write_accepted),
     .test_enable (scan_en),
     .gated_clk   (cmd_clk)
   );
 
   always_ff @(posedge cmd_clk) begin
-    if (ring_rst) begin
-      cmd_index <= '0;
-      cmd_data  <= '0;
-    end else begin
-      cmd_index <= in_addr[INDEX_W-1:0];
-      cmd_data  <= in_data;
-    end
+    cmd_index <= in_addr[INDEX_W-1:0];
+    cmd_data  <= in_data;
   end
 
   assign cmd_addr = {REG_PORT_ENABLE[ADDR_W-1:INDEX_W], cmd_index};
