@@ -110,5 +110,33 @@ Note  Registers on port paths must lie within the             Port registers sta
       is tighter than the 80 ps skew target.
 ===== ============================================== ======== ========================================== ====================================
 
-None of the covering runs and checks had been made when this table was last
-revised. Their results are kept in the run records.
+The results of the covering runs and checks are kept in the run records.
+
+3. Faults found after the review
+================================
+
+The testbench and the flow's checks found the faults in the following table
+after the review. Each fix is in the RTL or the flow, and the item that changes
+the plan (T2) states its new rule in the BPE interface specification.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix                                        Covered by
+===== ============================================== ======== ========================================== ====================================
+T1    The R2 sequence presented while the main       High     The age bit has no reset and follows the   ``+test=ordering``
+      domain is still in its synchronized reset:              link alone.
+      the dequeue loses its age and the merge
+      applies the set first.
+
+T2    Every pair splits on one level-1 bank, and a   Medium   An urgent pseudo-update holds ready low    ``+test=pseudo`` (readback under
+      level-1 readback of that bank waits without             until both buffers drain, which leaves an  split pairs on its bank)
+      limit, because one cycle of low ready leaves            empty slot in the next cycle.
+      the newer half of each split on lane 1's bank.
+
+T3    A ring reset clears the held command while     Medium   The held command address and data have no  ``+test=reset_ring``, also run at
+      the main domain still samples it (seen at               reset.                                     ``clk`` periods of 4.5 to 8 ns
+      ``clk`` periods of 4.5 ns and above), so a
+      wrong register is written.
+
+T4    The scan_en buffers built after the power      Medium   The stitching script connects new cells to The placed-design checks in CI
+      grid have no supply connection.                         the supplies.
+===== ============================================== ======== ========================================== ====================================

@@ -10,3 +10,4 @@ synth_second_l3_32,2026-12-19,ae8e507-dirty,synth,-9,,,,,26407,9081.3,L3_ENTRIES
 place_repair_timing,2026-12-19,ae8e507-dirty,place,64.0,0,-2.1,1879,,52914,11935,setup repair after legalisation rebuilt the ripple-carry adders (-112.7 ps before); kept; the placement baseline
 place_l3_32,2026-12-20,46b570b-dirty,place,97.5,0,-0.1,,,51958,11832,L3_ENTRIES 32 placed to count cells; 64 kept
 place_checks,2026-12-20,725b546,place,75.4,0,-1.2,2686,,53557,11926,committed RTL; scan_en buffers connected to supplies; rst_n bound timed; placed netlist proved equal to the RTL
+bench_first,2026-12-20,e9b89e8,bench,,,,,,,,ordering run fixed (age bit during reset); urgent hold until drained; held ring command kept through ring reset
