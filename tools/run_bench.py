@@ -7,6 +7,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -27,9 +28,12 @@ def run_name(plusargs: str) -> str:
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
+TOOL_NOTE = re.compile(r"^(- |\S+:\d+: (warning|note):)")
+
+
 def passed(log: str) -> bool:
     lines = [line for line in log.splitlines() if line.strip()]
-    body = [line for line in lines if not line.startswith("- ")]
+    body = [line for line in lines if not TOOL_NOTE.match(line)]
     failed = any("BENCH FAIL" in line or "%Error" in line or "$error" in line for line in lines)
     return bool(body) and body[-1].strip() == "BENCH PASS" and not failed
 
@@ -77,6 +81,7 @@ def main() -> int:
             command = [str(binary)] + words
         else:
             command = ["poppy", "sim", "-f", str(folder / "files.f"), "--top", top,
+                       "--timescale", design["bench"].get("timescale", "1ns/1ps"),
                        "--cache", str(folder / "cache"), "--threads", "1", "-Irtl"] + words
         start = time.time()
         result = subprocess.run(command, capture_output=True, text=True, timeout=600)
