@@ -8,6 +8,7 @@
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/verify.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 8
