@@ -11,3 +11,4 @@ place_repair_timing,2026-12-19,ae8e507-dirty,place,64.0,0,-2.1,1879,,52914,11935
 place_l3_32,2026-12-20,46b570b-dirty,place,97.5,0,-0.1,,,51958,11832,L3_ENTRIES 32 placed to count cells; 64 kept
 place_checks,2026-12-20,725b546,place,75.4,0,-1.2,2686,,53557,11926,committed RTL; scan_en buffers connected to supplies; rst_n bound timed; placed netlist proved equal to the RTL
 bench_first,2026-12-20,e9b89e8,bench,,,,,,,,ordering run fixed (age bit during reset); urgent hold until drained; held ring command kept through ring reset
+ci_91817be,2026-12-20,91817be,place,59.2,0,0.7,1206,,50764,11745,CI from a clean clone; synthesized logic cells 26240; placed netlist equal to the RTL; 9.5 minutes
