@@ -108,6 +108,36 @@ name  = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the main reset pin is asserted asynchronously and reaches the main domain through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ctrl.cmd_ack", "u_ctrl.sts_req", "u_ring.cmd_req", "u_ring.sts_ack"]
+reason = "request and acknowledge bits of the four-phase command and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.cmd_data", "u_ring.cmd_index"]
+reason = "command address and data, held while the command request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.cmd_aborted"]
+reason = "abort flag, held while the command acknowledge is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ctrl.sts_data"]
+reason = "status snapshot, held while the status request is up"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
