@@ -140,3 +140,30 @@ T3    A ring reset clears the held command while     Medium   The held command a
 T4    The scan_en buffers built after the power      Medium   The stitching script connects new cells to The placed-design checks in CI
       grid have no supply connection.                         the supplies.
 ===== ============================================== ======== ========================================== ====================================
+
+The change of T2 alters the plan, so it was reviewed in the same way, by a
+reviewer with no part in it who was given the requirements, the plan and the
+change. The faults found are given in the following table.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix or reason for none                     Covered by
+===== ============================================== ======== ========================================== ====================================
+T2a   A request withdrawn while the hold is set      Medium   The hold also ends when no pseudo-update   ``+test=pseudo``, ``+test=reset_main``
+      leaves the hold on, and ready is then high              is requested. In this design only a main
+      every other cycle (1.0 events per cycle).               reset withdraws a request, and it clears
+                                                              the hold too.
+
+T2b   The slot that the hold frees goes to a newer   Medium   The urgency repeats every 64 cycles while  ``+test=pseudo``
+      announcement, and the readback that set the             a readback or announcement waits, so the
+      hold then waits on split traffic of its bank.           readback sets a new hold.
+
+T2c   Port-enable changes every ring cycle take      Low      None. A command takes about six ring       Not tested
+      every freed slot ahead of an urgent readback.           cycles from write to completion, so
+                                                              announcements arrive at most four per 48
+                                                              clk cycles, and each urgent hold frees a
+                                                              slot within three cycles.
+===== ============================================== ======== ========================================== ====================================
+
+The review computed a worst wait of 68 cycles for a readback with nothing else
+pending, 75 with four announcements pending, and 72 for the last of four
+announcements, and found the throughput and latency figures unchanged.

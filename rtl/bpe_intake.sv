@@ -368,7 +368,8 @@ module bpe_intake
   // holds ready low until both buffers have drained, which leaves it an empty
   // slot in the next cycle. One cycle is not enough when every pair splits on
   // the request's own bank, because the newer half of each split still blocks
-  // lane 1.
+  // lane 1. The hold also ends when no request is left, so that a withdrawn
+  // request cannot halve the event rate.
   logic drained;
 
   assign drained = !enq_held_next[0] & !deq_held_next[0];
@@ -388,7 +389,7 @@ module bpe_intake
       head_order     <= head_order_next;
       tail_deq_first <= deq_earlier;
       split_pending  <= split;
-      urgent_hold    <= (urgent_hold | ps_urgent) & !ps_grant;
+      urgent_hold    <= (urgent_hold | ps_urgent) & ps_valid & !ps_grant;
       ready          <= accept_enable & !ps_urgent & !(urgent_hold & !ps_grant & !drained) & !enq_held_next[1] & !deq_held_next[1];
     end
   end
