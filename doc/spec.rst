@@ -80,8 +80,11 @@ One ready register drives both ``enq_ready`` and ``deq_ready``. It is high when
 both skid buffers can take another event. The two links therefore accept in the
 same cycles, and a split cannot leave one link's buffer a cycle ahead of the
 other's. Events are applied in the order in which they were first presented, and
-the intake keeps one age bit per link for this, because an event can wait on a
-low ready while the other link presents a newer one. The next one or two events
+the intake keeps an age bit for this, because an event can wait on a low ready
+while the other link presents a newer one. Events first presented in the same
+cycle go enqueue first, so only the dequeue link needs the bit. It follows the
+link alone and has no reset, so an event presented while the main domain is
+still in reset keeps its age. The next one or two events
 form a group, which is merged, split or issued as a pair by comparing the two
 level-1 nodes, level-1 banks and level-2 banks (BPE interface specification,
 section 3.4). With the group, the issue register takes the join level, which is
@@ -102,8 +105,11 @@ is free and, at levels 1 and 2, its bank differs from lane 0's. A pseudo-update
 has a zero delta and no bitmap operation. It passes the same forwarding as an
 event, so its write-back cannot overwrite a newer value, and where it meets lane
 0's node it is folded into lane 0's update. A readback or announcement that has
-waited 64 cycles holds the ready register low for one cycle to make a slot.
-Scrub takes only free slots.
+waited 64 cycles holds the ready register low until both buffers have drained,
+which leaves it an empty slot in the next cycle, and the urgency repeats every
+64 cycles while it waits. One cycle of low ready is not enough when every pair
+splits on the pseudo-update's own level-1 bank (BPE design review, T2). Scrub
+takes only free slots.
 
 2. Pipeline
 ===========
