@@ -203,12 +203,16 @@ dict for {port chain_list} $clock_chains {
   }
   set chains [order_chains [dict get $flops_by_clock $port] [llength $chain_list]]
   foreach index $chain_list flops $chains {
-    # A chain must not end on the first stage of a synchroniser, so the last
-    # flip-flop outside every synchroniser is moved to the end.
-    if { [dict exists $synchronisers [lindex $flops end]] } {
+    # A chain must not end on the first stage of a synchroniser, and its
+    # scan output must be known after reset in functional mode. The last
+    # flip-flop that has a synchronous reset (synthesis names those $_SDFF_)
+    # and lies outside every synchroniser is moved to the end.
+    set last [lindex $flops end]
+    if { [dict exists $synchronisers $last] || ![string match {*$_SDFF*} [$last getName]] } {
       for { set i [expr { [llength $flops] - 2 }] } { $i >= 0 } { incr i -1 } {
-        if { ![dict exists $synchronisers [lindex $flops $i]] } {
-          set flops [concat [lreplace $flops $i $i] [list [lindex $flops $i]]]
+        set candidate [lindex $flops $i]
+        if { ![dict exists $synchronisers $candidate] && [string match {*$_SDFF*} [$candidate getName]] } {
+          set flops [concat [lreplace $flops $i $i] [list $candidate]]
           break
         }
       }
