@@ -12,3 +12,4 @@ place_l3_32,2026-12-20,46b570b-dirty,place,97.5,0,-0.1,,,51958,11832,L3_ENTRIES 
 place_checks,2026-12-20,725b546,place,75.4,0,-1.2,2686,,53557,11926,committed RTL; scan_en buffers connected to supplies; rst_n bound timed; placed netlist proved equal to the RTL
 bench_first,2026-12-20,e9b89e8,bench,,,,,,,,ordering run fixed (age bit during reset); urgent hold until drained; held ring command kept through ring reset
 ci_91817be,2026-12-20,91817be,place,59.2,0,0.7,1206,,50764,11745,CI from a clean clone; synthesized logic cells 26240; placed netlist equal to the RTL; 9.5 minutes
+scan_reset_checks,2026-12-20,6cb7f4c-dirty,place,71.0,,-2.0,2445,,,,chains end on reset flops; reset check 3 of 3 on the placed netlist; scan shift 9 of 9 (4 threads)
