@@ -9,6 +9,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tools/verify.mk
+include flow/reports.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 8
