@@ -65,6 +65,7 @@
       "+test=saturation",
       "+test=reset_main",
       "+test=reset_ring",
+      "+test=lanes",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -13,3 +13,9 @@ place_checks,2026-12-20,725b546,place,75.4,0,-1.2,2686,,53557,11926,committed RT
 bench_first,2026-12-20,e9b89e8,bench,,,,,,,,ordering run fixed (age bit during reset); urgent hold until drained; held ring command kept through ring reset
 ci_91817be,2026-12-20,91817be,place,59.2,0,0.7,1206,,50764,11745,CI from a clean clone; synthesized logic cells 26240; placed netlist equal to the RTL; 9.5 minutes
 scan_reset_checks,2026-12-20,6cb7f4c-dirty,place,71.0,,-2.0,2445,,,,chains end on reset flops; reset check 3 of 3 on the placed netlist; scan shift 9 of 9 (4 threads)
+route_cts_first,2026-12-20,09eed28-dirty,grt,26.8,0,7.9,3730,,,12393,clock tree with hook repair at both corners; overflow at the east centre-gap edge; see route_congestion
+route_macro_halo,2026-12-20,09eed28-dirty,grt,2.6,0,7.2,3288,,,12328,macro halo 10 to 1 um; overflow stayed over the inner level-2 column; kept
+route_layer_adjust,2026-12-20,09eed28-dirty,grt,30.4,0,7.1,151,,,12306,global-route layer adjustments M4 15% and M5 to M7 5 to 10%; kept
+route_scan_enable,2026-12-20,09eed28-dirty,grt,40.2,0,7.0,174,,,12282,scan_en tree released from dont_touch before global route; 113 slew faults to 0; kept
+route_grt_repair,2026-12-20,09eed28-dirty,grt,103.0,0,8.1,72,,,12264,M4 10% and M5 to M7 5%; repair_design after the last repair at global route; routed from here
+bench_mutants,2026-12-20,06f2904-dirty,bench,,,,,,,,new cases and run lanes; default draw 27 of 30 and 19 of 20 caught (26 and 18 before); survivors 4 20 22 90 left with reasons

@@ -367,7 +367,7 @@ module bpe_tb;
     prior_blocked = readback_blocked;
     readback_pending   = 1'b1;
     readback_level     = level;
-    readback_node      = node;
+    readback_node      = node % level_nodes(level);
     readback_time      = sampled_at;
     readback_deadline  = sampled_at + 8.0 * RING_PERIOD + (STARVE_CYCLES + 8) * clk_period;
     readback_blocked   = 0;
@@ -985,6 +985,8 @@ module bpe_tb;
     if ($isunknown(ring_out_valid)) fail("ring_out_valid is unknown");
     if (!ring_prev_reset_n || !ring_prev_valid) begin
       if (ring_out_valid) fail("flit on ring_out with no flit taken at the edge before");
+      if (!ring_prev_reset_n && ring_out_data !== '0)
+        fail($sformatf("ring_out_data %h not cleared by the ring reset", ring_out_data));
       return;
     end
     if (!ring_out_valid) fail("flit lost in the ring hop");
@@ -1039,6 +1041,7 @@ module bpe_tb;
   // bench small.
   typedef enum int {
     JOB_BURST,
+    JOB_HOOKED_BURST,
     JOB_COMMAND,
     JOB_WAIT_IDLE,
     JOB_READBACK,
@@ -1190,6 +1193,7 @@ module bpe_tb;
       wait (jobs_done != jobs_posted);
       case (job_kind)
         JOB_BURST:     server_burst(HOOK_NONE, 0);
+        JOB_HOOKED_BURST: server_burst(job_hook, job_flits[0][31:0]);
         JOB_COMMAND:   server_command(job_addr[9:0], job_data, job_hook);
         JOB_WAIT_IDLE: server_wait_idle();
         JOB_READBACK:  server_readback(int'(job_data[2:0]), int'(job_data[26:16]));
@@ -1482,6 +1486,36 @@ module bpe_tb;
       age_case(1, other, 1'b1, queue, 1'b0);
       age_case(0, queue, 1'b1, other, 1'b1);
     end
+
+    // Pairs of every bank clash and meeting level, either link first
+    for (int bank = 0; bank < 16; bank++) begin
+      queue = 14'(rand32());
+      queue[6:3] = 4'(bank);
+      do begin
+        other      = 14'(rand32());
+        other[6:3] = 4'(bank);
+      end while (other[13:3] == queue[13:3]);
+      age_case(1, queue, rand_range(1), other, rand_range(1));
+      age_case(0, other, rand_range(1), queue, rand_range(1));
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      do begin
+        queue      = 14'(rand32());
+        other      = 14'(rand32());
+        queue[8:6] = 3'(bank);
+        other[8:6] = 3'(bank);
+      end while (other[13:6] == queue[13:6] || other[6:3] == queue[6:3]);
+      age_case(1, queue, rand_range(1), other, rand_range(1));
+      age_case(0, other, rand_range(1), queue, rand_range(1));
+    end
+    for (int level = 2; level <= 6; level++) begin
+      for (int round = 0; round < 3; round++) begin
+        pair_meeting(level, other, queue);
+        age_case(1, queue, rand_range(1), other, rand_range(1));
+        pair_meeting(level, other, queue);
+        age_case(0, other, rand_range(1), queue, rand_range(1));
+      end
+    end
     drain();
     if (splits_seen < 100) fail("too few splits under repeated bank conflicts");
 
@@ -1539,6 +1573,8 @@ module bpe_tb;
     bit [13:0] enqueue_qid;
     bit [13:0] dequeue_qid;
     int        node;
+    int        meet;
+    int        link;
 
     // Lanes meeting at each level with an active-state carry from each lane:
     // lane 0 wakes one idle subtree while lane 1 empties another
@@ -1636,6 +1672,33 @@ module bpe_tb;
     end
     drain();
 
+    // One group per cycle on one node: pairs meeting at or below it, lone
+    // events under it and pairs that pass it, in random order
+    for (int level = 2; level <= 5; level++) begin
+      node = rand_range(level_nodes(level) - 1);
+      for (int step = 0; step < 150; step++) begin
+        case (rand_range(3))
+          0, 1: begin
+            meet = 2 + rand_range(level - 2);
+            pair_meeting(meet, enqueue_qid, dequeue_qid, node_of(qid_under(level, node), meet));
+            push_event(0, enqueue_qid, 1 + rand_range(4000), rand_range(1));
+            push_event(1, dequeue_qid, 1 + rand_range(4000), rand_range(1));
+          end
+          2: begin
+            link = rand_range(1);
+            push_event(link, qid_under(level, node), 1 + rand_range(4000), rand_range(1));
+            push_gap(1 - link, 1);
+          end
+          default: begin
+            pair_meeting(6, enqueue_qid, dequeue_qid);
+            push_event(0, enqueue_qid, 1 + rand_range(4000), rand_range(1));
+            push_event(1, dequeue_qid, 1 + rand_range(4000), rand_range(1));
+          end
+        endcase
+      end
+      drain();
+    end
+
     // Random mix on a few hot nodes of every level
     hot_qids.delete();
     for (int index = 0; index < 6; index++) hot_qids.push_back(qid_under(3, 5));
@@ -1678,6 +1741,7 @@ module bpe_tb;
     int        bound;
     int        port;
     int        delay;
+    int        bad_levels[3] = '{0, 6, 7};
 
     // Readback beside lone events to the same node at levels 3 to 5
     for (int round = 0; round < 6; round++) begin
@@ -1689,6 +1753,25 @@ module bpe_tb;
       if (readback_candidates.size() < 2) fail("readback finished before the lone events reached its node");
       drain();
       readback_exact(level, node);
+    end
+
+    // Levels outside 1 to 5 complete at once with a zero result
+    port = node;
+    foreach (bad_levels[index]) begin
+      readback_exact(5, port);
+      command(REG_READBACK_CMD, {5'd0, 11'(rand32()), 13'd0, 3'(bad_levels[index])});
+      settle();
+      expect_register(REG_READBACK_STATUS, 32'h1, 32'hFFFF_FFFF, "READBACK_STATUS after a bad level");
+      expect_register(REG_READBACK_BACKLOG, 0, 32'hFFFF_FFFF, "READBACK_BACKLOG after a bad level");
+      expect_register(REG_READBACK_BITMAP, 0, 32'hFFFF_FFFF, "READBACK_BITMAP after a bad level");
+    end
+
+    // Node-id bits above the level's width are ignored
+    for (level = 2; level <= 5; level++) begin
+      node = rand_range(level_nodes(level) - 1);
+      readback(level, node | (11'h7FF & ~(level_nodes(level) - 1)), backlog, bitmap);
+      if ({bitmap, backlog} != model.node_state(level, node))
+        fail($sformatf("readback of level %0d node %0d with high id bits set differs from the model", level, node));
     end
 
     // Same at levels 1 and 2 on either link, where the bank rule forces one held-ready cycle
@@ -1797,6 +1880,29 @@ module bpe_tb;
     drain();
     set_port_enable(4'hF, sampled_at);
     wait_announcements(400);
+
+    // A readback still waiting for its slot, replaced by one of a bad level
+    for (int round = 0; round < 3; round++) begin
+      traffic = TRAFFIC_BANKED;
+      clk_cycles(100);
+      job_addr = REG_READBACK_CMD;
+      job_data = {5'd0, 11'(rand_range(255)), 13'd0, 3'd2};
+      job_hook = HOOK_READBACK;
+      run_job(JOB_COMMAND);
+      job_flits.delete();
+      job_flits.push_back(flit(OP_WRITE, 4'd0, REG_READBACK_CMD, {5'd0, 11'(rand32()), 13'd0, 3'(bad_levels[round])}));
+      job_hook = HOOK_READBACK;
+      run_job(JOB_HOOKED_BURST);
+      if (job_outs[0][2:0] != STATUS_ACCEPTED) fail("bad-level readback refused");
+      clk_cycles(200);
+      drain();
+      readback_pending = 1'b0;
+      prior_pending    = 1'b0;
+      settle();
+      expect_register(REG_READBACK_STATUS, 32'h1, 32'hFFFF_FFFF, "READBACK_STATUS after a replaced readback");
+      expect_register(REG_READBACK_BACKLOG, 0, 32'hFFFF_FFFF, "READBACK_BACKLOG after a replaced readback");
+      expect_register(REG_READBACK_BITMAP, 0, 32'hFFFF_FFFF, "READBACK_BITMAP after a replaced readback");
+    end
     $display("pseudo: %0d announcements, %0d held-ready cycles", announcements, hold_count);
   endtask
 
@@ -1909,13 +2015,57 @@ module bpe_tb;
     drain();
   endtask
 
+  // Overall parity bit and one data bit flipped together: the index names
+  // that data bit but the error is uncorrectable, so the data stays as read
+  task automatic parity_pair_case(int level, int data_bit, int lane);
+    bit [13:0] queue;
+    bit [13:0] other;
+    bit [42:0] mask;
+    mask                          = '0;
+    mask[0]                       = 1'b1;
+    mask[data_position(data_bit)] = 1'b1;
+    command(REG_INJECT_MASK_LO, mask[31:0]);
+    command(REG_INJECT_MASK_HI, {21'd0, mask[42:32]});
+    command(REG_INJECT_CTRL, {30'd0, 1'(level - 1), 1'b1});
+    model.inject_armed = 1'b1;
+    model.inject_level = level;
+    model.inject_mask  = mask;
+    queue = 14'(rand32());
+    push_event(0, queue, 1 + rand_range(9000), 1'b1);
+    for (int filler = 0; filler < 7; filler++) push_event(0, qid_away(2, queue), 1 + rand_range(99), 1'b0);
+    if (lane == 1) begin
+      do begin
+        other = qid_away(2, queue);
+      end while (pair_splits(other, queue));
+      push_event(0, other, 1 + rand_range(99), 1'b0);
+    end
+    push_gap(1, 8);
+    push_event(1, qid_under(level, node_of(queue, level)), 1 + rand_range(500), rand_range(1));
+    drain();
+  endtask
+
   task automatic test_ecc();
+    bit [42:0] mask;
+    bit [31:0] level1_count;
+    bit [31:0] level2_count;
     bit [13:0] queue_a;
     bit [13:0] queue_b;
     bit [31:0] passes;
     real       started_at;
     real       first_pass_at;
     real       pass_ns;
+
+    // Injection settings read back as written while no write of their level happens
+    for (int level = 2; level >= 1; level--) begin
+      mask = {11'(rand32()), 32'(rand32())};
+      command(REG_INJECT_MASK_LO, mask[31:0]);
+      command(REG_INJECT_MASK_HI, {21'd0, mask[42:32]});
+      command(REG_INJECT_CTRL, {30'd0, 1'(level - 1), 1'b0});
+      settle();
+      expect_register(REG_INJECT_CTRL, {30'd0, 1'(level - 1), 1'b0}, 32'h3, "INJECT_CTRL");
+      expect_register(REG_INJECT_MASK_LO, mask[31:0], 32'hFFFF_FFFF, "INJECT_MASK_LO");
+      expect_register(REG_INJECT_MASK_HI, {21'd0, mask[42:32]}, 32'h7FF, "INJECT_MASK_HI");
+    end
 
     // Single-bit errors, double-bit errors that leave the data as read, and
     // reads that miss the damaged word because its write is still in flight
@@ -1933,6 +2083,12 @@ module bpe_tb;
         end
       end
     end
+    for (int level = 1; level <= 2; level++) begin
+      for (int data_bit = 0; data_bit < 36; data_bit++) begin
+        parity_pair_case(level, data_bit, data_bit % 2);
+        parity_pair_case(level, data_bit, 1 - data_bit % 2);
+      end
+    end
     command(REG_INJECT_MASK_LO, 0);
     command(REG_INJECT_MASK_HI, 0);
     check_error_registers();
@@ -1946,9 +2102,10 @@ module bpe_tb;
     model.pseudo_touch(2, node_of(queue_a, 2), cycle);
     check_error_registers();
 
-    // Scrub finds one damaged word at each level in an idle engine
-    queue_a = 14'(rand32());
-    queue_b = qid_away(2, queue_a);
+    // Scrub finds one damaged word at each level in an idle engine, the
+    // level-1 word near the end of its walk and the level-2 word near the start
+    queue_a = {7'h7F, 7'(rand32())};
+    queue_b = {6'd0, 8'(rand32())};
     arm_injection(1, position_mask(data_position(11), -1));
     push_event(0, queue_a, 123, 1'b1);
     drain();
@@ -1963,6 +2120,14 @@ module bpe_tb;
       ring_cycles(4);
       ring_read(REG_SCRUB_PASSES, passes);
       if (passes[15:0] == 1 && first_pass_at == 0.0) first_pass_at = $realtime;
+
+      // Level 2 read first, so its copy is never the newer one
+      if (passes[15:0] == 0) begin
+        ring_read(REG_L2_CORRECTED, level2_count);
+        ring_read(REG_L1_CORRECTED, level1_count);
+        if (level2_count[15:0] != model.corrected[2] && level1_count[15:0] == model.corrected[1])
+          fail("scrub reached level 2 before the end of the level-1 walk");
+      end
       if ($realtime - started_at > 3.0 * 2304.0 * (SCRUB_INTERVAL + 1) * clk_period + 100.0 * RING_PERIOD)
         fail("SCRUB_PASSES did not advance");
     end while (passes[15:0] < 2);
@@ -2168,6 +2333,31 @@ module bpe_tb;
     if (!ring_last_valid || ring_last_data[31:0] != 32'h0)
       fail($sformatf("CMD_STATUS reads %h after a ring reset", ring_last_data[31:0]));
 
+    // Reset edge just after a response, alone or with a write presented at
+    // that edge, which must be dropped
+    for (int round = 0; round < 4; round++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = flit(OP_READ, 4'd0, REG_ID, rand32());
+      @(negedge ring_clk);
+      if (ring_out_valid !== 1'b1 || ring_out_data !== {OP_RESPONSE, 4'd0, REG_ID, ENGINE_ID})
+        fail("ID read before the ring reset not answered");
+      ring_rst_n    = 1'b0;
+      ring_in_valid = (round % 2 == 1);
+      ring_in_data  = flit(OP_WRITE, 4'd0, REG_PORT_ENABLE, 32'h0);
+      @(negedge ring_clk);
+      if (ring_out_valid !== 1'b0 || ring_out_data !== '0)
+        fail($sformatf("ring output %b %h after the reset edge", ring_out_valid, ring_out_data));
+      ring_in_valid = 1'b0;
+      ring_in_data  = {16'(rand32()), 32'(rand32())};
+      ring_cycles(round);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+    end
+    ring_cycles(REFRESH_LIMIT);
+    expect_register(REG_CMD_STATUS, 0, 32'h3, "CMD_STATUS after the ring resets");
+    expect_register(REG_PORT_ENABLE, 32'hF, 32'hF, "PORT_ENABLE after writes dropped in ring reset");
+
     port = 2;
     set_port_enable(4'hF & ~(4'h1 << port), sampled_at);
     wait_announcements(400);
@@ -2227,6 +2417,120 @@ module bpe_tb;
     readback_exact(5, port);
     set_port_enable(4'hF, sampled_at);
     wait_announcements(400);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Pseudo-updates on lane 1 among events of their own subtree
+  // ----------------------------------------------------------------------------
+
+  // Each period is one lone event away from the target, which leaves the only
+  // free lane-1 slot, and nine pairs with one event under the target. Half of
+  // those take the target's queue-id prefix with zero low bits, which names
+  // the same node number at every lower level.
+  function automatic void beside_stream(int level, int node, int periods);
+    bit [13:0] lone;
+    bit [13:0] near;
+    bit [13:0] partner;
+    bit [13:0] prefix;
+    int        link;
+    int        up;
+    prefix = 14'(node << level_shift(level));
+    for (int period = 0; period < periods; period++) begin
+      do begin
+        lone = 14'(rand32());
+        if (level < 5 && rand_range(1) == 0) begin
+          up   = level + 1 + rand_range(4 - level);
+          lone = qid_under(up, node_of(prefix, up));
+        end
+        if (level >= 2 && rand_range(2) == 0) lone[6:3] = prefix[6:3];
+        if (level >= 3 && rand_range(2) == 0) lone[8:6] = prefix[8:6];
+      end while (node_of(lone, level) == node ||
+                 (level <= 2 && bank_of(level, node_of(lone, level)) == bank_of(level, node)));
+      link = rand_range(1);
+      push_event(link, lone, 1 + rand_range(3000), rand_range(1));
+      push_gap(1 - link, 1);
+      for (int step = 0; step < 9; step++) begin
+        near = qid_under(level, node);
+        if (rand_range(1) == 0) near = 14'((node << level_shift(level)) | rand_range(7));
+        do begin
+          partner = 14'(rand32());
+        end while (pair_splits(near, partner) || partner[13:3] == near[13:3]);
+        link = rand_range(1);
+        push_event(link, near, 1 + rand_range(3000), rand_range(2) == 0);
+        push_event(1 - link, partner, 1 + rand_range(3000), rand_range(2) == 0);
+      end
+    end
+  endfunction
+
+  // Scrub pass length in an idle engine
+  task automatic scrub_pass(int interval, output real pass_ns);
+    bit [31:0] passes;
+    bit [31:0] start_count;
+    real       started_at;
+    real       first_pass_at;
+    ring_read(REG_SCRUB_PASSES, start_count);
+    command(REG_SCRUB_CTRL, {16'(interval), 15'd0, 1'b1});
+    started_at    = $realtime;
+    first_pass_at = 0.0;
+    do begin
+      ring_cycles(4);
+      ring_read(REG_SCRUB_PASSES, passes);
+      if (passes[15:0] == start_count[15:0] + 1 && first_pass_at == 0.0) first_pass_at = $realtime;
+      if ($realtime - started_at > 3.0 * 2304.0 * 4.0 * clk_period + 100.0 * RING_PERIOD)
+        fail("SCRUB_PASSES did not advance");
+    end while (passes[15:0] < start_count[15:0] + 2);
+    pass_ns = $realtime - first_pass_at;
+    command(REG_SCRUB_CTRL, 0);
+  endtask
+
+  task automatic test_lanes();
+    bit [27:0] backlog;
+    bit [7:0]  bitmap;
+    real       sampled_at;
+    real       pass_ns;
+    int        node;
+
+    // Readback at every level
+    for (int level = 1; level <= 5; level++) begin
+      for (int round = 0; round < 4; round++) begin
+        node = rand_range(level_nodes(level) - 1);
+        beside_stream(level, node, 30);
+        clk_cycles(20);
+        readback(level, node, backlog, bitmap);
+        drain();
+      end
+    end
+
+    // Port-enable announcements
+    for (int port = 0; port < 4; port++) begin
+      beside_stream(5, port, 30);
+      clk_cycles(20);
+      set_port_enable(4'hF & ~(4'h1 << port), sampled_at);
+      wait_announcements(400);
+      drain();
+      beside_stream(5, port, 30);
+      clk_cycles(20);
+      set_port_enable(4'hF, sampled_at);
+      wait_announcements(400);
+      drain();
+    end
+
+    // Scrub of the first level-1 nodes
+    beside_stream(3, 0, 60);
+    clk_cycles(20);
+    command(REG_SCRUB_CTRL, {16'd2, 15'd0, 1'b1});
+    drain();
+    command(REG_SCRUB_CTRL, 0);
+
+    // Intervals below 2 act as 2
+    for (int interval = 0; interval < 2; interval++) begin
+      scrub_pass(interval, pass_ns);
+      $display("lanes: scrub pass of %0d cycles at interval %0d", $rtoi(pass_ns / clk_period), interval);
+      if (pass_ns < 2304.0 * 2.0 * clk_period - 30.0 * RING_PERIOD ||
+          pass_ns > 2304.0 * 3.0 * clk_period + 30.0 * RING_PERIOD)
+        fail($sformatf("scrub pass at interval %0d does not match an interval of 2", interval));
+    end
+    $display("lanes: %0d groups, %0d pairs, %0d announcements", groups_issued, pairs_seen, announcements);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -2362,6 +2666,7 @@ module bpe_tb;
     case (test_name)
       "workload", "banked", "ordering", "hazards", "pseudo", "reset_main", "reset_ring":
                     watchdog_cycles = 40000;
+      "lanes":      watchdog_cycles = 80000;
       "saturation": watchdog_cycles = 60000;
       "ecc":        watchdog_cycles = 150000;
       "random":     watchdog_cycles = 80000;
@@ -2465,6 +2770,14 @@ module bpe_tb;
     wait (engine_up);
     if (test_name == "reset_ring") begin
       test_reset_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (engine_up);
+    if (test_name == "lanes") begin
+      test_lanes();
       finish_run();
     end
   end
