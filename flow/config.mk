@@ -49,6 +49,13 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_insert.tcl
 
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 0.54
+
+# The platform keeps cells 10 um off every macro by soft blockages. Over the
+# strip that takes 20 um from the centre gap and 12 um from the band above
+# the wings, so the gap packs to 80% and its edges overflow. The halo is cut
+# to the row halo.
+export MACRO_PLACE_HALO    = 1.0 1.0
+
 export PIN_ORDER_FILE      = $(PNR_DIR)/pin_order.txt
 
 # ------------------------------------------------------------------------------
@@ -65,11 +72,27 @@ export PLACE_DENSITY          = 0.60
 export GLOBAL_PLACEMENT_ARGS  = -overflow 0.05
 
 # ------------------------------------------------------------------------------
-# Routing layers
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree step leaves timing repair to the hook, which first reads the
+# constraints again so that the port delays count from the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/bpe_func.sdc
+export FLOW_SCRIPTS           = $(FLOW_DIR)
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 5
+
+# ------------------------------------------------------------------------------
+# Routing layers and global route
 # ------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -16,11 +16,11 @@ ASPECT        = 5.0
 UTILIZATION   = 0.50
 CORE_MARGIN   = 2.16      # die to core, a multiple of the row height and the M4 pitch
 CHANNEL       = 5.0       # between the facing pin edges of a pair
+BACK_GAP      = 0.054     # between the backs of two pairs that do not abut
 ROW_HEIGHT    = 0.270
 SITE_WIDTH    = 0.054
 M5_PITCH      = 0.048
 M5_OFFSET     = 0.012
-PIN_DEPTH     = 0.024     # pin shapes reach this far into the macro
 MIN_GAP       = 40.0      # smallest centre gap that still holds the intake
 
 LEVEL1_MACRO  = "fakeregfile_128x64"
@@ -97,11 +97,13 @@ def nm(value):
 
 
 def pin_on_track(x, width, orient):
-    """True when the pin edge of a macro at x holds an M5 track."""
-    low = nm(x) if orient == "R0" else nm(x + width - PIN_DEPTH)
-    high = low + nm(PIN_DEPTH)
-    first = -(-(low - nm(M5_OFFSET)) // nm(M5_PITCH))
-    return nm(M5_OFFSET) + first * nm(M5_PITCH) <= high
+    """True when an M5 track runs along the outer side of the pin column.
+
+    A track on the inner side puts the via enclosure onto the supply bars and
+    obstructions behind the pins, which the router cannot mend.
+    """
+    edge = nm(x) if orient == "R0" else nm(x + width)
+    return (edge - nm(M5_OFFSET)) % nm(M5_PITCH) == 0
 
 
 def place_on_track(x, width, orient, direction):
@@ -112,11 +114,8 @@ def place_on_track(x, width, orient, direction):
     return x
 
 
-def snap_up(value, grid, accept):
-    steps = math.ceil(nm(value) / nm(grid))
-    while not accept(round(steps * grid, 3)):
-        steps += 1
-    return round(steps * grid, 3)
+def snap_up(value, grid):
+    return round(math.ceil(nm(value) / nm(grid)) * grid, 3)
 
 
 def natural_key(name):
@@ -150,12 +149,18 @@ def build_wing(origin, direction, level1, level2, size1, size2, bottom):
             half = len(banks) // 2
             columns = [banks[:half], banks[half:]]
 
+        # Pairs stand back to back. A sliver between them under the obstruction
+        # spacing breaks M1 to M3, so they either abut or keep BACK_GAP apart.
         if direction > 0:
             left_x = place_on_track(cursor, width, "MY", +1)
+            if slots and 0 < nm(left_x) - nm(cursor) < nm(BACK_GAP):
+                left_x = place_on_track(round(cursor + BACK_GAP, 3), width, "MY", +1)
             right_x = place_on_track(round(left_x + width + CHANNEL, 3), width, "R0", +1)
             cursor = round(right_x + width, 3)
         else:
             right_x = place_on_track(round(cursor - width, 3), width, "R0", -1)
+            if slots and 0 < nm(cursor) - nm(right_x + width) < nm(BACK_GAP):
+                right_x = place_on_track(round(cursor - BACK_GAP - width, 3), width, "R0", -1)
             left_x = place_on_track(round(right_x - CHANNEL - width, 3), width, "MY", -1)
             cursor = left_x
 
@@ -191,12 +196,11 @@ def plan(instances, areas, sizes):
     core_area = (cell_area + macro_area) / UTILIZATION
     height = round(math.ceil(math.sqrt(core_area / ASPECT) / ROW_HEIGHT) * ROW_HEIGHT, 3)
 
-    # The outer macros stand flush with the core edges, so both edges are moved
-    # along the site grid until the macro pins there fall on an M5 track.
-    width1 = sizes[LEVEL1_MACRO][0]
+    # The outer macros stand flush with the core edges, less the few nanometres
+    # that bring their pin columns onto an M5 track.
     bottom = CORE_MARGIN
-    west = snap_up(CORE_MARGIN, SITE_WIDTH, lambda x: pin_on_track(x, width1, "MY"))
-    width = snap_up(ASPECT * height, SITE_WIDTH, lambda w: pin_on_track(west + w - width1, width1, "R0"))
+    west = snap_up(CORE_MARGIN, SITE_WIDTH)
+    width = snap_up(ASPECT * height, SITE_WIDTH)
     east = round(west + width, 3)
     west_slots, west_end = build_wing(west, +1, level1[:len(level1) // 2], level2[:len(level2) // 2],
                                       sizes[LEVEL1_MACRO], sizes[LEVEL2_MACRO], bottom)
