@@ -1,6 +1,6 @@
 # ==============================================================================
 # pnr.mk
-# Floorplan and placement with laypnr in the ORFS make flow
+# Layout stages with laypnr in the ORFS make flow
 # ==============================================================================
 
 FLOW_HOME     ?= /opt/orfs/flow
@@ -42,12 +42,32 @@ PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
 PNR_FLOOR_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,config.mk pins.tcl macro_place.tcl \
   tapcell.tcl pdn.tcl scan_insert.tcl)
 PNR_PLACE_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
+PNR_CTS_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,cts_setup.tcl cts_repair.tcl tree_constraints.tcl) $(PNR_SDC)
+PNR_GRT_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_repair.tcl tree_constraints.tcl)
+PNR_ROUTE_SCRIPTS = $(PNR_ROOT)/tools/route_eco.tcl
 
-.PHONY: floorplan place pin_order clean_pnr
+# Skew is bounded well inside the port-register window of 62.5 ps around the
+# mean arrival, since laypnr's tree builder otherwise spends skew on setup.
+PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
+
+# The flow's own steps run unconditionally, since this file decides which
+# stage is out of date.
+PNR_STEP = $(PNR_FLOW) POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/route_eco.tcl \
+  CTS_ARGS="$(PNR_CTS_ARGS)"
+
+.PHONY: floorplan place cts grt route final pin_order clean_pnr
 
 floorplan: $(PNR_DIR)/bpe_floorplan.def
 
 place: $(PNR_DIR)/bpe_place.def
+
+cts: $(PNR_DIR)/bpe_cts.odb
+
+grt: $(PNR_DIR)/bpe_grt.odb
+
+route: $(PNR_DIR)/bpe_route.odb
+
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
 
 # ------------------------------------------------------------------------------
 # Outline and macro row
@@ -104,6 +124,56 @@ $(PNR_DIR)/bpe_place.def: $(PNR_DIR)/bpe_floorplan.def $(PNR_PLACE_SCRIPTS) \
 	mv $(PNR_DIR)/bpe_3_place.def $@
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Stage 4_1 builds the tree, and its hook reads the constraints again and
+# repairs setup and hold at both corners.
+$(PNR_DIR)/bpe_cts.odb: $(PNR_DIR)/bpe_place.def $(PNR_CTS_SCRIPTS)
+	rm -f $(PNR_RESULTS)/4_* $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_*
+	$(PNR_STEP) do-cts
+	cp $(PNR_RESULTS)/4_cts.odb $@
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(PNR_DIR)/bpe_cts.def \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_def.tcl RUN_LOG_NAME_STEM=export_cts
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+$(PNR_DIR)/bpe_grt.odb: $(PNR_DIR)/bpe_cts.odb $(PNR_GRT_SCRIPTS)
+	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_*
+	$(PNR_STEP) do-grt
+	cp $(PNR_RESULTS)/5_1_grt.odb $@
+	LAYOUT_ODB=$@ LAYOUT_DEF=$(PNR_DIR)/bpe_grt.def \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/export_def.tcl RUN_LOG_NAME_STEM=export_grt
+
+# ------------------------------------------------------------------------------
+# Detailed route and routed ECO
+# ------------------------------------------------------------------------------
+# The ECO hook runs on the routed database inside stage 5_2 and keeps a copy
+# of the database from before it.
+$(PNR_DIR)/bpe_route.odb: $(PNR_DIR)/bpe_grt.odb $(PNR_ROUTE_SCRIPTS)
+	rm -f $(PNR_RESULTS)/5_2_* $(PNR_RESULTS)/5_3_* $(PNR_RESULTS)/5_route* $(PNR_RESULTS)/6_*
+	$(PNR_STEP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(PNR_RESULTS)/5_route.odb $@
+
+# ------------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ------------------------------------------------------------------------------
+# The final report writes 6_final.def before it extracts parasitics, so the
+# DEF keeps the router's patches.
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.gds &: $(PNR_DIR)/bpe_route.odb \
+    $(PNR_ROOT)/flow/layer_rc.tcl $(PNR_ROOT)/flow/layout_image.tcl
+	rm -f $(PNR_RESULTS)/6_*
+	$(PNR_STEP) do-finish
+	$(PNR_STEP) do-gds
+	cp $(PNR_RESULTS)/6_final.odb $(PNR_DIR)/bpe_final.odb
+	cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final.def
+	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final.v
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final.gds
+	LAYOUT_DEF=$(PNR_DIR)/final.def IMAGE_FILE=$(PNR_REPORTS)/route.png QT_QPA_PLATFORM=offscreen \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=route_image \
+	  OPENROAD_EXE=$$(command -v $(OPENROAD))
+
+# ------------------------------------------------------------------------------
 # Pin order for hand-off
 # ------------------------------------------------------------------------------
 pin_order: $(PNR_DIR)/bpe_floorplan.def
@@ -111,3 +181,11 @@ pin_order: $(PNR_DIR)/bpe_floorplan.def
 
 clean_pnr:
 	rm -rf $(PNR_DIR)
+
+# ------------------------------------------------------------------------------
+# Stage summaries
+# ------------------------------------------------------------------------------
+# make -f tools/pnr.mk report_4_cts, report_5_1_grt or report_6_final
+report_%:
+	REPORT_STAGE=$* REPORT_DIR=$(PNR_REPORTS) \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=report_$*

@@ -1,0 +1,26 @@
+# ==============================================================================
+# route_eco.tcl
+# Routed-database ECO for the last timing misses
+# ==============================================================================
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+
+source $::env(FLOW_SCRIPTS)/tree_constraints.tcl
+
+# scan_en stays live during the repair, so that the slew of its tree is
+# propagated from the port as sign-off propagates it.
+unset_case_analysis [get_ports scan_en]
+
+# Setup, hold, slew and capacitance on extracted wires. Each round is routed
+# and extracted again, and undone when it loses.
+repair_routed_timing -rounds 2 -hold_margin 2 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_check_types -max_slew -max_capacitance -violators
