@@ -19,3 +19,7 @@ route_layer_adjust,2026-12-20,09eed28-dirty,grt,30.4,0,7.1,151,,,12306,global-ro
 route_scan_enable,2026-12-20,09eed28-dirty,grt,40.2,0,7.0,174,,,12282,scan_en tree released from dont_touch before global route; 113 slew faults to 0; kept
 route_grt_repair,2026-12-20,09eed28-dirty,grt,103.0,0,8.1,72,,,12264,M4 10% and M5 to M7 5%; repair_design after the last repair at global route; routed from here
 bench_mutants,2026-12-20,06f2904-dirty,bench,,,,,,,,new cases and run lanes; default draw 27 of 30 and 19 of 20 caught (26 and 18 before); survivors 4 20 22 90 left with reasons
+route_macro_pins,2026-12-20,09eed28-dirty,route,,,,72,1332,,,first detailed route; M5 track on the inner side of the R0 pin columns; 1300 markers at the level-1 pins; route did not close
+route_back_gap,2026-12-20,f7e8e0d-dirty,final,78.5,0,7.4,166,12,,12343,pins on the outer M5 track; 12 markers between pairs 8 nm apart; sign-off slack and clocks pass; 3681 slew faults on the scan_en tree
+route_scan_live,2026-12-20,f7e8e0d-dirty,final,6.8,0,6.8,494,0,55042,12351,pairs 54 nm apart; case on scan_en lifted in the repairs; sign-off slack and clocks pass; 3 slew faults on one level-2 tie net; tree built without the skew bound
+route_gates,2026-12-20,f7e8e0d-dirty,final,35.0,0,7.2,384,0,56580,12476,every clock gate upsized before the tree; skew bound 50 ps; sign-off slack passes; 4 slew faults on two level-2 tie nets; the layout in build/pnr
