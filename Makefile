@@ -16,8 +16,8 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_CONFIG := signoff/bpe.toml
 STAMPS         := build/stamps
 
-.PHONY: all netlist layout placed-netlist place-checks eqcheck-placed model-test \
-        early signoff-ci ci signoff picture
+.PHONY: all netlist layout routed placed-netlist place-checks eqcheck-placed \
+        eqcheck-final model-test early signoff-ci ci signoff picture
 
 all: layout
 
@@ -38,6 +38,13 @@ layout: netlist
 	python3 scripts/if_changed.py $(STAMPS)/layout build/pnr/bpe_place.def $(LAYOUT_INPUTS) -- \
 	  $(MAKE) --no-print-directory -B -f tools/pnr.mk place
 
+# Clock tree, routing, the routed ECO and the final database and GDS
+ROUTED_INPUTS := build/pnr/bpe_place.def $(LAYOUT_INPUTS) tools/route_eco.tcl
+
+routed: layout
+	python3 scripts/if_changed.py $(STAMPS)/routed build/pnr/final.def $(ROUTED_INPUTS) -- \
+	  $(MAKE) --no-print-directory -f tools/pnr.mk final
+
 # ------------------------------------------------------------------------------
 # Placed netlist and its checks
 # ------------------------------------------------------------------------------
@@ -55,9 +62,12 @@ place-checks: layout
 eqcheck-placed: placed-netlist
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/pnr/bpe_place.v
 
-# The README's picture, reduced from the flow's image of the placed layout
-picture: layout
-	convert build/pnr/reports/place.png -resize 900x -strip -colors 64 PNG8:doc/images/bpe_place.png
+eqcheck-final: routed
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/pnr/final.v
+
+# The README's picture, reduced from the flow's image of the routed layout
+picture: routed
+	convert build/pnr/reports/route.png -resize 900x -strip -colors 64 PNG8:doc/images/bpe_route.png
 
 # ==============================================================================
 # Tests and sign-off
@@ -77,5 +87,11 @@ signoff-ci:
 ci:
 	bash .ci/run
 
-signoff: layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# The whole sign-off, then the project's own scripts on the routed layout
+signoff: routed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	for target in scan-shift reset-check check-derates check-slvt check-utilization clock-report; do \
+	  $(MAKE) --no-print-directory $$target VERIFY_NETLIST=build/pnr/final.v REPORT_DEF=build/pnr/final.def \
+	    || status=1; \
+	done; \
+	exit $$status

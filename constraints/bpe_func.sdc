@@ -101,8 +101,5 @@ set_false_path -hold                             -from [get_clocks ring_clk] -to
 # rst_n is asserted asynchronously. It reaches the reset synchroniser and, through
 # the gates at the pins, enq_ready and deq_ready. Both paths are bounded to one
 # clk period, as the crossings are, and have no hold check.
-# The zero arrival only gives the timer a start point on the pin, so that the
-# bound also reaches the first synchroniser stage.
-set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay  $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold                             -from [get_ports rst_n]

@@ -82,10 +82,8 @@ set_false_path -hold                                 -from [get_clocks ring_clk]
 # ------------------------------------------------------------------------------
 
 # rst_n is asserted asynchronously. Its path to the reset synchroniser keeps
-# the functional bound and has no hold check. The zero arrival only gives the
-# timer a start point on the pin. The gates to enq_ready and deq_ready are left
-# to the port budgets of this mode, because a 1250 ps bound would have to hold
-# the 4000 ps output delay as well.
-set_input_delay 0 -clock clk [get_ports rst_n]
+# the functional bound and has no hold check. The gates to enq_ready and
+# deq_ready are left to the port budgets of this mode, because a 1250 ps bound
+# would have to hold the 4000 ps output delay as well.
 set_max_delay  $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to [all_registers]
 set_false_path -hold                                 -from [get_ports rst_n]

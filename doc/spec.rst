@@ -427,6 +427,13 @@ width is 5 x 66.9 = 334.5 um, so the core is about 335 um by 67 um (estimate),
 or 248 rows of 0.27 um. The floorplan script computes the outline from the
 synthesized netlist until RTL freeze, when the outline is fixed.
 
+From the synthesized netlist of 26,300 cells, whose scan flip-flops and cells
+take 4,456 um2, and the macros' 5,311 um2, the floorplan script gives a core
+of 313.2 by 62.6 um (232 rows) and a die of 317.5 by 67.0 um, at 50.4%
+utilization with taps (run record of the placed-design checks, and the first
+routing record). RTL freeze has not been declared, so this outline is not yet
+fixed.
+
 6.3 Macro row
 -------------
 
@@ -477,6 +484,10 @@ Band north of the macros 335 x 33.4     Bank address registers above their banks
 West end of the band                    Ring hop and ring-domain registers, with a buffered path to the east
                                         ring output
 ======================== ============== ======================================================================
+
+Cells keep 1 um from the macros, the same as the rows. The flow's default of
+10 um took 20 um from the centre gap, packed it to 80% and overflowed global
+routing at the gap edges (run record of the routing congestion).
 
 After the macros and the ten channels (1,680 um2), 15,454 um2 remain for
 5,880 um2 of standard cells, a density of 38% at the start (estimate). Growth

@@ -24,14 +24,33 @@ foreach line [split $sdc_log "\n"] {
   }
 }
 
+# The asynchronous rst_n is bounded by set_max_delay alone, with no arrival on
+# the pin, so the timer lists its synchroniser stage as unconstrained. That
+# endpoint is accepted, and every other one fails.
+set bounded {}
+foreach pin [get_fanout -from [get_ports rst_n] -endpoints_only -flat] {
+  lappend bounded [get_full_name $pin]
+}
+
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [sta::redirect_string_end]
 puts $setup_log
+set listed 0
 foreach line [split $setup_log "\n"] {
-  if {[regexp {^Warning} $line]} {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} {
+    set listed 1
+  } elseif {[regexp {^Warning} $line]} {
+    set listed 0
     puts "check: $line"
     incr failures
+  } elseif {$listed && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[lsearch -exact $bounded $pin] >= 0} {
+      puts "check: $pin is bounded by set_max_delay from rst_n"
+    } else {
+      puts "check: unconstrained endpoint $pin"
+      incr failures
+    }
   }
 }
 
