@@ -100,3 +100,11 @@ min    = 2000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 11
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze from 50% starting utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 21086                    # die 316.170 x 66.690 um, core 311.850 x 62.370 um
