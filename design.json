@@ -86,7 +86,7 @@
   },
   "goal": {
     "figure": "logic_cells",
-    "claimed": 26425
+    "claimed": 24561
   },
   "lineage": {
     "kind": "own",

@@ -399,7 +399,8 @@ first estimate.
 The frozen netlist of commit 95f31ec has 24,742 synthesized cells, 24,730 of
 them logic cells. After the one later RTL change (commit d1bfca5) the netlist
 has 24,573 cells, 24,561 of them logic cells, and 54,458 standard cells are
-placed and routed (run record of the fourth whole sign-off).
+placed and routed (run record of the fourth whole sign-off). The design's
+claimed size for sign-off is that measured count of 24,561 logic cells.
 
 6. Floorplan
 ============
