@@ -10,6 +10,7 @@ include tools/pnr.mk
 include tools/views.mk
 include tools/sim.mk
 include tools/verify.mk
+include tools/triage.mk
 include flow/reports.mk
 
 SIGNOFF        ?= signoff
