@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(FLOW_SCRIPTS)/tree_constraints.tcl
+source $::env(FLOW_SCRIPTS)/trunk_padding.tcl
 
 # ------------------------------------------------------------------------------
 # Clock gate feed buffers

@@ -4,6 +4,11 @@
 # ==============================================================================
 
 source $::env(FLOW_SCRIPTS)/tree_constraints.tcl
+source $::env(FLOW_SCRIPTS)/trunk_padding.tcl
+
+# The trunk nets get the clock layers as their own routing range. The setting
+# is particular to the place-and-route tool, so its make include names the file.
+source $::env(TRUNK_ROUTING_TCL)
 
 # ------------------------------------------------------------------------------
 # Layer capacity
