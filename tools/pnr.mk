@@ -42,9 +42,12 @@ PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
 PNR_FLOOR_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,config.mk pins.tcl macro_place.tcl \
   tapcell.tcl pdn.tcl scan_insert.tcl)
 PNR_PLACE_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
-PNR_CTS_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,cts_setup.tcl cts_repair.tcl tree_constraints.tcl) $(PNR_SDC)
-PNR_GRT_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_repair.tcl tree_constraints.tcl)
+PNR_CTS_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,cts_setup.tcl cts_repair.tcl tree_constraints.tcl clock_trunk.tcl trunk_padding.tcl) $(PNR_SDC)
+PNR_GRT_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_repair.tcl tree_constraints.tcl clock_trunk.tcl trunk_padding.tcl) \
+                    $(PNR_ROOT)/tools/trunk_routing.tcl
 PNR_ROUTE_SCRIPTS = $(PNR_ROOT)/tools/route_eco.tcl $(PNR_ROOT)/flow/clock_reroute.tcl \
+                    $(PNR_ROOT)/flow/clock_trunk.tcl $(PNR_ROOT)/flow/trunk_padding.tcl \
+                    $(PNR_ROOT)/tools/trunk_routing.tcl \
                     $(PNR_ROOT)/scripts/clock_report.py
 
 # Skew is bounded well inside the port-register window of 62.5 ps around the
@@ -54,6 +57,7 @@ PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
 # The flow's own steps run unconditionally, since this file decides which
 # stage is out of date.
 PNR_STEP = $(PNR_FLOW) POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/route_eco.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl TRUNK_ROUTING_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl \
   CTS_ARGS="$(PNR_CTS_ARGS)"
 
 .PHONY: floorplan place cts grt route final pin_order clean_pnr

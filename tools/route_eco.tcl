@@ -6,6 +6,8 @@
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
 source $::env(FLOW_SCRIPTS)/tree_constraints.tcl
+source $::env(FLOW_SCRIPTS)/trunk_padding.tcl
+source $::env(TRUNK_ROUTING_TCL)
 
 # scan_en stays live during the repair, so that the slew of its tree is
 # propagated from the port as sign-off propagates it.
