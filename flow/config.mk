@@ -82,7 +82,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/bpe_func.sdc
 export FLOW_SCRIPTS           = $(FLOW_DIR)
 
-export SETUP_SLACK_MARGIN     = 0
+# The repairs after the tree stop at 50 ps of setup slack, not at zero. With
+# no margin the routed worst slack was wherever the last repair happened to
+# stop, on the 28-bit update adders (+133.6 and +30.3 ps on two placements
+# of nearly the same netlist).
+export SETUP_SLACK_MARGIN     = 50
 export HOLD_SLACK_MARGIN      = 5
 
 # ------------------------------------------------------------------------------

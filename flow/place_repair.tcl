@@ -77,7 +77,9 @@ detailed_placement
 repair_design
 
 # Setup only. Hold waits for the clock tree, since clocks are still ideal.
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+# The margin covers the 16 to 57 ps that the update loops lose to the built
+# tree, so that their adder carries are rebuilt here and not buffered later.
+repair_timing -setup -setup_margin 60 -repair_tns $::env(TNS_END_PERCENT)
 
 detailed_placement
 check_placement
