@@ -40,4 +40,10 @@ report_worst_slack -min
 # Timing model
 # ------------------------------------------------------------------------------
 
+# The model takes derates into its setup, hold, pulse-width and period checks
+# only, never into its clock-to-output, combinational or clock tree arcs. Every
+# arc is therefore written without them, and the chip applies the block's
+# factors.
+unset_timing_derate
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS_LIB)
