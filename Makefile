@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/bpe.toml
 STAMPS         := build/stamps
 
 .PHONY: all netlist layout routed placed-netlist place-checks equiv-placed \
-        equiv-final model-test early signoff-ci ci signoff picture views
+        equiv-final model-test early signoff-ci ci signoff picture views handoff
 
 all: layout
 
@@ -51,6 +51,11 @@ routed: layout
 # GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration, in build/views/
 views: routed
 	$(MAKE) --no-print-directory view-files
+
+# The hand-off set for chip integration, in build/handoff/. Its constraints are
+# checked against the report of a sign-off run on the same layout.
+handoff: routed
+	$(MAKE) --no-print-directory handoff-files
 
 # ------------------------------------------------------------------------------
 # Placed netlist and its checks
