@@ -32,3 +32,8 @@ signoff_clean,2026-12-20,c78eca2,signoff,133.6,0,8.6,0,0,54571,7025.9,whole sign
 bench_mutants_frozen,2026-12-20,5c4b764-dirty,bench,,,,,,,,mutant draws default and seeds 1 to 3 on the frozen RTL; new cases in pseudo and ecc catch 90 (default) 0 2 110 (seed 1) 4 7 (seed 2) 109 (seed 3); left 4 21 23 (default) and 0 2 5 (seed 3) with reasons; ready held one cycle after an issued readback found
 bench_ready_hold,2026-12-20,d1bfca5-dirty,bench,,,,,,,,urgent-cycle case in pseudo: 7 rounds of 74 pairs with the slot at the urgent edge; frozen RTL (90aa69e) fails at clk edge 29763; d1bfca5 passes every run; lock design bench coverage mutants pass (27 of 30 and 20 of 20)
 signoff_clean_ready,2026-12-20,d1bfca5,signoff,30.3,0,7.5,0,0,54458,7055.9,whole sign-off from a clean checkout after the ready-hold change: SIGNOFF PASS; clock_report fails on 1.4 um of one trunk net at a pin; figures recorded
+route_trunk_padding,2026-12-20,10a2505-dirty,final,49.0,0,7.7,,,,,clock tree cells padded 4 sites west and 2 east after the tree; d1bfca5 piece gone; 3.7 um of a gate-to-buffer net on M4 off its M6 guide; flow estimate
+route_trunk_layers,2026-12-20,10a2505-dirty,final,22.6,0,8.9,,0,,,padding and trunk nets held to M5-M7 (548 nets); no trunk below M5; sign-off slack and electrical groups
+route_repair_margin,2026-12-20,10a2505-dirty,final,117.9,0,7.0,,0,52145,,trunk fixes and setup repair margins 60 ps at placement and 50 ps after the tree; sign-off slack and electrical groups
+route_margin_c78eca2,2026-12-20,c78eca2-dirty,final,134.5,0,7.5,,0,,,frozen netlist with the f0423ea flow at 4 threads; no trunk below M5; one level-2 tie pin at 70.9 ps slew
+signoff_clean_margins,2026-12-20,f0423ea,signoff,117.9,0,7.0,0,0,52145,6843.5,whole sign-off from a clean checkout: SIGNOFF PASS; every project script passes; clock report 13 of 13

@@ -23,10 +23,14 @@ foreach input [list $layout $spef $sdc /opt/signoff/sdc.tcl] {
 # ------------------------------------------------------------------------------
 # RVT comes first so that it sets the units, and the macro views last. The
 # macros have a typical view only, which both corners read.
+# The clock gates are read as sign-off reads them, so that shift mode times
+# the registers behind them.
+source [file join [file dirname [info script]] .. flow views corner_libraries.tcl]
 set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 foreach vt {RVT LVT SLVT} {
   dict for {group release} $releases {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
+    read_library_free_gates [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*] \
+      $out.liberty
   }
 }
 foreach macro $macros {

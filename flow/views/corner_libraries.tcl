@@ -13,46 +13,50 @@ proc read_corner_libraries {corner folder} {
     fast    {FAST_LIB_FILES}
     typical {TC_NLDM_LIB_FILES ADDITIONAL_LIBS}
   }
-  file mkdir $folder
   foreach list [dict get $library_lists $corner] {
     foreach library $::env($list) {
-      set file [open $library]
-      if {[file extension $library] eq ".gz"} {
-        zlib push gunzip $file
-      }
-      set text [read $file]
-      close $file
-      if {[string first clock_gate_out_pin $text] < 0} {
-        read_liberty $library
-        continue
-      }
-
-      set lines {}
-      set dropped 0
-      set pin ""
-      set group ""
-      foreach line [split $text "\n"] {
-        if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
-          set pin $name
-        } elseif {[regexp {^\s*(timing|internal_power)\s*\(} $line -> name]} {
-          set group $name
-        } elseif {$pin eq "GCLK" && $group eq "timing"
-                  && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
-          incr dropped
-          continue
-        }
-        lappend lines $line
-      }
-      if {!$dropped} {
-        error "$library has clock gates but no enabled CLK to GCLK arc"
-      }
-      set copy [file join $folder [file rootname [file tail [string map {.gz {}} $library]]].lib]
-      set file [open $copy.[pid] w]
-      puts -nonewline $file [join $lines "\n"]
-      close $file
-      file rename -force $copy.[pid] $copy
-      puts "libraries: $dropped clock gate conditions removed in [file tail $copy]"
-      read_liberty $copy
+      read_library_free_gates $library $folder
     }
   }
+}
+
+proc read_library_free_gates {library folder} {
+  set file [open $library]
+  if {[file extension $library] eq ".gz"} {
+    zlib push gunzip $file
+  }
+  set text [read $file]
+  close $file
+  if {[string first clock_gate_out_pin $text] < 0} {
+    read_liberty $library
+    return
+  }
+
+  set lines {}
+  set dropped 0
+  set pin ""
+  set group ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*(timing|internal_power)\s*\(} $line -> name]} {
+      set group $name
+    } elseif {$pin eq "GCLK" && $group eq "timing"
+              && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$} $line]} {
+      incr dropped
+      continue
+    }
+    lappend lines $line
+  }
+  if {!$dropped} {
+    error "$library has clock gates but no enabled CLK to GCLK arc"
+  }
+  file mkdir $folder
+  set copy [file join $folder [file rootname [file tail [string map {.gz {}} $library]]].lib]
+  set file [open $copy.[pid] w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  file rename -force $copy.[pid] $copy
+  puts "libraries: $dropped clock gate conditions removed in [file tail $copy]"
+  read_liberty $copy
 }
