@@ -11,8 +11,8 @@ BPE integration notes
 ======================
 
 The switch carries 16 engines, one for each 400 Gb/s egress slice. Each engine
-is a hardened strip of about 335 um by 67 um of core (BPE design specification,
-section 6.2) that lies between its slice's queue manager to the south and its
+is a hardened strip with a die of 316.170 um by 66.690 um and a core of
+311.850 um by 62.370 um (BPE design specification, section 6.2) that lies between its slice's queue manager to the south and its
 dequeue scheduler to the north. The register ring runs through the 16 engines
 from west to east. The block uses M1 to M7 for signals and M8 and M9 for its
 power grid, so no chip signal can pass over it.
@@ -65,6 +65,19 @@ The ``clk`` tree inside the block has at most 350 ps of insertion delay and
 80 ps of skew. The port budgets count from the mean arrival of the clock at the
 block's registers, not from the clock pin. A boundary path at the chip
 therefore includes the block's insertion delay, which the Liberty views carry.
+The measured arrivals of the routed block are given in the following table
+(fifth whole sign-off, commit f0423ea, with the long-life derates).
+
+============ ====== ============= ============= ==========
+Clock        Corner Mean (ps)     Latest (ps)   Skew (ps)
+============ ====== ============= ============= ==========
+``clk``      SS     320.7         340.1         48.6
+``clk``      FF     173.5         187.6         32.2
+``ring_clk`` SS     193.4         198.9         19.4
+``ring_clk`` FF     106.5         108.7         10.3
+============ ====== ============= ============= ==========
+
+The latest arrival and the skew include the macro clock pins.
 
 4. Event links and update bus
 =============================
@@ -196,9 +209,9 @@ and chain 8 the ``ring_clk`` flip-flops. The modes are the following:
 A capture cycle pulses one domain's clock only, because the paths between the
 domains are timed as bounded crossings and not for capture. The scan flip-flops
 have an inverting scan output, so a chain can invert the data that it shifts.
-The chain order and the inversions are read from the routed netlist. With about
-7,000 flip-flops (estimate), a ``clk`` chain holds about 800 of them and shifts
-in about 8 us.
+The chain order and the inversions are read from the routed netlist. The
+routed block has 6,378 flip-flops. Chains 0 to 7 hold 752 or 753 of them each
+and shift in about 7.5 us at 100 MHz, and chain 8 holds 358.
 
 8. Power
 ========
@@ -212,7 +225,11 @@ The block's static drop is judged against 2% of the supply per rail, fed at
 its M9 pins. The chip's drop from the bumps to those pins adds to it, and the
 sharing of one budget between the two levels is given in the BPE design
 specification, section 7.3. The power that the grid is sized for, including the
-stated macro power, is given in section 7.2 of that document.
+stated macro power, is given in section 7.2 of that document. The routed block
+draws 57.2 mW in the sustained workload run, 46.3 mW of it in the macros, and
+its worst static drop is 0.85% of the supply (fifth whole sign-off, commit
+f0423ea). The macro power rests on their typical views and the stated figures,
+so it is an estimate.
 
 9. Hand-off views
 =================

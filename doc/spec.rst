@@ -615,8 +615,18 @@ it does a net to flip-flops. Each clock gate is therefore fed by a small buffer
 of its own, placed beside it before the tree is built, so that every tree net
 above a gate drives buffers alone and stays on M5 to M7, and the hookup from
 the feed buffer to its gate is the only clock net above a gated subtree that
-lies below M5. A trunk net that the detailed router still takes below M5 is
-routed again, alone and if need be with a new global route, in the routed ECO.
+lies below M5.
+
+Every input of a trunk net must climb to M5 within 1 um. The buffers have their
+input pin on their west edge, and in the dense level-3 file the pins and stubs
+of abutting cells took the tracks over it. Every buffer, inverter and gate of
+the tree therefore keeps 4 free sites on its west side and 2 on its east side
+at each legalisation after the tree is built. Every trunk net is also given M5
+to M7 as its own routing range for global routing, detailed routing and the
+routed ECO, because the detailed router otherwise left the clock-layer guides
+of short trunk nets for M4. A trunk net that the router still takes below M5
+is routed again, alone and if need be with a new global route, in the routed
+ECO.
 
 Each macro's ``rclk`` and ``wclk`` come from a clock gate each. A macro clock
 pin presents 25 fF, and an ICGx1 holds a 40 ps transition at SS only up to
@@ -774,7 +784,11 @@ crossbar to the macro write port
 =============================================== ==================================== =========
 
 The 1,055 ps of the update loops is about 965 ps of Liberty delay before the
-derate.
+derate. The setup repairs of the flow keep 60 ps of this in hand at placement,
+where the clocks are still ideal, and 50 ps after the tree is built. The update
+loops lose 16 to 57 ps to the built tree, and with no margin the 28-bit adders
+kept whichever carry structure the last repair had reached, which moved the
+worst slack by 100 ps between two placements (closure run record).
 
 10. Status of figures
 =====================
