@@ -231,78 +231,169 @@ its worst static drop is 0.85% of the supply (fifth whole sign-off, commit
 f0423ea). The macro power rests on their typical views and the stated figures,
 so it is an estimate.
 
-9. Hand-off views
-=================
+9. Hand-off set
+===============
 
-``make views`` writes the hand-off views of the routed block into
-``build/views/``. Every view is made from the routed database or from the files
-that the flow writes with it, and the block's own constraints. The
-place-and-route tool writes the abstract, the parasitics and the timing models
-(Tool notes, section 3.5), and OpenROAD then reads each of them back. A view is
-written again only when the content of its inputs changes, and the target fails
-when a step or a read-back check fails.
+9.1 Files
+---------
 
-The views, how each is made, its corner and its read-back check are given in
-the following table.
+``make handoff`` gathers the hand-off set of the routed block into
+``build/handoff/``. It first needs a sign-off run on the same layout, because
+the stand-alone constraints are checked against that run's report. Every file
+is made from the routed database, the routed DEF or the block's own
+constraints, and a step is done again only when the content of its inputs
+changes. The target fails when a step or a check fails. ``bpe_handoff.sha256``
+lists the checksum of every file of the set.
 
-======================= ================================================ ==================== ================================================
-File                    Made by                                          Corner               Read-back check
-======================= ================================================ ==================== ================================================
-``bpe.gds``             Copy of the final GDS, with the kit's cells      All                  None of its own. Sign-off's DRC and LVS read
-                        merged                                                                the same file.
-``bpe.v``               Copy of the final netlist, with the scan chains  All                  None of its own. ``make equiv-final`` checks
-                        stitched                                                              the same file.
-``bpe.lef``             ``write_abstract_lef -bloat_occupied_layers``    All                  545 signal pins, ``VDD`` and ``VSS`` on M9
-                                                                                              alone, obstructions on M1 to M9, outline
-                                                                                              316.17 x 66.69 um
-``bpe_slow.lib``        ``write_timing_model``, with the SS libraries    SS, 0.63 V, 100 C    Same pins as the LEF. Clock to ``deq_ready``,
-                        alone loaded                                                          and setup and hold at ``deq_flag``, timed
-                                                                                              through a small top that holds the block
-``bpe_typical.lib``     As above, with the TT libraries                  TT, 0.70 V, 25 C     As above
-``bpe_fast.lib``        As above, with the FF libraries                  FF, 0.77 V, 0 C      As above
-``bpe_SS.spef``,        ``extract_parasitics`` with the kit's extraction SS, TT, FF           Net count equal to the routed signal nets of
-``bpe_TT.spef``,        rules                                                                 the DEF. Every driver with a load is annotated.
-``bpe_FF.spef``
-``bpe_func.sdc``,       Copies of the committed constraints              ``func``, ``shift``  None of their own. Sign-off's timing reads the
-``bpe_shift.sdc``,                                                                            same files.
-``long_life.tcl``
-======================= ================================================ ==================== ================================================
+The files, how each is made and how each is checked are given in the following
+table.
 
-The GDS has no layout for the fakeregfile macros, which stand as empty cells
-of their LEF size, so their layout is supplied at chip assembly. The abstract
-closes every layer that the block uses over the whole outline, so no chip
-signal passes over it, and the supply pins are the 15 ``VDD`` and 15 ``VSS``
-straps on M9. It also closes the cells' Vt implant layers and carries no
-antenna data.
+=========================== ================================================ ================================================
+File                        Made by                                          Checked by
+=========================== ================================================ ================================================
+``bpe_final.odb``           Copy of the routed database of the flow          Sign-off reads its DEF, written from it
+``bpe.gds``                 The flow's GDS, with the kit's cells merged      Sign-off's DRC and LVS of the same file
+``bpe.v``                   The flow's final netlist, scan chains stitched   ``make equiv-final``, and the constraint check
+``bpe.lef``                 ``write_abstract_lef -bloat_occupied_layers``    Read back: 545 signal pins, ``VDD`` and ``VSS``
+                                                                             on M9 alone, every layer obstructed, outline
+                                                                             316.17 x 66.69 um
+``bpe_SS.spef``,            ``extract_parasitics`` of the routed DEF with    Net count equal to the routed signal nets, every
+``bpe_FF.spef``,            the kit's rules and cut resistances              driver with a load annotated. Equal to the
+``bpe_TT.spef``                                                              sign-off extraction apart from its header
+``bpe_slow.lib``,           ``write_timing_model`` with one corner's         Read back through a small top, and held to the
+``bpe_fast.lib``,           libraries loaded and every derate removed        routed block's port timing at SS and FF
+``bpe_typical.lib``                                                          (section 9.3)
+``bpe_func_SS.sdc`` and the Stand-alone constraints of each mode and corner  Read alone with the netlist and SPEF of their
+five other mode and corner  (section 9.2)                                    corner: worst slack equal to sign-off within 1 ps
+files
+``bpe_pin_order.txt``       Generated from the routed DEF by                 The generator fails on a pin off its edge or
+                            ``scripts/pin_order.py``                         without a place
+``bpe_aging_report.txt``    ``scripts/aging_report.py``                      Sign-off's slack figures, on the same parasitics
+                                                                             (section 9.4)
+=========================== ================================================ ================================================
 
-The kit has one set of extraction rules, so the three SPEF files hold the same
-extraction. They are named by corner so that the chip reads each with its own
-Liberty.
+The GDS has no layout for the fakeregfile macros, which stand as empty cells of
+their LEF size, so their layout is supplied at chip assembly. The abstract
+closes every layer that the block uses over the whole outline, so no chip signal
+passes over it, and the supply pins are the 15 ``VDD`` and 15 ``VSS`` straps on
+M9. It also closes the cells' Vt implant layers and carries no antenna data. The
+kit has one set of extraction rules, so the three SPEF files hold the same
+extraction, named by corner so that the chip reads each with its own Liberty.
 
-Each Liberty view is written in a session that has only its own corner
-loaded, because a view written with several corners loaded can take the slow
-clock-to-output at the fast corner too. The views model the functional mode
-(``scan_en`` held low), and each one is written from a copy of
-``bpe_func.sdc`` without its ``set_driving_cell`` line, because the timing model
-would otherwise count the driver of the clock port into every arc. The setup
-and hold constraints at the inputs include the long-life derates of the block's
-constraints. The clock-to-output, combinational and clock latency arcs do not,
-so the chip's own cell derates, applied to the block, complete them. The
-macros have a typical view only, so every figure of the SS and FF views is an
-estimate.
+9.2 Constraints
+---------------
 
-The constraints are given as the block uses them. ``bpe_func.sdc`` and
-``bpe_shift.sdc`` read ``long_life.tcl`` from their own folder, and the
-integrator must supply the following:
+The constraints of the hand-off set read no file outside it. Each holds the
+clocks, uncertainty, long-life derates and transition limits, case analysis and
+exceptions of the block's own constraints with their comments, and the port
+delays against ``clk`` and ``ring_clk`` with the register that the routed tree
+places at the mean clock arrival written out as the reference pin. That
+register differs between the corners (``u_level4.g_word[12].g_field[0].field_q[16]``
+at SS and ``u_intake.deq_entry[47]`` at FF on the released layout), so
+there is one file for each mode and corner. They are generated by
+``flow/views/write_handoff_sdc.tcl`` in a timer session of their corner, from
+the routed DEF and the block's constraints, and each says so in its header. The
+driver and load of each port (``BUFx2_ASAP7_75t_R`` and 4 fF) stay in them,
+because the check compares them with sign-off. The neighbours' own values
+replace them at the chip.
 
-- The ``at_mean_arrival`` procedure that the sign-off tool provides for SDC files, which
-  places the port delays at the mean clock arrival at the block's registers.
-  Where it is not available, the port delays can be set against ``clk`` and
-  ``ring_clk`` with the block's insertion delay from the Liberty views added.
-- The driver and load of each port as the neighbours give them, in place of the
-  ``BUFx2_ASAP7_75t_R`` driver and 4 fF load (section 2).
-- ``::clock_tree_built`` set to 1 before the files are read, once the block's
-  clock tree is in the timed design.
+``flow/views/check_handoff_sdc.tcl`` reads each file into a fresh timer session
+with ``bpe.v``, the Liberty of its corner and its corner's SPEF, and compares
+the worst setup and hold slack, and the worst setup and hold at the outputs,
+with the figures of the sign-off report. On the released layout all 36 figures
+of the three corners agreed within 0.03 ps. The check was seen to fail on a
+file with one ``scan_out`` output delay raised from 625 to 630 ps, and on a
+report without one of the figures.
 
-A report of the aged slack and of the clock wire length by layer goes with the
-views, together with the team's pin order file.
+In shift mode the kit's clock-gate views carry a condition on their clock arc,
+with which OpenSTA passes no clock edge through a gate while ``scan_en`` holds
+its test enable at 1, and every register behind a gate goes untimed. The
+hand-off scripts, like the sign-off, read copies of those libraries without that
+condition (``flow/views/corner_libraries.tcl``). A chip team that times shift
+mode with the kit's own views must do the same.
+
+9.3 Timing views and derates
+----------------------------
+
+The Liberty views carry no derate on any arc. The timing model of the
+place-and-route tool takes derates into its setup, hold and pulse-width checks
+but never into its clock-to-output, combinational or clock latency arcs, so
+each view is written with every derate removed. The chip applies the block's
+long-life derates, which hold at every corner and are given in the following
+table.
+
+========================== ====== ======
+Delay                      Late   Early
+========================== ====== ======
+Standard cells             1.092  0.95
+Macros (typical view only) 1.144  0.90
+Nets                       1.05   0.95
+========================== ====== ======
+
+Each late cell factor is the OCV derate (5% on cells, 10% on the macros) times
+4% of end-of-life aging. The view is derated as one standard cell, with
+``set_timing_derate -cell_delay`` at 1.092 late and 0.95 early on the block's
+instance. Its clock-to-output arcs then lie within 2.2 ps of the block's own
+figures under its derates, on the pessimistic side. A derate does not change
+the setup and hold requirements of the view's inputs, so the chip adds the
+margins of the following table to them, which are the largest differences
+between the view without derates and the block with them on the released
+layout, rounded up.
+
+====== =========== ========== =========
+Corner Inputs      Setup (ps) Hold (ps)
+====== =========== ========== =========
+SS     Event links 40         37
+SS     Ring        81         28
+FF     Event links 21         19
+FF     Ring        40         14
+====== =========== ========== =========
+
+``make view-timing-check`` times the routed block flat, from ``bpe.v`` and the
+SPEF of its corner, and the view as the single cell of a small top, one corner
+to a session, at SS and FF, with every port delay at zero, no port driver, a
+4 fF load on the outputs and the crossings left out. It compares the setup and
+hold requirement of every event-link and ring input, and the clock-to-output
+delay of ``enq_ready``, ``deq_ready``, every update-bus output and every ring
+output, 2,088 figures a corner, first without derates and then with the
+long-life derates on both sides. A view figure may be at most 2 ps optimistic
+and 15 ps pessimistic. On the released layout the largest error was 6.9 ps
+pessimistic, in the hold requirement at ``deq_qid[9]`` at SS, and the
+largest optimism 0.15 ps. The check was seen to fail on a view whose
+``deq_ready`` delays were raised by 30 ps. No worst port path
+passes a macro, so no figure of the check rests on the macro views, but every
+figure of the SS and FF views of paths through a macro is an estimate. The
+check does not cover the typical view, the shift mode, ``rst_n``, the scan
+ports, the crossings, other input slews or output loads, or the pulse-width,
+period and clock latency arcs.
+
+9.4 Aged slack and clock wire
+-----------------------------
+
+``bpe_aging_report.txt`` (``make view-aging``) gives, for the ``func`` and
+``shift`` modes at SS and FF, the worst setup and hold slack with the long-life
+derates and with the OCV derates alone, so the cost of the aging derate shows.
+It also gives the wire length of ``clk`` and ``ring_clk`` by layer above and
+below the last buffer stage, and the trunk wire below M5 beyond pin access. On
+the released layout the aging derate costs 43.0 ps of setup at SS in
+functional mode (+117.9 ps aged against +160.9 ps fresh) and 1.7 ps of hold,
+and no trunk wire lies below M5 beyond pin access.
+
+10. What the chip provides
+==========================
+
+The block needs the following from the chip:
+
+- One reset source for ``rst_n``, the queue manager's queue state and the
+  dequeue scheduler's node state, with ``clk`` running and ``rst_n`` low for at
+  least three ``clk`` edges (section 6.1).
+- ``clk`` at the south pin and ``ring_clk`` at the west pin, each delivered at
+  the pin, with the insertion delays of section 3 counted into the boundary
+  paths.
+- Neighbours that drive and load the ports no worse than ``BUFx2_ASAP7_75t_R``
+  and 4 fF, or flat timing with the block's netlist and parasitics.
+- Connections to every ``VDD`` and ``VSS`` strap on M9, with the chip's own
+  drop from its bumps to those straps shared with the block's as section 7.3 of
+  the BPE design specification gives.
+- No routing over the block, whose abstract closes M1 to M9.
+- The long-life derates and input margins of section 9.3 applied to the views.
