@@ -133,8 +133,8 @@ T2    Every pair splits on one level-1 bank, and a   Medium   An urgent pseudo-u
       the newer half of each split on lane 1's bank.
 
 T3    A ring reset clears the held command while     Medium   The held command address and data have no  ``+test=reset_ring``, also run at
-      the main domain still samples it (seen at               reset.                                     ``clk`` periods of 4.5 to 8 ns
-      ``clk`` periods of 4.5 ns and above), so a
+      the main domain still samples it (seen at               reset.                                     ``clk`` periods of 4.5, 5 and 8 ns
+      ``clk`` periods of 4.5 ns and above), so a                                                         (first testbench run record)
       wrong register is written.
 
 T4    The scan_en buffers built after the power      Medium   The stitching script connects new cells to The placed-design checks in CI
@@ -158,10 +158,11 @@ T2b   The slot that the hold frees goes to a newer   Medium   The urgency repeat
       hold then waits on split traffic of its bank.           readback sets a new hold.
 
 T2c   Port-enable changes every ring cycle take      Low      None. A command takes about six ring       Not tested
-      every freed slot ahead of an urgent readback.           cycles from write to completion, so
-                                                              announcements arrive at most four per 48
-                                                              clk cycles, and each urgent hold frees a
-                                                              slot within three cycles.
+      every freed slot ahead of an urgent readback.           cycles (estimate) from write to
+                                                              completion, so announcements arrive at
+                                                              most four per 48 clk cycles, and each
+                                                              urgent hold frees a slot within three
+                                                              cycles.
 ===== ============================================== ======== ========================================== ====================================
 
 The review computed a worst wait of 68 cycles for a readback with nothing else

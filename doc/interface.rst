@@ -389,7 +389,9 @@ reads, corrects and rewrites its node's word.
 The scrub rate follows from the free lane-1 slots. With uniformly random queue
 ids on both links every cycle and an interval of 1, about 0.26 scrubs issue per
 cycle, so a walk of the 2,304 words takes about 8,800 cycles (11 us). At an
-interval of 64 the rate is about 0.015 per cycle.
+interval of 64 the rate is about 0.015 per cycle. These rates are estimates
+from the slot count of the BPE design specification, section 3.2, and no run
+has measured them.
 
 7. Resets
 =========

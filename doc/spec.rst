@@ -22,10 +22,10 @@ child's active state changes, and reports each node update to the dequeue
 scheduler on the north side. A register ring on a separate clock reaches the
 control and status registers.
 
-The block is one flat level on the stock ASAP7 kit at 800 MHz, with 26,400
-synthesized logic cells, about 53,000 placed standard cells and 24 SRAM macros
-(section 5), and it is closed
-with the long-life rules of section 9. Ports, event semantics and registers are
+The block is one flat level on the stock ASAP7 kit at 800 MHz, with 24,561
+synthesized logic cells, 52,145 placed standard cells and 24 SRAM macros in the
+fifth whole sign-off (commit f0423ea, section 5), and it is closed with the
+long-life rules of section 9. Ports, event semantics and registers are
 given in the BPE interface specification.
 
 1.2 Node tree and storage
@@ -247,8 +247,8 @@ for one
 the 2,304 level-1 and level-2 nodes therefore takes about
 2,304 x (interval + 4.5) cycles at the uniform load. At an interval of 1,000
 cycles that is 2.3 million cycles (2.9 ms). At an interval of 0 a scrub issues
-about every 3.8 cycles, and a pass takes about 8,700 cycles. At 2.0 events per
-cycle no slot is free and scrub stops.
+about every 3.8 cycles (estimate), and a pass takes about 8,800 cycles. At 2.0
+events per cycle no slot is free and scrub stops.
 
 3.3 Latency
 -----------
@@ -275,7 +275,9 @@ Line printed by the testbench          Run                Goal
 A rate is the number of events accepted in a steady window with both links
 valid in every cycle, times 1,000, over the window's cycles. The latency is the
 largest number of ``clk`` edges, over the run, from the accepting edge to the
-first edge at which the event's level-5 update is sampled on the bus.
+first edge at which the event's level-5 update is sampled on the bus. The fifth
+whole sign-off (commit f0423ea) measured 1,714 events per 1,000 cycles on
+uniform ids, 2,000 on disjoint banks and a latency of 10 cycles.
 
 4. Clocks, resets and modes
 ===========================
@@ -379,8 +381,8 @@ the planned size in this specification is corrected to the measured count, and
 no logic is added or removed to reach it.
 
 The counts of the first synthesis and of a placement at each value are given in
-the following table (first synthesis run record, and the run record of the
-placed-design checks).
+the following table (second netlist of the first synthesis run record, and the
+run record of the placed-design checks).
 
 ====================================== ============ ============
 Figure                                 64 words     32 words
@@ -397,10 +399,12 @@ and setup repair add about 17,000 buffers. It lies 8% above the 49,000 of the
 first estimate.
 
 The frozen netlist of commit 95f31ec has 24,742 synthesized cells, 24,730 of
-them logic cells. After the one later RTL change (commit d1bfca5) the netlist
-has 24,573 cells, 24,561 of them logic cells, and 54,458 standard cells are
-placed and routed (run record of the fourth whole sign-off). The design's
-claimed size for sign-off is that measured count of 24,561 logic cells.
+them logic cells (run record of the third whole sign-off). After the one later
+RTL change (commit d1bfca5) the netlist has 24,573 cells, 24,561 of them logic
+cells, and 54,458 standard cells are placed and routed (run record of the
+fourth whole sign-off). The fifth whole sign-off (commit f0423ea) places and
+routes 52,145 standard cells on the same netlist. The design's claimed size for
+sign-off is that measured count of 24,561 logic cells.
 
 6. Floorplan
 ============
@@ -440,8 +444,10 @@ The RTL was frozen at commit 95f31ec, and the outline was fixed from 50%
 starting utilization of that netlist. Its 24,742 cells, whose scan flip-flops
 and cells take 4,364 um2, and the macros' 5,311 um2 give a core of 311.850 by
 62.370 um (231 rows) and a die of 316.170 by 66.690 um, 21,085 um2, at 49.7%
-utilization before taps. The floorplan script keeps this core for later
-netlists and stops on one that would fill more than 53% of it.
+utilization before taps (floorplan report of the third whole sign-off). The
+netlist of commit d1bfca5 takes 4,365 um2 and also fills 49.7% of that core
+(floorplan report of the fifth whole sign-off). The floorplan script keeps this
+core for later netlists and stops on one that would fill more than 53% of it.
 
 One RTL change followed the freeze, for a failing testbench case: commit
 d1bfca5 lets a pseudo-update that takes a free slot in the cycle in which it
@@ -464,9 +470,13 @@ Wing        8 x 8.36 + 2 x 6.08 + 5 x 5                                        1
 =========== ================================================================== ==========
 
 Two stacked level-2 banks are 2 x 16.8 = 33.6 um tall, the height of a level-1
-bank, so the row is 33.6 um tall and leaves a band of 33.4 um to the north. The
-two wings take 208 um, and the centre gap takes the remaining 335 - 208 = 127
-um. The outermost level-1 banks are flush with the west and east core edges.
+bank, so the row is 33.6 um tall and leaves a band of 62.37 - 33.6 = 28.77 um
+to the north in the fixed core. The two wings take 2 x 104.04 = 208.08 um, and
+the centre gap takes the remaining 311.85 - 208.08 = 103.77 um. In the layout
+the channels are 5.04 um wide and neighbouring macros stand up to 0.08 um
+apart, so the centre gap runs from x = 106.700 to 209.452 um, 102.75 um wide
+(floorplan report of the fifth whole sign-off). The outermost level-1 banks are
+flush with the west and east core edges.
 
 The macros have all signal pins on one edge, on M4. The two macros of a pair
 face their pin edges across a shared channel (MY on the left, R0 on the right),
@@ -480,20 +490,22 @@ input at every corner, about five buffer delays at FF, so the hold buffers of
 each pair sit at the north mouth of its channel.
 
 The level-2 banks lie nearest the centre, because their update follows level 1
-by one stage. The pins of the farthest level-1 bank lie about 160 um from the
-centre, which stages A and R cover. The scripts find every macro and pin by
-query, by level and bank, and no coordinate is typed into a flow setting.
+by one stage. The pins of the farthest level-1 bank lie about 148 um from the
+centre of the fixed outline, which stages A and R cover. The scripts find every
+macro and pin by query, by level and bank, and no coordinate is typed into a
+flow setting.
 
 6.4 Regions
 -----------
 
-The placement regions are given in the following table.
+The placement regions are given in the following table, with the sizes of the
+fixed outline.
 
 ======================== ============== ======================================================================
 Region                   Size (um)      Contents
 ======================== ============== ======================================================================
-Centre gap               127 x 33.6     Event pins, clock entry, skid buffers, intake, issue register
-Band north of the macros 335 x 33.4     Bank address registers above their banks, lane logic, files of levels
+Centre gap               102.8 x 33.6   Event pins, clock entry, skid buffers, intake, issue register
+Band north of the macros 311.9 x 28.8   Bank address registers above their banks, lane logic, files of levels
                                         3 to 5 near the centre, bus registers along the north edge
 West end of the band                    Ring hop and ring-domain registers, with a buffered path to the east
                                         ring output
@@ -503,32 +515,37 @@ Cells keep 1 um from the macros, the same as the rows. The flow's default of
 10 um took 20 um from the centre gap, packed it to 80% and overflowed global
 routing at the gap edges (run record of the routing congestion).
 
-After the macros and the ten channels (1,680 um2), 15,454 um2 remain for
-5,880 um2 of standard cells, a density of 38% at the start (estimate). Growth
-of a quarter from timing repair, hold buffers and the clock tree still leaves it
-under 50%.
+In the first estimate's core of 335 by 67 um, after the macros and the ten
+channels (1,680 um2), 15,454 um2 remain for 5,880 um2 of standard cells, a
+density of 38% at the start (estimate). Growth of a quarter from timing repair,
+hold buffers and the clock tree still leaves it under 50%. In the fixed core,
+19,450 - 5,311 - 1,693 = 12,446 um2 remain beside the macros and channels, and
+the fifth whole sign-off places 6,844 um2 of standard cells there, a density of
+55% after routing.
 
 6.5 Pin edges
 -------------
 
-The pins are placed by edge as in the following table. Average pitch is the
-usable edge length over the number of pins.
+The pins are placed by edge as in the following table, in the fixed outline.
+The pitch is the usable edge length over the number of pins, except on the
+south edge, where the pins stand 1.08 um apart about mid-length.
 
-===== =========================================================== ==== ============== ========
-Edge  Ports                                                       Pins Usable length  Pitch
-===== =========================================================== ==== ============== ========
-South ``clk`` at mid-length, ``rst_n`` beside it, ``enq_*``,      64   127 um (gap)   2.0 um
+===== =========================================================== ==== =============== ========
+Edge  Ports                                                       Pins Usable length   Pitch
+===== =========================================================== ==== =============== ========
+South ``clk`` at mid-length, ``rst_n`` beside it, ``enq_*``,      64   102.75 um (gap) 1.08 um
       ``deq_*``
-North ``upd_l1_*`` to ``upd_l5_*``                                362  335 um         0.93 um
-West  ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``scan_en``,   61   33.4 um        0.55 um
+North ``upd_l1_*`` to ``upd_l5_*``                                362  308.2 um        0.85 um
+West  ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``scan_en``,   61   24.8 um         0.41 um
       ``scan_in``
-East  ``ring_out_*``, ``scan_out``                                58   33.4 um        0.58 um
-===== =========================================================== ==== ============== ========
+East  ``ring_out_*``, ``scan_out``                                58   24.8 um         0.43 um
+===== =========================================================== ==== =============== ========
 
 The macros cover the south edge outside the centre gap, so the south pins lie in
-the gap. On the west and east edges the outer macros cover the lower 33.6 um,
-so the pins lie above the macro row. The densest edge still leaves about 11
-tracks of 48 nm per pin.
+the gap. On the west and east edges the outer macros cover the lower 33.6 um of
+the core, so the pins lie between 2 um above the macro row and 2 um below the
+top of the core. The north pins keep 4 um from each corner. The densest edge
+still leaves about 8 tracks of 48 nm per pin.
 
 7. Power grid
 =============
@@ -559,8 +576,8 @@ side (section 7.3).
 ---------
 
 The grid is sized for the Liberty power of the workload plus the stated macro
-power, which sign-off adds on top. The parts known before layout are given in
-the following table.
+power, which sign-off adds on top. The parts are given in the following
+table, with the standard cells as measured.
 
 =============================== ============================================ ==================
 Part                            Basis                                        Power (mW)
@@ -569,7 +586,7 @@ Level-1 macros, stated          16 x 1.5 mW                                  24.
 Level-2 macros, stated          8 x 0.7 mW                                   5.6
 Macro clock pins, gated         1.345 pJ an edge, at the uniform load        14.7 (estimate)
 Macro clock pins, if ungated    48 pins x 2.15 mW                            103
-Standard cells                  Workload activity                            first power run
+Standard cells                  Workload activity, fifth whole sign-off      10.9
 =============================== ============================================ ==================
 
 A macro clock pin draws 2 x 1.345 pJ x 800 MHz = 2.15 mW when clocked every
@@ -578,6 +595,11 @@ events per cycle each level-1 bank is read and written in 1.71 / 16 = 10.7% of
 cycles and each level-2 bank in 21.4%, which gives 32 x 2.15 x 0.107 +
 16 x 2.15 x 0.214 = 14.7 mW. The macro views have a typical corner only, so
 this figure is an estimate.
+
+The fifth whole sign-off (commit f0423ea) gives 57.2 mW for the workload run at
+TT, 46.3 mW of it in the macros (the stated 29.6 mW and their Liberty power)
+and 10.9 mW in the standard cells. The macro share rests on the typical-only
+views, so it is an estimate.
 
 7.3 Static IR drop
 ------------------
@@ -590,13 +612,15 @@ The macros are the densest load. A level-1 macro draws 1.5 + 0.46 = 1.96 mW,
 about 2.8 mA per rail, through 44 M4 stripes per net that are 0.096 um wide and
 8.3 um long (about 5 ohm/um). Fed from one side, a stripe drops about 1.3 mV,
 and fed from both sides about 0.3 mV (estimates), which is why two M5 straps of
-each net cross every macro. The measured drop comes from the power and ir
-checks of the first routed layout.
+each net cross every macro. The fifth whole sign-off (commit f0423ea) measured
+a worst drop of 0.85% (5.96 mV) on ``VSS`` and 0.81% (5.67 mV) on ``VDD``, both
+at level-2 macros. It rests on the typical-only macro views, so it is an
+estimate.
 
 Sign-off judges the block alone, fed at its M9 pins. In the switch, the drop of
 the chip's grid from the bumps to those pins adds to the block's drop.
 Where the chip holds one 2% budget from bump to cell, the top's share is 2%
-less the block's measured drop.
+less the block's measured drop, which is 1.15% with the drop above.
 
 8. Clock tree
 =============
@@ -629,11 +653,12 @@ is routed again, alone and if need be with a new global route, in the routed
 ECO.
 
 Each macro's ``rclk`` and ``wclk`` come from a clock gate each. A macro clock
-pin presents 25 fF, and an ICGx1 holds a 40 ps transition at SS only up to
-about 2.5 fF, which is five flip-flop clock pins. A gate that drives more than
-that is upsized (an ICG of drive 8 holds about 30 ps into 28 fF at SS) or, where
-upsizing is not enough, followed by a buffer. Upsizing is preferred because a
-buffer after the gate adds a seventh stage (section 8.3).
+pin presents 25 fF in its typical view (estimate), and an ICGx1 holds a 40 ps
+transition at SS only up to about 2.5 fF, which is five flip-flop clock pins. A
+gate that drives more than that is upsized (an ICG of drive 8 holds 40 ps at SS
+up to about 19 fF, and reaches about 55 ps into 28 fF) or, where upsizing is not
+enough, followed by a buffer. Upsizing is preferred because a buffer after the
+gate adds a seventh stage (section 8.3).
 
 Sinks behind a gate have one stage more than ungated ones, and the tree
 balances the two within the skew target. It also balances each macro's clock
@@ -672,9 +697,9 @@ gate, which is six stages. At SS a BUFx12f with a 40 ps input transition and
 23 fF takes 44 ps, or 48 ps with the 1.092 derate, so six stages take about 290
 ps and the wire about 35 ps more. The estimate of 325 ps at SS leaves 25 ps
 against the 350 ps target. The gate feed buffer is a seventh stage on gated
-paths, and the routed layouts with it reach their latest clock pin at 324 to
-329 ps at SS without derates (clock report, run record of the clock trunk
-layers), with the mean register arrival at 311 ps.
+paths. The routed layout of the fifth whole sign-off (commit f0423ea) reaches
+its latest clock pin at 340.1 ps at SS without derates (clock report of that
+run), and the sign-off clock check gives a mean register arrival of 320.7 ps.
 
 9. Timing budget
 ================
@@ -788,13 +813,17 @@ derate. The setup repairs of the flow keep 60 ps of this in hand at placement,
 where the clocks are still ideal, and 50 ps after the tree is built. The update
 loops lose 16 to 57 ps to the built tree, and with no margin the 28-bit adders
 kept whichever carry structure the last repair had reached, which moved the
-worst slack by 100 ps between two placements (closure run record).
+worst slack by about 100 ps (+133.6 ps to +30.3 ps) between two placements
+(closure run record).
 
 10. Status of figures
 =====================
 
-No synthesis, layout or testbench run has been made at this revision. The
-figures in this document are derived from the plan, the kit's Liberty and LEF
-views and the locked limits, and those marked as estimates rest on assumed cell
-counts or on the typical-only macro views. Measured figures are kept in the run
-records as each run is made.
+Figures in this document that name no run are derived from the plan, the
+kit's Liberty and LEF views and the locked limits, and those that rest on
+assumed cell counts, the first outline estimate or the typical-only macro views
+are marked as estimates. Measured figures name the run that made them, the
+latest being the fifth whole sign-off (commit f0423ea, SIGNOFF PASS), and are
+kept in the run records, the table of runs and the figures that each recorded
+sign-off writes. Measured timing, power and IR drop rest on the typical-only
+macro views, so they are estimates too.
