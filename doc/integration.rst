@@ -66,7 +66,9 @@ The ``clk`` tree inside the block has at most 350 ps of insertion delay and
 block's registers, not from the clock pin. A boundary path at the chip
 therefore includes the block's insertion delay, which the Liberty views carry.
 The measured arrivals of the routed block are given in the following table
-(fifth whole sign-off, commit f0423ea, with the long-life derates).
+(fifth whole sign-off, commit f0423ea). The mean comes from the sign-off clock
+check, with the long-life derates, and the latest arrival and the skew from the
+clock report of that run, without derates.
 
 ============ ====== ============= ============= ==========
 Clock        Corner Mean (ps)     Latest (ps)   Skew (ps)
@@ -210,7 +212,8 @@ A capture cycle pulses one domain's clock only, because the paths between the
 domains are timed as bounded crossings and not for capture. The scan flip-flops
 have an inverting scan output, so a chain can invert the data that it shifts.
 The chain order and the inversions are read from the routed netlist. The
-routed block has 6,378 flip-flops. Chains 0 to 7 hold 752 or 753 of them each
+routed block of the fifth whole sign-off (commit f0423ea) has 6,378
+flip-flops. Chains 0 to 7 hold 752 or 753 of them each
 and shift in about 7.5 us at 100 MHz, and chain 8 holds 358.
 
 8. Power
@@ -229,7 +232,7 @@ stated macro power, is given in section 7.2 of that document. The routed block
 draws 57.2 mW in the sustained workload run, 46.3 mW of it in the macros, and
 its worst static drop is 0.85% of the supply (fifth whole sign-off, commit
 f0423ea). The macro power rests on their typical views and the stated figures,
-so it is an estimate.
+so it and the static drop are estimates.
 
 9. Hand-off set
 ===============
