@@ -37,3 +37,4 @@ route_trunk_layers,2026-12-20,10a2505-dirty,final,22.6,0,8.9,,0,,,padding and tr
 route_repair_margin,2026-12-20,10a2505-dirty,final,117.9,0,7.0,,0,52145,,trunk fixes and setup repair margins 60 ps at placement and 50 ps after the tree; sign-off slack and electrical groups
 route_margin_c78eca2,2026-12-20,c78eca2-dirty,final,134.5,0,7.5,,0,,,frozen netlist with the f0423ea flow at 4 threads; no trunk below M5; one level-2 tie pin at 70.9 ps slew
 signoff_clean_margins,2026-12-20,f0423ea,signoff,117.9,0,7.0,0,0,52145,6843.5,whole sign-off from a clean checkout: SIGNOFF PASS; every project script passes; clock report 13 of 13
+release_1_0,2026-12-20,5c46ef8,signoff,117.9,0,7.0,0,0,52145,6843.5,release 1.0 from a clean checkout: SIGNOFF PASS in the whole run and the release run; every project script passes; hand-off set built and checked
