@@ -247,7 +247,9 @@ completes or is aborted, and the ring can issue the next command within 24
 ----------------
 
 The registers are listed in the following table. Counters are 16 bits wide,
-saturate at 65,535 and are cleared by the main reset.
+saturate at 65,535 and are cleared by the main reset. The error logs are also
+cleared by the main reset, and from release 1.1 on they hold an uncorrectable
+error until then (section 6.2).
 
 ============ ==================== ====== ==== ========== ==============================================================
 Address Name Access Domain Reset  Fields
@@ -298,10 +300,23 @@ which is corrected. Any other nonzero syndrome is uncorrectable.
 
 Every read of a level-1 or level-2 word by an update or pseudo-update is
 checked, including a read whose data is then replaced by forwarding. Each
-error counts once in its level's counter, and the last one is logged with its
-node and syndrome. When both lanes report an error in one cycle, lane 1's is
-logged last. The update writes back a freshly encoded word, so a
-corrected error does not reappear.
+error counts once in its level's counter. The update writes back a freshly
+encoded word, so a corrected error does not reappear.
+
+Each level logs one error with its node and syndrome in ``L1_LAST_ERROR`` or
+``L2_LAST_ERROR``. The log follows these rules from release 1.1 on:
+
+- Once the log holds an uncorrectable error (``logged`` and ``uncorrectable``
+  set), it keeps that error until the main reset. Later errors of either kind
+  are still counted but are not logged.
+- Until then, each error is logged over the one before. When both lanes report
+  an error at the level in one cycle, an uncorrectable error is logged ahead of
+  a corrected one, and of two errors of one kind lane 1's is logged.
+
+An uncorrectable word is rewritten by its next event update, so the log is then
+the only record of the node that lost its backlog. Release 1.0 logs the last
+error of either kind. A later error there overwrites an uncorrectable one, and
+of two errors in one cycle lane 1's is logged.
 
 An uncorrectable word cannot say which children are active, so an event update
 that uses it fails active. It takes the backlog bits as read, sets every bit of
