@@ -41,11 +41,16 @@ synth-l3-32: build/synth_l3_32/bpe.v
 build/synth/bpe.v:       SYNTH_L3_ENTRIES = 64
 build/synth_l3_32/bpe.v: SYNTH_L3_ENTRIES = 32
 
-build/synth/bpe.v build/synth_l3_32/bpe.v: tools/synth.tcl design.json $(SYNTH_SOURCES) \
-                                           $(SYNTH_SDC) constraints/long_life.tcl
+# The ECO's netlist is synthesized from the patched copy of the RTL
+ECO_SOURCE_DIR ?= build/eco1/src
+build/eco1/synth/bpe.v:  SYNTH_L3_ENTRIES = 64
+build/eco1/synth/bpe.v:  SYNTH_FROM = $(ECO_SOURCE_DIR)/
+
+build/synth/bpe.v build/synth_l3_32/bpe.v build/eco1/synth/bpe.v: tools/synth.tcl design.json \
+    $(SYNTH_SOURCES) $(SYNTH_SDC) constraints/long_life.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
-	cp $(SYNTH_SOURCES) $(@D)/rtl/
+	cp $(addprefix $(SYNTH_FROM),$(SYNTH_SOURCES)) $(@D)/rtl/
 	@echo "gatesyn tools/synth.tcl: L3_ENTRIES=$(SYNTH_L3_ENTRIES), log in $(@D)/synth.log"
 	@SYNTH_OUT=$(@D) \
 	SYNTH_L3_ENTRIES=$(SYNTH_L3_ENTRIES) \

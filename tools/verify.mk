@@ -6,6 +6,7 @@
 VERIFY_NETLIST ?= build/pnr/bpe_place.v
 VERIFY_CHAINS  ?= build/pnr/scan_chains.txt
 RESET_DESIGNS  ?= rtl $(VERIFY_NETLIST)
+RESET_OPTIONS  ?=
 
 .PHONY: scan-shift reset-check
 
@@ -21,4 +22,4 @@ scan-shift: placed-netlist
 # ------------------------------------------------------------------------------
 
 reset-check: placed-netlist
-	python3 scripts/reset_check.py $(RESET_DESIGNS)
+	python3 scripts/reset_check.py $(RESET_OPTIONS) $(RESET_DESIGNS)
