@@ -129,6 +129,7 @@ def check_mode(checker, args, mode, sdc):
                    PLATFORM_DIR=str(args.platform),
                    LAYOUT_DEF=str(Path(args.def_file).resolve()),
                    LAYOUT_CORNERS="slow",
+                   LIBRARY_COPIES=str(Path(folder) / "libraries"),
                    CHECK_SDC=str(Path(sdc).resolve()),
                    APPLIED_SDC=str(applied_sdc))
         command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(TCL_SCRIPT)]

@@ -172,6 +172,7 @@ def run_timing(args, mode, sdc, latency):
                PLATFORM_DIR=str(args.platform),
                LAYOUT_DEF=str(Path(args.def_file).resolve()),
                LAYOUT_CORNERS=" ".join(CORNERS),
+               LIBRARY_COPIES=str(Path(args.report).resolve().parent / "libraries"),
                REPORT_SDC=str(Path(sdc).resolve()),
                REPORT_SPEF=" ".join(f"{corner} {Path(path).resolve()}" for corner, path in args.spef.items()),
                REPORT_CLOCKS=" ".join(args.clocks),

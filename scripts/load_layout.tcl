@@ -22,7 +22,10 @@ foreach macro $macros {
 # ------------------------------------------------------------------------------
 # RVT is read first so that it sets the units, and the macro views last,
 # because they are in ns and pF. The macros have a typical view only, which
-# every corner shares.
+# every corner shares. Libraries with clock gates are read as sign-off reads
+# them, from copies in LIBRARY_COPIES.
+source [file join [file dirname [info script]] .. flow views corner_libraries.tcl]
+
 set corners  $::env(LAYOUT_CORNERS)
 set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 define_corners {*}$corners
@@ -30,8 +33,9 @@ foreach corner $corners {
   set process [dict get {slow SS fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     dict for {group release} $releases {
-      read_liberty -corner $corner \
-        [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*]
+      read_library_free_gates \
+        [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${release}.lib*] \
+        $::env(LIBRARY_COPIES) $corner
     }
   }
   foreach macro $macros {

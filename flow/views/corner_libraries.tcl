@@ -20,7 +20,8 @@ proc read_corner_libraries {corner folder} {
   }
 }
 
-proc read_library_free_gates {library folder} {
+proc read_library_free_gates {library folder {corner ""}} {
+  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
   set file [open $library]
   if {[file extension $library] eq ".gz"} {
     zlib push gunzip $file
@@ -28,7 +29,7 @@ proc read_library_free_gates {library folder} {
   set text [read $file]
   close $file
   if {[string first clock_gate_out_pin $text] < 0} {
-    read_liberty $library
+    read_liberty {*}$corner_option $library
     return
   }
 
@@ -58,5 +59,5 @@ proc read_library_free_gates {library folder} {
   close $file
   file rename -force $copy.[pid] $copy
   puts "libraries: $dropped clock gate conditions removed in [file tail $copy]"
-  read_liberty $copy
+  read_liberty {*}$corner_option $copy
 }
