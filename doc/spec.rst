@@ -816,7 +816,81 @@ kept whichever carry structure the last repair had reached, which moved the
 worst slack by about 100 ps (+133.6 ps to +30.3 ps) between two placements
 (closure run record).
 
-10. Status of figures
+10. Engineering changes
+=======================
+
+10.1 Method
+-----------
+
+A change to a signed-off release is made on its routed database. The release's
+RTL, testbench and scripts stay as they are, so the build still makes the
+release's database, and the change is applied to that database by a scripted
+stage. The RTL, model and testbench changes are patches under ``eco/`` that the
+build applies to a copy below ``build/``. The copy is synthesized with the
+release's synthesis script, and that netlist is the reference of the change.
+
+The gate change is derived from the routed netlist of the release and the
+reference netlist. Registers, clock gates, macro inputs and output ports are
+matched by name, and their input cones are simulated on 256 random patterns of
+shared register and port values with ``scan_en`` at 0. The cones whose values
+differ belong to the changed registers. Their gates are taken from the
+reference, and a net of the release that computes the same function is used
+wherever one exists, from a driver that is not a register or an x1 cell where
+there is a choice, and then the one nearest the register. A net of the release
+that takes more than two new loads, or whose driver is a register or an x1 cell
+more than 15 um away, drives them through a new buffer placed at that driver.
+Gates of the release left without a load are removed. The edit list is
+committed (``eco/``), and the build derives it again and stops when the two
+differ. Simulation is no proof, so sign-off's equivalence check is what
+proves the result equal to the reference.
+
+The stage removes the fill, applies the edit list and places each new cell at
+the mean position of its loads, with every cell of the release locked during
+legalisation. It routes the changed nets incrementally with the route stage's
+own settings, the clock trunk's layer range among them. Slew and load are then
+repaired on the extracted wires in up to two rounds, in which every net and
+cell of the release that the change leaves alone is held, so that only new
+cells are sized and only changed nets are buffered. The fill goes back, and
+the flow's final report and GDS stage writes the result.
+
+The sign-off configuration of a change includes the same locked limits, has
+the release's modes, ports, macros, crossings and scan settings, and freezes
+the following against the release's routed DEF: ports, pin shapes, pin order,
+outline, clock tree and placement, so that no cell of the release moves. A
+removed cell is named, with the reason, in that configuration.
+
+10.2 Error-log change (release 1.1)
+-----------------------------------
+
+From release 1.1, an uncorrectable error stays in ``L1_LAST_ERROR`` and
+``L2_LAST_ERROR`` until the main reset, and an uncorrectable error is logged
+ahead of a corrected one in the same cycle (BPE interface specification,
+section 6.2). The next state of 35 registers changes, listed in the following
+table. ``l1_error_logged`` and ``l2_error_logged`` keep their next state,
+because a held log is already logged.
+
+=================================== ====== ==================================================
+Registers                           Bits   New next state, outside the main reset
+=================================== ====== ==================================================
+``l1_error_node``                   11     Kept while held, else from the chosen lane
+``l1_error_syndrome``               7      Kept while held, else from the chosen lane
+``l1_error_uncorrectable``          1      Set while held, else from the chosen lane
+``l2_error_node``                   8      As at level 1
+``l2_error_syndrome``               7      As at level 1
+``l2_error_uncorrectable``          1      As at level 1
+=================================== ====== ==================================================
+
+The chosen lane is lane 1 when it reports an error and either its error is
+uncorrectable or lane 0 reports no uncorrectable error, and lane 0 otherwise.
+Each level gets a hold term from its ``logged`` and ``uncorrectable`` registers
+and the main reset, and two lane selects from the lanes' error reports, and
+each register bit gets a new AND-OR gate of the two lanes' fields and its own
+output. The edit list adds 100 cells (72 gates and 28 buffers), removes the
+120 gates and buffers of the old lane choice, and changes the pins of 354
+nets. The ECO run record gives the cells that the repair added and the sign-off
+figures.
+
+11. Status of figures
 =====================
 
 Figures in this document that name no run are derived from the plan, the

@@ -38,3 +38,11 @@ route_repair_margin,2026-12-20,10a2505-dirty,final,117.9,0,7.0,,0,52145,,trunk f
 route_margin_c78eca2,2026-12-20,c78eca2-dirty,final,134.5,0,7.5,,0,,,frozen netlist with the f0423ea flow at 4 threads; no trunk below M5; one level-2 tie pin at 70.9 ps slew
 signoff_clean_margins,2026-12-20,f0423ea,signoff,117.9,0,7.0,0,0,52145,6843.5,whole sign-off from a clean checkout: SIGNOFF PASS; every project script passes; clock report 13 of 13
 release_1_0,2026-12-20,5c46ef8,signoff,117.9,0,7.0,0,0,52145,6843.5,release 1.0 from a clean checkout: SIGNOFF PASS in the whole run and the release run; every project script passes; hand-off set built and checked
+eco1_trial_1,2026-12-20,3dfc580-dirty,eco,31.9,0,7.0,,0,,,error-log ECO on the 1.0 database: cones copied with the first reused net by name; slew misses; 72 added 125 removed 804 nets rerouted
+eco1_trial_2,2026-12-20,3dfc580-dirty,eco,117.4,0,7.0,,0,,,reused nets nearest the register; 242 slew misses; 72 added 122 removed 714 rerouted
+eco1_trial_3,2026-12-20,3dfc580-dirty,eco,,,,,,,,stopped by the placement check: a new cell inside a clock cell's padding
+eco1_trial_6,2026-12-20,3dfc580-dirty,eco,117.0,0,7.0,,0,,,repair on the placement estimate and one routed round; slew met; 179 added 120 removed 1070 rerouted
+eco1_trial_7,2026-12-20,3dfc580-dirty,eco,117.1,0,7.0,,0,,,routed first and two repair rounds at 5%; 4 slew misses; whole sign-off otherwise passed; 180 added 1301 rerouted
+eco1_trial_8,2026-12-20,3dfc580-dirty,eco,117.0,0,7.0,,0,,,four repair rounds at 12%; slew met; 194 added 1379 rerouted
+eco1_trial_9,2026-12-20,3dfc580-dirty,eco,115.1,0,7.0,,0,,,repair on global routes and one detailed route; a moved macro data net at 76.3 ps; 184 added 1212 rerouted
+eco1_trial_10,2026-12-20,3dfc580-dirty,eco,114.9,0,7.0,,0,,,as 9 with a routed pass on every net that misses; slew met; 186 added 120 removed 0 moved 1271 rerouted; kept
