@@ -127,9 +127,10 @@ equiv-placed: placed-netlist
 equiv-final: routed
 	$(MAKE) --no-print-directory equiv EQ_NETLIST=build/pnr/final.v
 
-# The README's picture, reduced from the flow's image of the routed layout
-picture: routed
-	convert build/pnr/reports/route.png -resize 900x -strip -colors 64 PNG8:doc/images/bpe_route.png
+# The README's picture, reduced from the flow's image of the routed layout of
+# the latest release, which is the ECO's
+picture: eco
+	convert build/eco1/pnr/reports/route.png -resize 900x -strip -colors 64 PNG8:doc/images/bpe_route.png
 
 # ==============================================================================
 # Tests and sign-off
