@@ -846,12 +846,18 @@ proves the result equal to the reference.
 
 The stage removes the fill, applies the edit list and places each new cell at
 the mean position of its loads, with every cell of the release locked during
-legalisation. It routes the changed nets incrementally with the route stage's
-own settings, the clock trunk's layer range among them. Slew and load are then
-repaired on the extracted wires in up to two rounds, in which every net and
-cell of the release that the change leaves alone is held, so that only new
-cells are sized and only changed nets are buffered. The fill goes back, and
-the flow's final report and GDS stage writes the result.
+legalisation. It routes the changed nets globally with the route stage's own
+settings, the clock trunk's layer range among them, and repairs slew and load
+on those routes with a 20% margin, holding every net and cell of the release
+that the change leaves alone, so that only new cells are sized and only
+changed nets are buffered. One detailed route follows. On the extracted wires
+up to two more rounds repair the changed nets with a 12% margin, because this
+extraction reads slews about 9% under sign-off's, and then buffer any net that
+misses a limit with no margin. The detailed router moves wires of untouched
+nets to make way, and the release met every limit on this extraction, so such
+a miss comes from the change. Cells of the release are held in every round.
+The fill goes back, and the flow's final report and GDS stage writes the
+result.
 
 The sign-off configuration of a change includes the same locked limits, has
 the release's modes, ports, macros, crossings and scan settings, and freezes
@@ -883,12 +889,13 @@ Registers                           Bits   New next state, outside the main rese
 The chosen lane is lane 1 when it reports an error and either its error is
 uncorrectable or lane 0 reports no uncorrectable error, and lane 0 otherwise.
 Each level gets a hold term from its ``logged`` and ``uncorrectable`` registers
-and the main reset, and two lane selects from the lanes' error reports, and
-each register bit gets a new AND-OR gate of the two lanes' fields and its own
-output. The edit list adds 100 cells (72 gates and 28 buffers), removes the
-120 gates and buffers of the old lane choice, and changes the pins of 354
-nets. The ECO run record gives the cells that the repair added and the sign-off
-figures.
+and the main reset, and two lane selects from the lanes' error reports. Each
+register bit gets a new gate that chooses between the two lanes' fields and
+its own output (AO222 or AO332, or OA332 with an inverter). The edit list adds
+100 cells (72 gates and 28 buffers), removes the 120 gates and buffers of the
+old lane choice, and changes the pins of 354 nets (ECO run record). The repair
+of the stage added 86 buffers, so the change adds 186 cells in all, and no cell
+of release 1.0 moved (run record of release 1.1).
 
 11. Status of figures
 =====================
@@ -896,8 +903,9 @@ figures.
 Figures in this document that name no run are derived from the plan, the
 kit's Liberty and LEF views and the locked limits, and those that rest on
 assumed cell counts, the first outline estimate or the typical-only macro views
-are marked as estimates. Measured figures name the run that made them, the
-latest being the fifth whole sign-off (commit f0423ea, SIGNOFF PASS), and are
-kept in the run records, the table of runs and the figures that each recorded
+are marked as estimates. Measured figures name the run that made them, those
+of sections 1 to 9 being the fifth whole sign-off (commit f0423ea, SIGNOFF
+PASS) and those of section 10 the ECO's run record, and are kept in the run
+records, the table of runs and the figures that each recorded
 sign-off writes. Measured timing, power and IR drop rest on the typical-only
 macro views, so they are estimates too.

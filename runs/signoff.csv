@@ -15,3 +15,19 @@ bpe,setup_slack_ns,0.117913
 bpe,synth_cells,24573
 bpe,timed_endpoints,29496
 bpe,wire_length_um,540069
+bpe_eco1,bench_banked_events_per_kcycle,2000
+bpe_eco1,bench_latency_cycles,10
+bpe_eco1,bench_uniform_events_per_kcycle,1714
+bpe_eco1,cell_area_um2,6850.12
+bpe_eco1,core_area_um2,19450.1
+bpe_eco1,die_area_um2,21085.4
+bpe_eco1,excepted_endpoints,1612
+bpe_eco1,exceptions,14
+bpe_eco1,hold_slack_ns,0.00703
+bpe_eco1,max_delays_ns,1.25
+bpe_eco1,period_ns,1.25
+bpe_eco1,power_mw,57.1668
+bpe_eco1,setup_slack_ns,0.114887
+bpe_eco1,synth_cells,24848
+bpe_eco1,timed_endpoints,29496
+bpe_eco1,wire_length_um,542090
