@@ -169,13 +169,13 @@ view-liberty: $(addprefix view-liberty-,$(VIEWS_CORNERS))
 $(addprefix view-liberty-,$(VIEWS_CORNERS)): view-liberty-%: view-spef view-sdc
 	$(VIEWS_CHANGED) $(VIEWS_STAMPS)/liberty_$* $(VIEWS_DIR)/bpe_$*.lib \
 	  $(VIEWS_ODB) $(VIEWS_DIR)/bpe_$(VIEWS_PROCESS_$*).spef $(VIEWS_MODEL) $(VIEWS_WORK)/long_life.tcl \
-	  /opt/signoff/sdc.tcl flow/views/write_timing_view.tcl flow/config.mk tools/views.mk -- \
+	  /opt/signoff/sdc.tcl flow/views/write_timing_view.tcl tools/view_timer.tcl flow/config.mk tools/views.mk -- \
 	  $(MAKE) --no-print-directory -B $(VIEWS_DIR)/bpe_$*.lib
 
 $(addprefix $(VIEWS_DIR)/bpe_,$(addsuffix .lib,$(VIEWS_CORNERS))): $(VIEWS_DIR)/bpe_%.lib:
 	mkdir -p $(@D)
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_LIB=$(abspath $@) VIEWS_SDC=$(abspath $(VIEWS_MODEL)) \
-	  VIEWS_SPEF=$(abspath $(VIEWS_DIR)/bpe_$(VIEWS_PROCESS_$*).spef) \
+	  VIEWS_SPEF=$(abspath $(VIEWS_DIR)/bpe_$(VIEWS_PROCESS_$*).spef) VIEWS_TIMER_TCL=$(abspath tools/view_timer.tcl) \
 	  $(VIEWS_FLOW) run RUN_SCRIPT=$(abspath flow/views/write_timing_view.tcl) RUN_LOG_NAME_STEM=views_liberty_$*
 
 # ------------------------------------------------------------------------------
