@@ -29,6 +29,10 @@ foreach list [dict get $library_lists $corner] {
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
+# Timer settings of the place-and-route tool, so that the view times the
+# block as sign-off does
+source $::env(VIEWS_TIMER_TCL)
+
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
