@@ -166,11 +166,10 @@ detailed_placement
 # their nets are repaired again here.
 repair_design
 
-# Setup only. Hold waits for the clock tree, since clocks are still ideal.
-# The margin covers most of the 16 to 57 ps that the update loops lose to the
-# built tree, so that their adder carries are rebuilt here and not buffered
-# later. The repairs after the tree keep 60 ps.
-repair_timing -setup -setup_margin 40 -repair_tns $::env(TNS_END_PERCENT)
+# Setup is first repaired on the built tree. A setup repair here sized every
+# cell of the placement together, 20,289 of them up and 1,400 flip-flops to
+# drives that the flow bars, for paths that mostly met once the tree was
+# built.
 
 detailed_placement
 check_placement
