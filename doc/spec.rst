@@ -572,13 +572,16 @@ near half of the 70 ps limit on any route. The merged ties and their nets are
 held from the later repairs, which would otherwise split them again. The
 1,752 tied macro pins take about 530 ties this way.
 
-The setup repairs aim at 40 ps of slack at placement and at 60 ps after the
-tree and on global routes (section 9.4). Without the placer's buffers the
-repairs drove slew faults at flip-flop outputs by upsizing the flip-flops, 2,118
-of them to drive 4, whose clock pins drew 1.35 mW of the workload's power.
-Scan flip-flops of drive 3 and 4 are therefore barred from the repairs, which
-then buffer such outputs instead, because a buffer draws power only when its
-data moves.
+The placement is repaired for slew and load only. Setup is first repaired
+after the tree, with 60 ps of slack in hand, and again on global routes
+(section 9.4). A setup repair at placement sized every cell of the design
+together, 20,289 of them up, on paths that mostly met once the tree was
+built, and it put about 1,400 flip-flops on drives 3 and 4, whose clock pins
+draw several times the power of drive 1. Scan flip-flops of drive 3 and 4 are
+barred from the repairs, which buffer such outputs instead, because a buffer
+draws power only when its data moves. Without the placement's setup repair
+the workload power fell by 0.48 mW and no flip-flop is above drive 2
+(recovery run record).
 
 7. Power grid
 =============
@@ -696,6 +699,13 @@ up to about 19 fF, and reaches about 55 ps into 28 fF) or, where upsizing is not
 enough, followed by a buffer. Upsizing is preferred because a buffer after the
 gate adds a seventh stage (section 8.3).
 
+Each leaf buffer drives up to 48 clock pins within 80 um. Left to its own
+limits, the tree builder closed most leaf clusters at 9 to 11 pins, and on the
+first placement of release 2.0 that took 705 leaf buffers for ``clk``. With
+the larger clusters the same placement took 625 leaves and 89 tree buffers
+fewer, and the latest clock pin at SS came 16 ps earlier (recovery run
+record).
+
 Sinks behind a gate have one stage more than ungated ones, and the tree
 balances the two within the skew target. It also balances each macro's clock
 pins with the registers that launch into them, because a late macro clock adds
@@ -788,7 +798,11 @@ Threshold voltages            RVT first, then LVT and SLVT
 SLVT share                    35% of cells at most
 ============================= =====================================
 
-RVT is named first, so the flip-flops and clock buffers are RVT.
+RVT is named first, so the flip-flops are RVT. The tree builder takes every
+buffer and inverter of a tree from one family, which it picks at the tree
+stage. Since setup is first repaired after the tree (section 6.6), the slack
+is still negative there, and the builder takes the SLVT family for the
+``clk`` tree (recovery run record). The SLVT share stays near 6%.
 
 9.3 Port budgets
 ----------------
@@ -845,9 +859,8 @@ crossbar to the macro write port
 =============================================== ==================================== =========
 
 The 1,055 ps of the update loops is about 965 ps of Liberty delay before the
-derate. The setup repairs of the flow keep 40 ps of this in hand at placement,
-where the clocks are still ideal, and 60 ps after the tree and on global
-routes. The update loops lose 16 to 57 ps to the built tree, and with no margin
+derate. The setup repairs of the flow keep 60 ps of this in hand after the
+tree and on global routes, and none runs before the tree. The update loops lose 16 to 57 ps to the built tree, and with no margin
 the 28-bit adders kept whichever carry structure the last repair had reached,
 which moved the worst slack by about 100 ps (+133.6 ps to +30.3 ps) between two
 placements (closure run record). The router takes up to 44 ps more from the
@@ -856,9 +869,9 @@ and 50 ps and ended at +114.9 ps, against an aim of 62.5 ps (5% of the period)
 for release 2.0. The routed slack of the trials moved widely with the margin
 after the tree (+14.9 ps at 20 ps, +25.3 ps at 40 ps, +95.7 ps at 60 ps, and
 +72.9 ps at 60 ps and +118.5 ps at 45 ps with the barred flip-flop sizes),
-because the level-1 and level-3
-buses that pass the level-2 channel take their detours as the router finds
-room (recovery run record).
+and from +5.8 to +128.6 ps with the repair steps around the tree, because the
+level-1 and level-3 buses that pass the level-2 channel take their detours as
+the router finds room (recovery run record).
 
 10. Engineering changes
 =======================

@@ -59,6 +59,30 @@ T30   as T29 with 40/45                                    39,109  41,285  43,46
                                                                                              ps, 57.80 mW, one cut fault left
 ===== ==================================================== ======= ======= ======= ========= ================================
 
+A second series ran on the release 2.0 flow (T29, commit e7f0db9), from its
+placement for the tree trials and from its floorplan for the others, each
+through routing, the clock report and sign-off's timing group (with its power
+check where the row gives a power figure). The latest pin is that of ``clk``
+at SS without derates, slack the aged setup slack at SS.
+
+===== ==================================================== ======== ======== ======== ================================
+Trial Change                                               Routed   Latest   Slack    Result
+                                                           cells    pin (ps) (ps)
+===== ==================================================== ======== ======== ======== ================================
+T32   leaf clusters of up to 32 registers, sink slew 40 ps 43,404   311.0    +121.9   clock slew 39.6 ps at a
+                                                                                      ``ring_clk`` gate
+T33   clock slew aim of the tree 38 ps (36 ps)             47,336   327.8    +80.8    4,000 more cells
+T34   leaf clusters of up to 48 registers within 80 um     43,345   313.5    +100.9   57.63 mW, kept (d822fb5)
+T35   T34, placement's setup repair limited to failing     42,989   224.0    +128.6   57.06 mW, clock slew 39.3 ps
+      paths, which changed nothing
+T36   T35, the same limit on the repair after the tree     45,332   221.6    +88.9    56.75 mW, 19,860 cells added
+T37   T35, hold repair only after the tree                 44,644   222.6    +52.2    clock slew 41.2 ps
+T38   T35, 0 ps setup margin after the tree                42,975   225.6    +40.3
+T39   T37, 40 ps setup margin on global routes             44,659   223.2    +5.8     56.64 mW
+T40   T34, no setup repair at placement                    43,119   223.4    +74.3    57.15 mW, 17,647 cells added,
+                                                                                      kept (d8f3825)
+===== ==================================================== ======== ======== ======== ================================
+
 3. Findings
 ===========
 
@@ -155,22 +179,48 @@ Its final DEF equals that of the release run at 8 threads to the byte
 on it passed every check of the group: parasitics, corners, slack (36 of 36),
 clocks (16 of 16), electrical (13 of 13), sdc, constrained and exceptions.
 
+Clock tree leaves.
+   The tree builder closed most leaf clusters at 9 to 11 registers (fanout
+   report of the tree stage) under its 27.7 ps slew aim, which took 705 leaf
+   buffers for ``clk``. Clusters of up to 48 registers within 80 um (T34) took
+   625 leaves and 89 tree buffers fewer, and the latest pin came from 329.8
+   to 313.5 ps. A higher slew aim (T33) or a sink slew of 40 ps (T32) left the
+   clock slew close to its 40 ps limit or added cells.
+
+Setup repair at placement.
+   The setup repair at placement sized every cell of the design together
+   (``Resized 37445 instances: 20289 up``), on paths that mostly met once
+   the tree was built, and it put about 1,400 flip-flops on drives 3 and 4,
+   which the flow bars. Without it (T40) the repair after the tree closes
+   setup, no flip-flop is above drive 2, the layout has 226 fewer cells than
+   T34, and the workload power falls by 0.48 mW. With the tree stage's slack
+   still negative, the tree builder takes its buffers from the SLVT family
+   (``the tree keeps to the families of BUFx10_ASAP7_75t_SL``), and the
+   latest clock pin falls to 223.4 ps. The routed slack still moved by tens
+   of picoseconds with each repair setting (T35 to T39), so T40 was kept for
+   its +74.3 ps, not the lower power of T36 and T39, which failed the cell
+   count or the slack.
+
 5. Open
 =======
 
-The latest register clock pin of T29 lies at 329.8 ps at SS, against an aim
-of 325 ps (clock report). Removing the feed buffers took it from 339.1 ps to
-325.0 ps in the first whole run (margin 60 ps, all flip-flop sizes), and the
-later flows moved it by some 5 ps either way. No other change of the tree was
-tried.
+The latest register clock pin met its aim of 325 ps with the larger leaf
+clusters (T34, 313.5 ps) and fell to 223.4 ps without the placement's setup
+repair (T40).
 
-The standard-cell power of the workload stays above release 1.1, against an
-aim of 5% below it. Three different attempts missed it: taking the placer's
-buffers out (T28, +8.6%), barring the largest flip-flop sizes (T29, +5.2%;
-T30, +5.7%), and power recovery on global routes (taken back by the
-repair). The cause is that the repairs meet the 70 ps slew limit with larger
-cells where the buffers went, and much of the standard-cell power is that of
-the clock pins and the tree, which the cell count does not move.
+The standard-cell power of the workload stays above the aim of 5% below
+release 1.1. Six attempts missed it: taking the placer's buffers out (T28,
++8.6%), barring the largest flip-flop sizes (T29, +5.2%; T30, +5.7%), power
+recovery on global routes (taken back by the repair), larger leaf clusters
+(T34, +4.2%) and no setup repair at placement (T40, -0.3%). T39 came to
+about 10.34 mW, at the aim, but with +5.8 ps of slack, and T36 to 10.45 mW
+with 19,860 added cells.
+The cause is that the repairs meet the 70 ps slew limit with larger cells
+where the buffers went, and that most of the standard-cell power is drawn by
+the flip-flops' clock pins (3.23 mW in T40) and the long bus nets, which the
+cell count does not move. About 0.79 mW of it is the clock power of the 587
+ungated registers of the group pipeline, which clock gating in the RTL would
+save only in part and which was not tried.
 
 6. Not tried
 ============
