@@ -75,8 +75,8 @@ release_2_0_try1,2026-12-20,9235c68,signoff,118.5,0,4.8,,1,43500,6975.6,whole ru
 draw_4_threads_e7f0db9,2026-12-20,e7f0db9,signoff,72.9,0,7.7,,0,43664,,4-thread layout of the release commit equal to the 8-thread DEF; timing group 8 of 8 passed
 release_2_0,2026-12-20,e7f0db9,signoff,72.9,0,7.7,,0,43664,6949.9,release 2.0 from a clean checkout: SIGNOFF OPEN (power goal listed); release run FAIL on the open goal; project scripts pass but the listed power and latest clock pin aims; hand-off view check fails on 3 input hold figures
 view_check_e7f0db9,2026-12-20,6f9441b,views,,,,,,43664,,views of the e7f0db9 layout written again with joint input timing off; SS hold error at enq_len from 17.03 to 0.87 ps; view check 0 faults (was 3)
-recovery_t32,2026-12-20,d822fb5-dirty,signoff,121.9,0,23.4,,,43404,,leaf clusters of up to 32 and sink slew 40 ps; latest clk pin SS 311.0 ps; clock slew 39.6 ps at a ring_clk gate; clock report slack
-recovery_t33,2026-12-20,d822fb5-dirty,signoff,80.8,0,30.3,,,47336,,clock slew aim 38 ps; latest clk pin SS 327.8 ps; clock report slack
+recovery_t32,2026-12-20,d822fb5-dirty,signoff,121.9,0,8.8,,,43404,,leaf clusters of up to 32 and sink slew 40 ps; latest clk pin SS 311.0 ps; clock slew 39.6 ps at a ring_clk gate; clock report slack
+recovery_t33,2026-12-20,d822fb5-dirty,signoff,80.8,0,8.7,,,47336,,clock slew aim 38 ps; latest clk pin SS 327.8 ps; clock report slack
 recovery_t34,2026-12-20,d822fb5,signoff,100.9,0,5.5,,0,43345,,leaf clusters of up to 48 within 80 um; latest clk pin SS 313.5 ps; 57.63 mW; kept
 recovery_t35,2026-12-20,d822fb5-dirty,signoff,128.6,0,9.0,,0,42989,,T34 with the placement setup repair limited to failing paths (changed nothing); 57.06 mW; latest pin 224.0 ps; clock slew 39.3 ps
 recovery_t36,2026-12-20,d822fb5-dirty,signoff,88.9,0,7.3,,0,45332,,T35 with the same limit after the tree; 56.75 mW; 19860 cells added
