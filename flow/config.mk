@@ -88,6 +88,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC             = $(PROJECT_DIR)/constraints/bpe_func.sdc
 export FLOW_SCRIPTS           = $(FLOW_DIR)
 
+# Skew is bounded well inside the port-register window of 62.5 ps around the
+# mean arrival, since the tree builder otherwise spends skew on setup. Left
+# to itself it closes most leaf clusters at 9 to 11 registers, and clusters of
+# up to 48 registers within 80 um took 80 leaves and 89 buffers out of the
+# tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
+                  -sink_clustering_size 48 -sink_clustering_max_diameter 80
+
 # The repairs after the tree stop at 60 ps of setup slack, not at zero. With
 # no margin the routed worst slack was wherever the last repair happened to
 # stop, on the 28-bit update adders (+133.6 and +30.3 ps on two placements
