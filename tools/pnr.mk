@@ -43,7 +43,7 @@ PNR_FLOOR_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,config.mk pins.tcl macro_place
   tapcell.tcl spares/spare_cells.tcl pdn.tcl scan_insert.tcl)
 PNR_PLACE_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
 PNR_CTS_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,cts_setup.tcl cts_repair.tcl tree_constraints.tcl clock_trunk.tcl trunk_padding.tcl) $(PNR_SDC) \
-                    $(PNR_ROOT)/tools/pnr.mk
+                    $(PNR_ROOT)/flow/config.mk
 PNR_GRT_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_repair.tcl tree_constraints.tcl clock_trunk.tcl trunk_padding.tcl) \
                     $(PNR_ROOT)/tools/trunk_routing.tcl
 PNR_ROUTE_SCRIPTS = $(PNR_ROOT)/tools/route_eco.tcl $(PNR_ROOT)/flow/clock_reroute.tcl \
@@ -51,19 +51,10 @@ PNR_ROUTE_SCRIPTS = $(PNR_ROOT)/tools/route_eco.tcl $(PNR_ROOT)/flow/clock_rerou
                     $(PNR_ROOT)/tools/trunk_routing.tcl \
                     $(PNR_ROOT)/scripts/clock_report.py
 
-# Skew is bounded well inside the port-register window of 62.5 ps around the
-# mean arrival, since laypnr's tree builder otherwise spends skew on setup.
-# Left to itself it closes most leaf clusters at 9 to 11 registers. Clusters
-# of up to 48 registers within 80 um took 80 leaves and 89 buffers out of the
-# release 2.0 tree, and the latest clock pin at SS from 329.8 to 313.5 ps.
-PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
-               -sink_clustering_size 48 -sink_clustering_max_diameter 80
-
 # The flow's own steps run unconditionally, since this file decides which
 # stage is out of date.
 PNR_STEP = $(PNR_FLOW) POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/route_eco.tcl \
-  PRE_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl TRUNK_ROUTING_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl \
-  CTS_ARGS="$(PNR_CTS_ARGS)"
+  PRE_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl TRUNK_ROUTING_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl
 
 .PHONY: floorplan place cts grt route final pin_order clean_pnr
 
