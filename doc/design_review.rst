@@ -239,6 +239,42 @@ V7    The design specification called every net into Low      Section 8.1 now te
       register clock pins directly.
 ===== ============================================== ======== ========================================== ====================================
 
+The larger leaf clusters and the removal of the setup repair at placement
+(recovery trials T34 and T40) changed the clock tree again and had a second
+review by a reviewer who had no part in them. It read the flow, the design
+specification and the logs, reports and sign-off results of trial T40, whose
+routed DEF equals that of the release 2.0 run. The cases found are given in
+the following table.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix or reason for none                     Covered by
+===== ============================================== ======== ========================================== ====================================
+V8    Nothing in the flow sets the tree's threshold  Medium   The design specification (section 9.2)     The clock report and sign-off's
+      voltage. With the same tree settings T34 built          states that the builder picks the family.  clock, electrical and slack checks
+      all 736 tree buffers in RVT and T40 all 754 in          A given SLVT list (T41) built a tree with  on every layout, and the census's
+      SLVT, 90 ps earlier.                                    +29.0 ps of setup slack, so the builder's  clock power
+                                                              choice is kept.
+V9    Section 9.2 called the flip-flops RVT, the     Low      Corrected: 458 flip-flops are LVT or SLVT, ``make check-slvt``
+      SLVT share 6% and only the ``clk`` tree SLVT.           the share is 8.3%, both trees are SLVT.
+V10   The banner of the placement repair script      Low      Banner corrected.                          None needed
+      still named a setup repair.
+V11   The tree's arguments, layout settings, stood   Low      Moved to the flow configuration; the       The DEF checksum of the release
+      in the make include of the tool.                        routed DEF is unchanged.                   placement (recovery run record)
+V12   The repairs size 88 clock gates back to drive  Low      Sections 8.1 and 8.3 describe the sizes    The clock report's slew and
+      4 or less and put a buffer after each macro             and stages that are built; the worst       insertion checks
+      gate, against sections 8.1 and 8.3.                     clock slew is 36.3 ps.
+V13   Section 9.3 said that the tree puts input      Low      Restated: the registers lie within the     Sign-off's hold slack on the port
+      registers before the mean arrival and output            window, and the hold repair pads the port  paths
+      registers after it; 292 of 362 bus registers            paths that need it.
+      lie before it.
+===== ============================================== ======== ========================================== ====================================
+
+The review found the clock slew (36.3 ps worst), skew, insertion, port window
+(6.6 ps against 62.5 ps), hold at FF (+5.8 ps), the clock-gate enables and the
+setup slack sound, and confirmed that no flip-flop is above drive 2. It did
+not judge whether SLVT cells age or vary more than the uniform derates model,
+since the kit gives no data on that.
+
 The review found the unbuffer step, the tie grouping's arithmetic, the port
 register window and the spare reach sound. It did not check the power figures
 or the gating checks of release 2.0, which the sign-off run covers.

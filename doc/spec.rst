@@ -694,10 +694,14 @@ ECO.
 Each macro's ``rclk`` and ``wclk`` come from a clock gate each. A macro clock
 pin presents 25 fF in its typical view (estimate), and an ICGx1 holds a 40 ps
 transition at SS only up to about 2.5 fF, which is five flip-flop clock pins. A
-gate that drives more than that is upsized (an ICG of drive 8 holds 40 ps at SS
-up to about 19 fF, and reaches about 55 ps into 28 fF) or, where upsizing is not
-enough, followed by a buffer. Upsizing is preferred because a buffer after the
-gate adds a seventh stage (section 8.3).
+gate that drives more than that needs drive 8 (an ICG of drive 8 holds 40 ps
+at SS up to about 19 fF, and reaches about 55 ps into 28 fF) or a buffer after
+it. Every gate is therefore upsized to drive 8 before the tree is built. The
+tree builder and the repairs after it then size the gates again by their
+loads and slack, and put a buffer after a gate where that is the better
+choice. In release 2.0, 35 gates kept drive 8, 88 have drive 4 or less, and
+each of the 48 macro gates has drive 2 and a buffer of drive 24 after it,
+whose path is one stage longer (section 8.3).
 
 Each leaf buffer drives up to 48 clock pins within 80 um. Left to its own
 limits, the tree builder closed most leaf clusters at 9 to 11 pins, and on the
@@ -745,7 +749,10 @@ ps and the wire about 35 ps more. The estimate of 325 ps at SS leaves 25 ps
 against the 350 ps target. Release 1.1 had a gate feed buffer as a seventh
 stage on gated paths, and reached its latest clock pin at 339.1 ps at SS
 without derates (clock report of the release 1.1 run). Release 2.0 has no
-feed buffer and aims at 325 ps for the latest pin.
+feed buffer, larger leaf clusters and an SLVT tree (sections 8.1 and 9.2).
+The tree builder counts eight to nine stages from the pin to a clock pin, and
+the latest clock pin lies at 223.4 ps at SS without derates (clock report of
+the release 2.0 run), against an aim of 325 ps.
 
 9. Timing budget
 ================
@@ -798,11 +805,17 @@ Threshold voltages            RVT first, then LVT and SLVT
 SLVT share                    35% of cells at most
 ============================= =====================================
 
-RVT is named first, so the flip-flops are RVT. The tree builder takes every
-buffer and inverter of a tree from one family, which it picks at the tree
-stage. Since setup is first repaired after the tree (section 6.6), the slack
-is still negative there, and the builder takes the SLVT family for the
-``clk`` tree (recovery run record). The SLVT share stays near 6%.
+RVT is named first, so the flip-flops are mapped to RVT. The repairs swap the
+threshold voltage of cells on their paths, and in release 2.0 5,968 of the
+6,426 scan flip-flops (48 spares included) stayed RVT, 267 became LVT and 191
+SLVT. The tree builder takes every buffer of a tree from one family, which it
+picks at the tree stage, and no list is given to it. With setup first
+repaired after the tree (section 6.6), it took the SLVT family for both trees,
+where it had taken RVT when the placement had been repaired for setup. A given
+list of SLVT buffers built another tree, with 48.5 ps of skew and +29.0 ps of
+setup slack, so the builder's own choice is kept, and each layout's clock
+report and sign-off judge the tree that it makes (recovery run record). The
+SLVT share of release 2.0 is 8.3%.
 
 9.3 Port budgets
 ----------------
@@ -830,9 +843,9 @@ output path also crosses the strip from the ring hop at the west end.
 The minimum port delays are 0 ps. An input register clocked later than the mean
 needs that lateness plus the 10 ps hold uncertainty and its hold time as delay
 ahead of it. An output register clocked earlier than the mean by more than its
-fast clock-to-output less 10 ps fails hold at the pin. The tree therefore puts
-input registers at or before the mean and output registers at or after it,
-within the window, which avoids hold buffers on the port paths.
+fast clock-to-output less 10 ps fails hold at the pin. The tree keeps every
+port register within the window but on no chosen side of the mean, so the
+hold repair after the tree pads the port paths that need it.
 
 The path from ``rst_n`` to the ready pins, the path from ``rst_n`` to its
 synchroniser and the data of every crossing are bounded at 1,250 ps.
