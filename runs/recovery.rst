@@ -81,7 +81,14 @@ T38   T35, 0 ps setup margin after the tree                42,975   225.6    +40
 T39   T37, 40 ps setup margin on global routes             44,659   223.2    +5.8     56.64 mW
 T40   T34, no setup repair at placement                    43,119   223.4    +74.3    57.15 mW, 17,647 cells added,
                                                                                       kept (d8f3825)
+T41   T40, the tree given a list of SLVT buffers           n/a      221.1    +29.0    skew 48.5 ps
 ===== ==================================================== ======== ======== ======== ================================
+
+The tree's arguments later moved from the make include of the tool to the
+flow configuration (commit 1e5c0fd). The tree stage and everything after it
+ran again from the placement of T40 with the moved arguments, and the routed
+DEF equalled that of T40 and of the release run to the byte (checksum
+807b0eed0abb).
 
 3. Findings
 ===========
@@ -196,7 +203,9 @@ Setup repair at placement.
    T34, and the workload power falls by 0.48 mW. With the tree stage's slack
    still negative, the tree builder takes its buffers from the SLVT family
    (``the tree keeps to the families of BUFx10_ASAP7_75t_SL``), and the
-   latest clock pin falls to 223.4 ps. The routed slack still moved by tens
+   latest clock pin falls to 223.4 ps. Given that family as a list (T41),
+   the builder made another tree with 48.5 ps of skew and +29.0 ps of slack,
+   so no list is given. The routed slack still moved by tens
    of picoseconds with each repair setting (T35 to T39), so T40 was kept for
    its +74.3 ps, not the lower power of T36 and T39, which failed the cell
    count or the slack.

@@ -84,3 +84,5 @@ recovery_t37,2026-12-20,d822fb5-dirty,signoff,52.2,0,5.8,,,44644,,T35 with hold-
 recovery_t38,2026-12-20,d822fb5-dirty,signoff,40.3,0,8.0,,,42975,,T35 with 0 ps setup margin after the tree; clock report slack
 recovery_t39,2026-12-20,d822fb5-dirty,signoff,5.8,0,5.8,,0,44659,,T37 with 40 ps setup margin on global routes; 56.64 mW
 recovery_t40,2026-12-20,d8f3825,signoff,74.3,0,5.8,,0,43119,,no setup repair at placement; 57.15 mW; 17647 cells added; latest clk pin SS 223.4 ps; kept
+recovery_t41,2026-12-20,61a2ecb-dirty,signoff,29.0,0,7.2,,,,,T40 with a given list of SLVT tree buffers; skew 48.5 ps; latest clk pin SS 221.1 ps; clock report slack; not taken
+tree_args_moved,2026-12-20,1e5c0fd,route,,,,,,43119,,tree arguments in the flow configuration; tree stage onward from the T40 placement; routed DEF equal to T40 and the release run (807b0eed0abb)
