@@ -1102,5 +1102,5 @@ PASS), those of section 10 the ECO's run record and those of section 11 the
 run record of the spare cells, and are kept in the run records, the table of
 runs and the figures that each recorded sign-off writes. The figures of
 sections 6.6, 8 and 9 that name release 2.0 come from its release run (commit
-e7f0db9, SIGNOFF OPEN) and the recovery run record. Measured timing, power and IR drop rest on the typical-only
+b6c7765, SIGNOFF OPEN) and the recovery run record. Measured timing, power and IR drop rest on the typical-only
 macro views, so they are estimates too.

@@ -93,11 +93,14 @@ DEF equalled that of T40 and of the release run to the byte (checksum
 3. Findings
 ===========
 
-The flow of release 2.0 is that of T29: the placer's kept buffers taken out
+The flow of release 2.0 is that of T40: the placer's kept buffers taken out
 before the placement's repair, shared ties, no feed buffers, scan flip-flops
-of drive 3 and 4 barred from the repairs, and margins of 40 and 60 ps. T29 ran
-at 7 threads. Layouts of one commit at 4, 7 and 8 threads gave the same DEF to
-the byte, so the figures of the release run are those of this flow.
+of drive 3 and 4 barred from the repairs, leaf clusters of up to 48
+registers, no setup repair before the tree and a margin of 60 ps after it.
+The first release attempt took the flow of T29, with a setup repair at
+placement to 40 ps and the default leaf clusters. Layouts of one commit at 4,
+7 and 8 threads gave the same DEF to the byte, so the figures of the release
+run are those of this flow.
 
 T30 was taken first, as commit 9235c68, and its whole run from a clean
 checkout failed the sign-off routing check on one fault that the router had
@@ -168,24 +171,6 @@ Spare cells.
    T25). With the tie move fixed, every tie below the top of its macro column
    goes to the channel mouth, and the routed slack of T27 and T28 came back.
 
-4. Robustness draw
-==================
-
-The first draw laid commit eae2244 out at 4 threads through routing. Its
-final DEF equalled the 8-thread one to the byte, and sign-off's timing checks
-on it failed on the same four level-2 macro pins as the 8-thread run (``fail
-slew/func/SS: 4 pins over; worst
-u_level2.g_bank[0].u_sram.u_macro/raddr_in[1] 0.1038 ns``), whose nets detour
-round the level-2 channel. The routed ECO had undone its second round and had
-no more. With four rounds (commit dd5ab1e) its last round left no pin over the
-limit, and the electrical check passed 13 of 13.
-
-The release commit e7f0db9 was laid out again at 4 threads through routing.
-Its final DEF equals that of the release run at 8 threads to the byte
-(checksum 80a85b07c688), and ``signoff run signoff/bpe.toml --only timing``
-on it passed every check of the group: parasitics, corners, slack (36 of 36),
-clocks (16 of 16), electrical (13 of 13), sdc, constrained and exceptions.
-
 Clock tree leaves.
    The tree builder closed most leaf clusters at 9 to 11 registers (fanout
    report of the tree stage) under its 27.7 ps slew aim, which took 705 leaf
@@ -210,6 +195,28 @@ Setup repair at placement.
    its +74.3 ps, not the lower power of T36 and T39, which failed the cell
    count or the slack.
 
+4. Robustness draw
+==================
+
+The first draw laid commit eae2244 out at 4 threads through routing. Its
+final DEF equalled the 8-thread one to the byte, and sign-off's timing checks
+on it failed on the same four level-2 macro pins as the 8-thread run (``fail
+slew/func/SS: 4 pins over; worst
+u_level2.g_bank[0].u_sram.u_macro/raddr_in[1] 0.1038 ns``), whose nets detour
+round the level-2 channel. The routed ECO had undone its second round and had
+no more. With four rounds (commit dd5ab1e) its last round left no pin over the
+limit, and the electrical check passed 13 of 13.
+
+The first release commit, e7f0db9, was laid out again at 4 threads through routing.
+Its final DEF equals that of the release run at 8 threads to the byte
+(checksum 80a85b07c688), and ``signoff run signoff/bpe.toml --only timing``
+on it passed every check of the group: parasitics, corners, slack (36 of 36),
+clocks (16 of 16), electrical (13 of 13), sdc, constrained and exceptions.
+
+The release commit b6c7765 was laid out the same way. Its final DEF equals
+that of its release run at 8 threads and of trial T40 to the byte (checksum
+807b0eed0abb), and the timing group passed on it again, 8 checks of 8.
+
 5. Open
 =======
 
@@ -217,7 +224,7 @@ The latest register clock pin met its aim of 325 ps with the larger leaf
 clusters (T34, 313.5 ps) and fell to 223.4 ps without the placement's setup
 repair (T40).
 
-The standard-cell power of the workload stays above the aim of 5% below
+The standard-cell power of the workload stays short of the aim of 5% below
 release 1.1. Six attempts missed it: taking the placer's buffers out (T28,
 +8.6%), barring the largest flip-flop sizes (T29, +5.2%; T30, +5.7%), power
 recovery on global routes (taken back by the repair), larger leaf clusters
@@ -227,13 +234,15 @@ with 19,860 added cells.
 The cause is that the repairs meet the 70 ps slew limit with larger cells
 where the buffers went, and that most of the standard-cell power is drawn by
 the flip-flops' clock pins (3.23 mW in T40) and the long bus nets, which the
-cell count does not move. About 0.79 mW of it is the clock power of the 587
-ungated registers of the group pipeline, which clock gating in the RTL would
-save only in part and which was not tried.
+cell count does not move. In the layout of e7f0db9 about 0.79 mW of it was
+the internal power of the 587 ungated registers of the group pipeline, which
+clock gating in the RTL would save only in part and which was not tried.
 
 6. Not tried
 ============
 
 Synthesis with the floorplan's wire loads, a second floorplan of the level-2
-columns, and partial placement blockages beside the level-2 channel were not
-tried in the time of this work.
+columns, partial placement blockages beside the level-2 channel, and clock
+gating of the group pipeline's data fields by their lane valid bits, an RTL
+change that would need its own review, were not tried in the time of this
+work.

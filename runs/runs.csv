@@ -73,7 +73,7 @@ draw_4_threads,2026-12-20,eae2244,signoff,100.4,0,7.0,,0,43883,,4-thread layout 
 recovery_t31,2026-12-20,9235c68-dirty,signoff,31.4,0,7.5,,0,44756,,as t30 with the steps pricing power of random port activity; 57.99 mW; routed slack by the flow
 release_2_0_try1,2026-12-20,9235c68,signoff,118.5,0,4.8,,1,43500,6975.6,whole run from a clean checkout; SIGNOFF FAIL on one V4 cut fault left by the router; goals open
 draw_4_threads_e7f0db9,2026-12-20,e7f0db9,signoff,72.9,0,7.7,,0,43664,,4-thread layout of the release commit equal to the 8-thread DEF; timing group 8 of 8 passed
-release_2_0,2026-12-20,e7f0db9,signoff,72.9,0,7.7,,0,43664,6949.9,release 2.0 from a clean checkout: SIGNOFF OPEN (power goal listed); release run FAIL on the open goal; project scripts pass but the listed power and latest clock pin aims; hand-off view check fails on 3 input hold figures
+release_2_0_try2,2026-12-20,e7f0db9,signoff,72.9,0,7.7,,0,43664,6949.9,release 2.0 from a clean checkout: SIGNOFF OPEN (power goal listed); release run FAIL on the open goal; project scripts pass but the listed power and latest clock pin aims; hand-off view check fails on 3 input hold figures
 view_check_e7f0db9,2026-12-20,6f9441b,views,,,,,,43664,,views of the e7f0db9 layout written again with joint input timing off; SS hold error at enq_len from 17.03 to 0.87 ps; view check 0 faults (was 3)
 recovery_t32,2026-12-20,d822fb5-dirty,signoff,121.9,0,8.8,,,43404,,leaf clusters of up to 32 and sink slew 40 ps; latest clk pin SS 311.0 ps; clock slew 39.6 ps at a ring_clk gate; clock report slack
 recovery_t33,2026-12-20,d822fb5-dirty,signoff,80.8,0,8.7,,,47336,,clock slew aim 38 ps; latest clk pin SS 327.8 ps; clock report slack
@@ -86,3 +86,5 @@ recovery_t39,2026-12-20,d822fb5-dirty,signoff,5.8,0,5.8,,0,44659,,T37 with 40 ps
 recovery_t40,2026-12-20,d8f3825,signoff,74.3,0,5.8,,0,43119,,no setup repair at placement; 57.15 mW; 17647 cells added; latest clk pin SS 223.4 ps; kept
 recovery_t41,2026-12-20,61a2ecb-dirty,signoff,29.0,0,7.2,,,,,T40 with a given list of SLVT tree buffers; skew 48.5 ps; latest clk pin SS 221.1 ps; clock report slack; not taken
 tree_args_moved,2026-12-20,1e5c0fd,route,,,,,,43119,,tree arguments in the flow configuration; tree stage onward from the T40 placement; routed DEF equal to T40 and the release run (807b0eed0abb)
+release_2_0,2026-12-20,b6c7765,signoff,74.3,0,5.8,,0,43119,6755.8,release 2.0 from a clean checkout: SIGNOFF OPEN (power goal listed); release run FAIL on the open goal; project scripts pass but the listed power aim; hand-off set written, view check 0 faults
+draw_4_threads_b6c7765,2026-12-20,b6c7765,signoff,74.3,0,5.8,,0,43119,,4-thread layout of the release commit equal to the 8-thread DEF (807b0eed0abb); timing group 8 of 8 passed
