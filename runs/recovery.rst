@@ -235,8 +235,11 @@ The cause is that the repairs meet the 70 ps slew limit with larger cells
 where the buffers went, and that most of the standard-cell power is drawn by
 the flip-flops' clock pins (3.23 mW in T40) and the long bus nets, which the
 cell count does not move. In the layout of e7f0db9 about 0.79 mW of it was
-the internal power of the 587 ungated registers of the group pipeline, which
-clock gating in the RTL would save only in part and which was not tried.
+the internal power of the 587 ungated registers of the group pipeline. The
+workload holds ``enq_valid`` and ``deq_valid`` high in 82% and 80% of its
+cycles (activity of the release run's power check), so clock gating of those
+registers by their valid bits, an RTL change that was not tried, would save
+about a fifth of that at most.
 
 6. Not tried
 ============
