@@ -28,7 +28,8 @@ layout of the same commit at 4 threads through routing (checksum
 all 8 checks of the group: electrical (13 of 13), parasitics, slack (36 of
 36), corners, constrained, clocks (16 of 16), exceptions and sdc. Later
 commits that move the tree's arguments into the flow configuration give the
-same DEF (recovery run record).
+same DEF (recovery run record). CI of commit 2281043, which adds the records
+of this run, passed 7 of 7 steps from a fresh clone with an empty HOME.
 
 Two earlier attempts did not reach a release. Commit 9235c68 (trial T30)
 failed the routing check on one V4 cut fault that the router left at a
