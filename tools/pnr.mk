@@ -13,6 +13,7 @@ PNR_DIR       ?= $(PNR_ROOT)/build/pnr
 PNR_NETLIST   ?= build/synth/bpe.v
 PNR_SDC       ?= constraints/bpe_func.sdc
 PNR_CONFIG    := $(PNR_ROOT)/flow/config.mk
+PNR_POWER_VCD ?= $(PNR_ROOT)/build/power/workload_ports.vcd
 
 PNR_WORK      := $(PNR_DIR)/orfs
 PNR_RESULTS   := $(PNR_WORK)/results/asap7/bpe/base
@@ -25,8 +26,13 @@ PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef
 # laypnr settings
 # ------------------------------------------------------------------------------
 # The synthesized netlist stands in for the flow's own synthesis, whose
-# outputs make must not remake.
-PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+# outputs make must not remake. The steps price power by the workload's port
+# trace (tools/power_test.tcl), and from the tree on the wire estimates follow
+# the extraction rules (tools/estimate_rules.tcl). The flow's hooks source both.
+PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL \
+  POWER_TEST_TCL=$(PNR_ROOT)/tools/power_test.tcl POWER_TEST_VCD=$(abspath $(PNR_POWER_VCD)) \
+  ESTIMATE_RULES_TCL=$(PNR_ROOT)/tools/estimate_rules.tcl \
+  $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) \
   WORK_HOME=$(PNR_WORK) \
@@ -41,15 +47,18 @@ PNR_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
 
 PNR_FLOOR_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,config.mk pins.tcl macro_place.tcl \
   tapcell.tcl spares/spare_cells.tcl pdn.tcl scan_insert.tcl)
-PNR_PLACE_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
+PNR_POWER_TEST    = $(PNR_ROOT)/flow/power_test.tcl $(PNR_ROOT)/tools/power_test.tcl $(PNR_POWER_VCD)
+PNR_ESTIMATES     = $(PNR_ROOT)/flow/estimate_rules.tcl $(PNR_ROOT)/tools/estimate_rules.tcl
+PNR_PLACE_SCRIPTS = $(addprefix $(PNR_ROOT)/flow/,scan_stitch.tcl place_unbuffer.tcl place_repair.tcl) \
+                    $(PNR_POWER_TEST)
 PNR_CTS_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,cts_setup.tcl cts_repair.tcl tree_constraints.tcl clock_trunk.tcl trunk_padding.tcl) $(PNR_SDC) \
-                    $(PNR_ROOT)/flow/config.mk
+                    $(PNR_ROOT)/flow/config.mk $(PNR_POWER_TEST) $(PNR_ESTIMATES)
 PNR_GRT_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_repair.tcl tree_constraints.tcl clock_trunk.tcl trunk_padding.tcl) \
-                    $(PNR_ROOT)/tools/trunk_routing.tcl
+                    $(PNR_ROOT)/tools/trunk_routing.tcl $(PNR_ESTIMATES)
 PNR_ROUTE_SCRIPTS = $(PNR_ROOT)/tools/route_eco.tcl $(PNR_ROOT)/flow/clock_reroute.tcl \
                     $(PNR_ROOT)/flow/clock_trunk.tcl $(PNR_ROOT)/flow/trunk_padding.tcl \
                     $(PNR_ROOT)/tools/trunk_routing.tcl \
-                    $(PNR_ROOT)/scripts/clock_report.py
+                    $(PNR_ROOT)/scripts/clock_report.py $(PNR_ESTIMATES)
 
 # The flow's own steps run unconditionally, since this file decides which
 # stage is out of date.

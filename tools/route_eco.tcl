@@ -3,6 +3,8 @@
 # Routed-database ECO for the last timing misses
 # ==============================================================================
 
+source $::env(FLOW_SCRIPTS)/estimate_rules.tcl
+
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
 source $::env(FLOW_SCRIPTS)/tree_constraints.tcl
