@@ -31,13 +31,13 @@ all: layout
 NETLIST_INPUTS := tools/synth.tcl tools/synth.mk design.json $(SYNTH_SOURCES) \
                   $(SYNTH_SDC) constraints/long_life.tcl
 LAYOUT_INPUTS  := build/synth/bpe.v constraints/bpe_func.sdc constraints/long_life.tcl \
-                  tools/pnr.mk $(wildcard flow/*.tcl flow/*.py flow/*.mk flow/spares/*.tcl) scripts/check_floorplan.py
+                  $(WORKLOAD_PORTS) tools/power_test.tcl tools/estimate_rules.tcl tools/pnr.mk $(wildcard flow/*.tcl flow/*.py flow/*.mk flow/spares/*.tcl) scripts/check_floorplan.py
 
 netlist:
 	python3 scripts/if_changed.py $(STAMPS)/netlist build/synth/bpe.v $(NETLIST_INPUTS) -- \
 	  $(MAKE) --no-print-directory -B build/synth/bpe.v
 
-layout: netlist
+layout: netlist workload-ports
 	python3 scripts/if_changed.py $(STAMPS)/layout build/pnr/bpe_place.def $(LAYOUT_INPUTS) -- \
 	  $(MAKE) --no-print-directory -B -f tools/pnr.mk place
 

@@ -65,8 +65,10 @@ export PIN_ORDER_FILE      = $(PNR_DIR)/pin_order.txt
 # Placement
 # ------------------------------------------------------------------------------
 # The placer's own repair buffers go before the placement's repair (design
-# specification, section 6.6).
+# specification, section 6.6). Placement and its repairs price the power of
+# the workload test.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/power_test.tcl
 export PRE_RESIZE_TCL                = $(FLOW_DIR)/place_unbuffer.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAIN_FILE               = $(PNR_DIR)/scan_chains.txt
@@ -96,12 +98,15 @@ export FLOW_SCRIPTS           = $(FLOW_DIR)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
                   -sink_clustering_size 48 -sink_clustering_max_diameter 80
 
-# The repairs after the tree stop at 60 ps of setup slack, not at zero. With
+# The repairs after the tree stop at 75 ps of setup slack, not at zero. With
 # no margin the routed worst slack was wherever the last repair happened to
 # stop, on the 28-bit update adders (+133.6 and +30.3 ps on two placements
 # of nearly the same netlist), and the router takes up to 44 ps from the
-# buses that pass the level-2 channel.
-export SETUP_SLACK_MARGIN     = 60
+# buses that pass the level-2 channel. From the tree on the wire estimates
+# follow the extraction rules, which read the global routes about 25 ps
+# better than the routed layout, so the margin is 15 ps above the 60 ps that
+# the platform's wire values needed.
+export SETUP_SLACK_MARGIN     = 75
 export HOLD_SLACK_MARGIN      = 5
 
 # ------------------------------------------------------------------------------

@@ -3,6 +3,8 @@
 # Constraints and layer capacity for global routing
 # ==============================================================================
 
+source $::env(FLOW_SCRIPTS)/estimate_rules.tcl
+
 source $::env(FLOW_SCRIPTS)/tree_constraints.tcl
 source $::env(FLOW_SCRIPTS)/trunk_padding.tcl
 

@@ -3,6 +3,8 @@
 # Removal of the timing-driven placer's buffer trees
 # ==============================================================================
 
+source $::env(FLOW_SCRIPTS)/power_test.tcl
+
 # The placer's repair passes buffer for slew on a rough placement and keep
 # those buffers and inverter pairs, some 15,000 cells. They are taken out here,
 # with the cells left where the placer put them, and the repair that follows
