@@ -102,10 +102,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50 \
 # no margin the routed worst slack was wherever the last repair happened to
 # stop, on the 28-bit update adders (+133.6 and +30.3 ps on two placements
 # of nearly the same netlist), and the router takes up to 44 ps from the
-# buses that pass the level-2 channel. From the tree on the wire estimates
-# follow the extraction rules, which read the global routes about 25 ps
-# better than the routed layout, so the margin is 15 ps above the 60 ps that
-# the platform's wire values needed.
+# buses that pass the level-2 channel. From global routing on the wire
+# estimates follow the extraction rules, and on the trials with them sign-off
+# read the worst slack from 10 ps below to 54 ps above a 75 ps margin (design
+# specification, section 9.4).
 export SETUP_SLACK_MARGIN     = 75
 export HOLD_SLACK_MARGIN      = 5
 

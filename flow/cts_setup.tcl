@@ -3,8 +3,6 @@
 # Clock gates, wire values and slew aim for the tree
 # ==============================================================================
 
-source $::env(FLOW_SCRIPTS)/estimate_rules.tcl
-
 source $::env(FLOW_SCRIPTS)/power_test.tcl
 
 # ------------------------------------------------------------------------------
