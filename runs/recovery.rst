@@ -90,6 +90,53 @@ ran again from the placement of T40 with the moved arguments, and the routed
 DEF equalled that of T40 and of the release run to the byte (checksum
 807b0eed0abb).
 
+A third series aimed at the standard-cell power left open by T40. Each trial
+ran from the floorplan, or from the placement or tree of the trial that its
+row names, at 4 threads through routing, the clock report and sign-off's
+timing and power checks (``signoff run --only timing,power``). Power is the standard cells' part of sign-off's
+workload power at TT (10.849 mW in T40, aim 10.335 mW), and the cell count
+includes the 624 spare cells (at most 44,626 meets the aim of 19,154 added
+cells). "Priced" means that the steps price the power of the workload test
+from its port trace, and "rules" that the wire estimates follow the
+extraction rules.
+
+===== ==================================================== ======== ======== ======== ======== ================================
+Trial Change                                               Routed   Latest   Slack    Power    Result
+                                                           cells    pin (ps) (ps)     (mW)
+===== ==================================================== ======== ======== ======== ======== ================================
+T42   T40, placement and tree priced at the tool's         44,729   n/a      n/a      10.558   103 cells over the aim
+      default weight (0.5 % of area for 1 % of power)
+T43   T42 at a weight of 1                                 44,725   229.0    +102.8   10.537   99 cells over; 1,952 setup
+                                                                                               buffers on global routes
+T44   T42 at a weight of 3                                 44,237   n/a      n/a      10.907   tree 75 ps later, 1,939 hold
+                                                                                               buffers
+T45   T43, 40 ps setup margin on global routes             44,344   229.6    +42.8    n/a      slack short
+T46   T43, setup repair on global routes without           45,245   229.3    +108.1   n/a      still 2,254 buffers
+      buffering moves
+T47   T43, power recovery on global routes                 44,641   230.0    +100.3   10.531   recovery changed no cell
+T48   T43, rules in every stage                            45,172   228.2    +35.6    10.376   12,621 placement buffers,
+                                                                                               slack short
+T49   T43 from its placement, tree unpriced, repairs at    44,789   229.5    +100.9   10.598
+      weight 2
+T50   T48, 75 ps setup margin after the tree               45,073   227.8    +64.9    10.404   447 cells over
+T51   T43, scan_en tree of full groups, slack given for    43,832   322.8    +122.6   10.850   RVT tree
+      power
+T52   T43, scan_en tree of full groups, high effort        47,558   318.6    +112.6   10.457   RVT tree, 4,916 setup buffers
+                                                                                               after the tree
+T53   T43, scan_en tree of full groups                     45,633   320.9    +60.2    10.715   RVT tree
+T54   T43 from its tree, global routes and routed ECO      44,595   229.9    +82.7    10.521
+      without the trace
+T55   T54, rules from global routing on, 75 ps setup       43,538   231.8    +64.9    10.503
+      margin
+T56   T55 from its placement, tree cells to LVT before     44,021   273.7    +81.0    10.319   every aim met, taken
+      the repair
+T57   T55 from its placement, no hold margin               43,624   229.9    +97.7    10.502
+T58   T56, no hold margin                                  44,021   272.8    +129.4   10.338
+===== ==================================================== ======== ======== ======== ======== ================================
+
+One more trial (rules in every stage, 75 ps margin, global routes unpriced)
+was stopped in sign-off to free the machine and was not judged.
+
 3. Findings
 ===========
 
@@ -194,6 +241,59 @@ Setup repair at placement.
    of picoseconds with each repair setting (T35 to T39), so T40 was kept for
    its +74.3 ps, not the lower power of T36 and T39, which failed the cell
    count or the slack.
+Power pricing.
+   With the workload's port trace, the placement's repair and the tree stage
+   weigh each net by its activity. At a weight of 1 (T43) the slew buffers of
+   the placement's repair drew 2.660 mW against 2.985 in T40, the tree 2.170
+   against 2.251 and the synthesized logic 0.09 mW less, for 10.537 mW in
+   all. A weight of 3 (T44) let the tree builder take smaller cells, and the
+   tree came 75 ps later with 1,939 hold buffers. The priced setup repair on
+   global routes of T43 added 1,952 buffers for the last 24 endpoints, which
+   put the layout 99 cells over the aim. A lower margin there (T45) left
+   +42.8 ps, a move list without buffering (T46) still buffered, and power
+   recovery (T47) changed no cell, since the global routes had no slack above
+   the margin.
+
+Estimate rules.
+   The placement's repair on rule-based estimates (T48, T50) saw more load on
+   long nets and added 1,600 more slew buffers, over the cell aim. T55 and
+   T56 load the rules at the tree stage too, but the tree's own wire values
+   for the clock layers (``set_wire_rc -clock``) take their place there
+   (``EST-0324``), so the rules hold from global routing on. The repair on
+   global routes then added 671 buffers instead of 1,952 (T43). With the
+   rules in every stage and 60 ps of margin, T48 went from +70.5 ps on global
+   routes to +44.2 ps routed and +35.6 ps at sign-off. With 75 ps, sign-off
+   came from 10 ps below to 54 ps above the margin (T50, T55 to T58).
+
+Weight after the tree.
+   The trace lasts for one session, but the weight is kept in the database,
+   so in T54 to T58 the repairs on global routes and on the routed layout
+   still priced power, by the tool's default activity.
+
+Tree threshold.
+   The builder took every one of the 678 tree buffers of T55 from the SLVT
+   family, and the 582 leaf buffers drew 1.676 mW, 0.625 mW of it internal.
+   The LVT cell of the same size takes about a fifth less energy per edge
+   (BUFx6f at the middle of its tables: 0.621 and 1.039 fJ rising and
+   falling in SLVT, 0.529 and 0.915 fJ in LVT) and 4% less input
+   capacitance. Each tree buffer goes to its LVT cell before the repair after
+   the tree (T56), which then times the slower tree: the tree drew 2.011 mW
+   against 2.173, the latest register clock pin came at 273.7 ps against
+   231.8, the worst clock slew was 37.4 ps and the skew 39.4 ps at SS. T56
+   met every aim at 10.319 mW.
+
+Hold margin.
+   Without the 5 ps hold margin (T57, T58) power moved by less than 0.02 mW
+   either way, the spread of two layouts of nearly the same settings, so the
+   margin stays.
+
+scan_en tree.
+   The tree of ``scan_en`` halves its groups until each holds at most 24
+   loads, which leaves 12.6 loads a leaf on average and takes 584 buffers.
+   Groups cut in proportion to the full groups that they hold take 299. On
+   each of three placements with that tree (T51 to T53) the tree builder took
+   the RVT family, and the latest pin came at 319 to 323 ps with more power,
+   so the change was not taken.
 
 4. Robustness draw
 ==================

@@ -64,11 +64,11 @@ recovery_t16,2026-12-20,c9c0b7f-dirty,route,25.3,0,8.2,,0,44297,,taken out; 40/4
 recovery_t18,2026-12-20,c9c0b7f-dirty,route,61.8,0,7.7,391,0,47066,,taken out; placed again after the repair; 40/40
 recovery_t22,2026-12-20,3c42584-dirty,route,1.0,0,7.0,531,59,46084,,as t18 with spares and hold-only repair after the tree; 59 shorts; cells at grt
 recovery_t25,2026-12-20,3c42584-dirty,route,11.7,0,8.3,349,,47514,,as t18 with spares; cells at grt
-recovery_t26,2026-12-20,3c42584-dirty,route,61.3,0,6.3,516,0,53133,,release 1.0 placement with shared ties, no feed buffers, 40/40 and spares
+recovery_t26,2026-12-20,3c42584-dirty,route,61.3,0,6.3,516,0,53133,,"release 1.0 placement with shared ties, no feed buffers, 40/40 and spares"
 recovery_t27,2026-12-20,3c42584-dirty,route,79.1,0,7.9,431,0,45111,,taken out; spares; tie move fixed; 40/80
 recovery_t28,2026-12-20,3c42584-dirty,route,95.7,0,6.9,629,0,43883,,as t27 with 40/60; 7 threads; kept as the flow of release 2.0
-recovery_t29,2026-12-20,dd5ab1e-dirty,signoff,72.9,0,7.7,,0,43664,,as t28 with scan flops of drive 3 and 4 barred; 57.74 mW; timing, electrical, power and clock checks only
-recovery_t30,2026-12-20,dd5ab1e-dirty,signoff,118.5,0,4.8,,0,43500,,as t29 with 40/45; 57.80 mW; timing, electrical, power and clock checks only; kept
+recovery_t29,2026-12-20,dd5ab1e-dirty,signoff,72.9,0,7.7,,0,43664,,"as t28 with scan flops of drive 3 and 4 barred; 57.74 mW; timing, electrical, power and clock checks only"
+recovery_t30,2026-12-20,dd5ab1e-dirty,signoff,118.5,0,4.8,,0,43500,,"as t29 with 40/45; 57.80 mW; timing, electrical, power and clock checks only; kept"
 draw_4_threads,2026-12-20,eae2244,signoff,100.4,0,7.0,,0,43883,,4-thread layout equal to the 8-thread DEF; timing checks fail on 4 level-2 pin slews as at 8 threads
 recovery_t31,2026-12-20,9235c68-dirty,signoff,31.4,0,7.5,,0,44756,,as t30 with the steps pricing power of random port activity; 57.99 mW; routed slack by the flow
 release_2_0_try1,2026-12-20,9235c68,signoff,118.5,0,4.8,,1,43500,6975.6,whole run from a clean checkout; SIGNOFF FAIL on one V4 cut fault left by the router; goals open
@@ -86,5 +86,22 @@ recovery_t39,2026-12-20,d822fb5-dirty,signoff,5.8,0,5.8,,0,44659,,T37 with 40 ps
 recovery_t40,2026-12-20,d8f3825,signoff,74.3,0,5.8,,0,43119,,no setup repair at placement; 57.15 mW; 17647 cells added; latest clk pin SS 223.4 ps; kept
 recovery_t41,2026-12-20,61a2ecb-dirty,signoff,29.0,0,7.2,,,,,T40 with a given list of SLVT tree buffers; skew 48.5 ps; latest clk pin SS 221.1 ps; clock report slack; not taken
 tree_args_moved,2026-12-20,1e5c0fd,route,,,,,,43119,,tree arguments in the flow configuration; tree stage onward from the T40 placement; routed DEF equal to T40 and the release run (807b0eed0abb)
-release_2_0,2026-12-20,b6c7765,signoff,74.3,0,5.8,,0,43119,6755.8,release 2.0 from a clean checkout: SIGNOFF OPEN (power goal listed); release run FAIL on the open goal; project scripts pass but the listed power aim; hand-off set written, view check 0 faults
+release_2_0,2026-12-20,b6c7765,signoff,74.3,0,5.8,,0,43119,6755.8,"release 2.0 from a clean checkout: SIGNOFF OPEN (power goal listed); release run FAIL on the open goal; project scripts pass but the listed power aim; hand-off set written, view check 0 faults"
 draw_4_threads_b6c7765,2026-12-20,b6c7765,signoff,74.3,0,5.8,,0,43119,,4-thread layout of the release commit equal to the 8-thread DEF (807b0eed0abb); timing group 8 of 8 passed
+recovery_t42,2026-12-21,0363306-dirty,route,,,,,,44729,,placement and tree priced at weight 0.5; std-cell power 10.558 mW; 103 cells over the aim
+recovery_t43,2026-12-21,0363306-dirty,signoff,102.8,0,,,,44725,,T42 at weight 1; 10.537 mW; latest clk pin 229.0 ps; 1952 setup buffers on global routes; 99 cells over
+recovery_t44,2026-12-21,0363306-dirty,route,,,,,,44237,,T42 at weight 3; 10.907 mW; tree 75 ps later 1939 hold buffers
+recovery_t45,2026-12-21,0363306-dirty,signoff,42.8,0,,,,44344,,T43 with 40 ps setup margin on global routes; slack short
+recovery_t46,2026-12-21,0363306-dirty,signoff,108.1,0,,,,45245,,T43 setup repair on global routes without buffering moves; still 2254 buffers
+recovery_t47,2026-12-21,0363306-dirty,signoff,100.3,0,,,,44641,,T43 with power recovery on global routes which changed no cell; 10.531 mW
+recovery_t48,2026-12-21,0363306-dirty,signoff,35.6,0,,,,45172,,T43 with the extraction rules as estimates in every stage; 10.376 mW; slack short
+recovery_t49,2026-12-21,0363306-dirty,signoff,100.9,0,,,,44789,,T43 placement tree unpriced repairs at weight 2; 10.598 mW
+recovery_t50,2026-12-21,0363306-dirty,signoff,64.9,0,8.7,,,45073,,T48 with 75 ps setup margin; 10.404 mW; 447 cells over
+recovery_t51,2026-12-21,0363306-dirty,signoff,122.6,0,7.5,,,43832,,T43 scan_en tree of full groups slack given for power; RVT tree latest clk pin 322.8 ps; 10.850 mW
+recovery_t52,2026-12-21,0363306-dirty,signoff,112.6,0,4.1,,,47558,,T43 scan_en tree of full groups high effort; RVT tree; 10.457 mW
+recovery_t53,2026-12-21,0363306-dirty,signoff,60.2,0,4.6,,,45633,,T43 scan_en tree of full groups; RVT tree latest clk pin 320.9 ps; 10.715 mW
+recovery_t54,2026-12-21,0363306-dirty,signoff,82.7,0,6.7,,,44595,,T43 tree; global routes and routed ECO without the trace; 10.521 mW
+recovery_t55,2026-12-21,0363306-dirty,signoff,64.9,0,10.1,,,43538,,T54 extraction rules from global routing on 75 ps setup margin; 10.503 mW
+recovery_t56,2026-12-21,0363306-dirty,signoff,81.0,0,9.5,,,44021,,T55 tree buffers to LVT before the repair; 10.319 mW; latest clk pin 273.7 ps; every aim met taken (59a5929)
+recovery_t57,2026-12-21,0363306-dirty,signoff,97.7,0,10.2,,,43624,,T55 without hold margin; 10.502 mW
+recovery_t58,2026-12-21,0363306-dirty,signoff,129.4,0,9.6,,,44021,,T56 without hold margin; 10.338 mW
