@@ -278,3 +278,57 @@ since the kit gives no data on that.
 The review found the unbuffer step, the tie grouping's arithmetic, the port
 register window and the spare reach sound. It did not check the power figures
 or the gating checks of release 2.0, which the sign-off run covers.
+
+The flow change for the power aim (recovery trials T42 to T58) prices the
+workload's power in placement and the tree stage, takes the wire estimates
+from the extraction rules, moves the tree cells from SLVT to LVT and raises
+the setup margin to 75 ps. It changed the clock tree again and had a third
+review by a reviewer who had no part in it. The review read the two commits
+of the change, the design specification, the recovery run record, the
+integration notes and the logs, reports and sign-off results of trial T56 and
+of the 4- and 8-thread layouts of the change, and timed the clock slew of T56
+at SS. The cases found are given in the following table.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix or reason for none                     Covered by
+===== ============================================== ======== ========================================== ====================================
+V14   The tree stage loaded the extraction rules and Medium   The tree stage no longer loads the rules,  The routed DEF checksum
+      then set its clock wire values, which ended             and the flow, its notes and the recovery   (eb9efa327ba6), unchanged by the fix
+      them (``EST-0324``), so the repair after the            run record state that they hold from       (recovery run record)
+      tree ran on the platform's values, against              global routing on.
+      the change's own description.
+V15   The configuration derived the 75 ps margin     Low      Section 9.4 and the configuration give     The goal on ``setup_slack_ns`` in
+      from a 25 ps loss between global routes and             the spread that the trials showed, 10 ps   the sign-off configuration
+      the routed layout that the logs do not show             below to 54 ps above the margin.
+      (T56 lost 8.2 ps, T57 gained 9.4 ps).
+V16   The power weight stays in the database, so the Low      Section 6.6, the tool notes and trial      None needed
+      repairs on global routes and on the routed              T54's row describe it.
+      layout still price power, by the tool's
+      default activity, against the notes.
+V17   The design specification still called the tree Medium   Sections 6.6, 8.1, 8.3, 9.2 and 9.4        The clock report and the census of
+      SLVT with its latest pin at 223.4 ps, the SLVT          describe the LVT tree, the pricing and     the release run
+      share 8.3% and the margin 60 ps, and the swap           the margin. The swap replaces the fix of
+      reversed the fix of V8 without a row.                   V8, since every tree cell is now LVT
+                                                              whichever family the builder takes.
+V18   The integration notes gave release 1.1's clock Medium   Sections 3 and 9.3 take the figures of     ``make handoff`` with its view check
+      arrivals, and input margins of release 2.0              the release run and of its hand-off view   on the release layout
+      measured on the SLVT tree. The later LVT tree           check.
+      raises the hold margins of the event inputs
+      at SS by about 4 ps (estimate).
+V19   The tree is built to a 36 ps slew aim and then Low      Section 8.1 states the guard band of       The clock report and sign-off's clock
+      made slower. The worst clock transition at SS           2.6 ps.                                    slew check on every layout
+      is 37.4 ps (``ring_clk``), 2.6 ps inside the
+      40 ps limit.
+V20   The flow commit cited trial T56 before the     Low      The record landed with the third series    Run records
+      recovery run record held it.                            (commit 178ef24).
+===== ============================================== ======== ========================================== ====================================
+
+The review found the layouts of the change equal at 4 and 8 threads, the port
+trace equal to the sign-off's power workload (same test, seed and period),
+every tool command of the change in the tool folder, and the skew, port
+window (8.8 ps), hold at FF (+9.5 ps), cell count and power of T56 within
+their limits and aims. It noted that the power goal is met by 9 uW, so a later
+change on the routed database may open it again. It did not run the view
+checks, judge whether LVT cells age differently from SLVT, check the clock
+slew at FF with its own timing, or measure what the power weight does on
+global routes.

@@ -65,19 +65,24 @@ The ``clk`` tree inside the block has at most 350 ps of insertion delay and
 80 ps of skew. The port budgets count from the mean arrival of the clock at the
 block's registers, not from the clock pin. A boundary path at the chip
 therefore includes the block's insertion delay, which the Liberty views carry.
-The measured arrivals of the routed block are given in the following table
-(fifth whole sign-off, commit f0423ea). The mean comes from the sign-off clock
-check, with the long-life derates, and the latest arrival and the skew from the
-clock report of that run, without derates.
+The measured arrivals of the routed block are given in the following table,
+for release 1.0 (fifth whole sign-off, commit f0423ea), on whose layout
+release 1.1 is an ECO, and for release 2.0 (release run, commit ce14698). The mean comes from
+the sign-off clock check, with the long-life derates, and the latest arrival
+and the skew from the clock report of that run, without derates.
 
-============ ====== ============= ============= ==========
-Clock        Corner Mean (ps)     Latest (ps)   Skew (ps)
-============ ====== ============= ============= ==========
-``clk``      SS     320.7         340.1         48.6
-``clk``      FF     173.5         187.6         32.2
-``ring_clk`` SS     193.4         198.9         19.4
-``ring_clk`` FF     106.5         108.7         10.3
-============ ====== ============= ============= ==========
+============ ====== ======= ============= ============= ==========
+Clock        Corner Release Mean (ps)     Latest (ps)   Skew (ps)
+============ ====== ======= ============= ============= ==========
+``clk``      SS     1.0     320.7         340.1         48.6
+``clk``      FF     1.0     173.5         187.6         32.2
+``ring_clk`` SS     1.0     193.4         198.9         19.4
+``ring_clk`` FF     1.0     106.5         108.7         10.3
+``clk``      SS     2.0     260.1         273.7         39.4
+``clk``      FF     2.0     149.9         157.3         19.5
+``ring_clk`` SS     2.0     243.3         248.1         19.9
+``ring_clk`` FF     2.0     153.2         156.1         14.1
+============ ====== ======= ============= ============= ==========
 
 The latest arrival and the skew include the macro clock pins.
 
@@ -251,11 +256,9 @@ design specification, section 10.2), is built from a clean checkout of commit
 c57af60. Release 2.0 keeps the ports, pin shapes, pin order and outline of
 release 1.1, so its abstract and pin order are the same, and its database,
 GDS, netlist, SPEF, timing views and aging report differ. Its set is built
-from a clean checkout of commit b6c7765 and passed every check of this
-section (run record of release 2.0). Release 2.0 is not signed off, because
-its goal on the workload power is open, so release 1.1 stays the signed-off
-set, and a chip that takes the set of release 2.0 takes it with that open
-item. The target first needs a sign-off
+from a clean checkout of commit ce14698, the signed-off release, and passed
+every check of this section (run record of release 2.0). The target first
+needs a sign-off
 run on the same layout, because the stand-alone constraints are checked
 against that run's report. Every file
 is made from the routed database, the routed DEF or the block's own
@@ -320,7 +323,7 @@ with ``bpe.v``, the Liberty of its corner and its corner's SPEF, and compares
 the worst setup and hold slack, and the worst setup and hold at the outputs,
 with the figures of the sign-off report. On the layout of release 1.1 all 36
 figures of the three corners agreed within 0.03 ps, and on that of release
-2.0 within 0.014 ps. The check was seen to fail on a
+2.0 within 0.032 ps. The check was seen to fail on a
 file with one ``scan_out`` output delay raised from 625 to 630 ps, and on a
 report without one of the figures.
 
@@ -357,7 +360,7 @@ Each late cell factor is the OCV derate (5% on cells, 10% on the macros) times
 4% of end-of-life aging. The view is derated as one standard cell, with
 ``set_timing_derate -cell_delay`` at 1.092 late and 0.95 early on the block's
 instance. Its clock-to-output arcs then lie within 2.2 ps of the block's own
-figures under its derates on the layout of release 1.1, and within 2.8 ps on
+figures under its derates on the layout of release 1.1, and within 2.5 ps on
 that of release 2.0, on the pessimistic side. A derate does not change the
 setup and hold requirements of the view's inputs, so the chip adds the
 margins of the following table to them, which are the largest differences
@@ -368,10 +371,10 @@ layout, rounded up.
 Corner Inputs      Setup, 1.1   Hold, 1.1    Setup, 2.0   Hold, 2.0
                    (ps)         (ps)         (ps)         (ps)
 ====== =========== ============ ============ ============ ============
-SS     Event links 40           37           31           28
-SS     Ring        81           28           99           39
-FF     Event links 21           19           17           16
-FF     Ring        40           14           51           23
+SS     Event links 40           37           36           31
+SS     Ring        81           28           106          41
+FF     Event links 21           19           19           17
+FF     Ring        40           14           54           23
 ====== =========== ============ ============ ============ ============
 
 ``make view-timing-check`` times the routed block flat, from ``bpe.v`` and the
@@ -385,7 +388,7 @@ long-life derates on both sides. A view figure may be at most 2 ps optimistic
 and 15 ps pessimistic. On the layout of release 1.1 the largest error was
 6.9 ps pessimistic, in the hold requirement at ``deq_qid[9]`` at SS, and the
 largest optimism 0.15 ps. On that of release 2.0 the largest error without
-derates was 0.58 ps pessimistic and the largest optimism 0.31 ps. The check was seen to fail on a view whose
+derates was 0.84 ps pessimistic and the largest optimism 0.22 ps. The check was seen to fail on a view whose
 ``deq_ready`` delays were raised by 30 ps. No worst port path
 passes a macro, so no figure of the check rests on the macro views, but every
 figure of the SS and FF views of paths through a macro is an estimate. The
@@ -403,8 +406,8 @@ It also gives the wire length of ``clk`` and ``ring_clk`` by layer above and
 below the last buffer stage, and the trunk wire below M5 beyond pin access. On
 the layout of release 1.1 the aging derate costs 43.0 ps of setup at SS in
 functional mode (+117.9 ps aged against +160.9 ps fresh) and 1.7 ps of hold,
-and on that of release 2.0 it costs 46.0 ps (+74.3 ps against +120.3 ps) and
-1.5 ps. On neither does trunk wire lie below M5 beyond pin access.
+and on that of release 2.0 it costs 46.0 ps (+81.0 ps against +127.0 ps) and
+3.4 ps. On neither does trunk wire lie below M5 beyond pin access.
 
 10. What the chip provides
 ==========================

@@ -573,7 +573,7 @@ held from the later repairs, which would otherwise split them again. The
 1,752 tied macro pins take about 530 ties this way.
 
 The placement is repaired for slew and load only. Setup is first repaired
-after the tree, with 60 ps of slack in hand, and again on global routes
+after the tree, with 75 ps of slack in hand, and again on global routes
 (section 9.4). A setup repair at placement sized every cell of the design
 together, 20,289 of them up, on paths that mostly met once the tree was
 built, and it put about 1,400 flip-flops on drives 3 and 4, whose clock pins
@@ -582,6 +582,17 @@ barred from the repairs, which buffer such outputs instead, because a buffer
 draws power only when its data moves. Without the placement's setup repair
 the workload power fell by 0.48 mW and no flip-flop is above drive 2
 (recovery run record).
+
+Global placement, the placement's repair and the tree stage price the power
+of the workload. The bench's workload test, which is also the power workload
+of sign-off, is traced at the engine's ports, and these steps play the trace
+on the netlist that they change and weigh one percent of its power as one
+percent of cell area. The slew buffers of the placement's repair then drew
+0.33 mW less and the tree 0.08 mW less (trial T43 against T40). The weight is
+kept in the database, so the repairs on global routes and on the routed
+layout price power too, by the tool's default activity without the trace.
+From global routing on, the wire estimates follow the extraction rules of
+sign-off instead of the platform's wire values (section 9.4).
 
 7. Power grid
 =============
@@ -699,15 +710,23 @@ at SS up to about 19 fF, and reaches about 55 ps into 28 fF) or a buffer after
 it. Every gate is therefore upsized to drive 8 before the tree is built. The
 tree builder and the repairs after it then size the gates again by their
 loads and slack, and put a buffer after a gate where that is the better
-choice. In release 2.0, 35 gates kept drive 8, 88 have drive 4 or less, and
-each of the 48 macro gates has drive 2 and a buffer of drive 24 after it,
-whose path is one stage longer (section 8.3).
+choice. In release 2.0, 47 gates kept drive 8, 83 have drive 4 or less, and
+each of the 48 macro gates has drive 2 or 3 and a buffer of drive 24 after
+it, whose path is one stage longer (section 8.3).
 
 Each leaf buffer drives up to 48 clock pins within 80 um. Left to its own
 limits, the tree builder closed most leaf clusters at 9 to 11 pins, and on the
 first placement of release 2.0 that took 705 leaf buffers for ``clk``. With
 the larger clusters the same placement took 625 leaves and 89 tree buffers
 fewer, and the latest clock pin at SS came 16 ps earlier (recovery run
+record).
+
+Every tree buffer is LVT. The tree builder takes its buffers from the SLVT
+family (section 9.2), and the flow puts each on the LVT cell of its size
+before the repair after the tree, because tree cells switch every cycle and
+the LVT cell takes about a fifth less energy per edge. The tree of trial T56
+then drew 2.011 mW against 2.173 mW and came 42 ps later, and the worst clock
+transition at SS rose to 37.4 ps, 2.6 ps inside the 40 ps limit (recovery run
 record).
 
 Sinks behind a gate have one stage more than ungated ones, and the tree
@@ -749,10 +768,11 @@ ps and the wire about 35 ps more. The estimate of 325 ps at SS leaves 25 ps
 against the 350 ps target. Release 1.1 had a gate feed buffer as a seventh
 stage on gated paths, and reached its latest clock pin at 339.1 ps at SS
 without derates (clock report of the release 1.1 run). Release 2.0 has no
-feed buffer, larger leaf clusters and an SLVT tree (sections 8.1 and 9.2).
+feed buffer, larger leaf clusters and an LVT tree (sections 8.1 and 9.2).
 The tree builder counts eight to nine stages from the pin to a clock pin, and
-the latest clock pin lies at 223.4 ps at SS without derates (clock report of
-the release 2.0 run), against an aim of 325 ps.
+the latest clock pin lies at 273.7 ps at SS without derates (clock report of
+the release 2.0 run), against an aim of 325 ps. The SLVT tree that the
+builder made reached 223.4 ps.
 
 9. Timing budget
 ================
@@ -806,16 +826,17 @@ SLVT share                    35% of cells at most
 ============================= =====================================
 
 RVT is named first, so the flip-flops are mapped to RVT. The repairs swap the
-threshold voltage of cells on their paths, and in release 2.0 5,968 of the
-6,426 scan flip-flops (48 spares included) stayed RVT, 267 became LVT and 191
+threshold voltage of cells on their paths, and in release 2.0 6,199 of the
+6,426 scan flip-flops (48 spares included) stayed RVT, 201 became LVT and 26
 SLVT. The tree builder takes every buffer of a tree from one family, which it
 picks at the tree stage, and no list is given to it. With setup first
 repaired after the tree (section 6.6), it took the SLVT family for both trees,
 where it had taken RVT when the placement had been repaired for setup. A given
 list of SLVT buffers built another tree, with 48.5 ps of skew and +29.0 ps of
-setup slack, so the builder's own choice is kept, and each layout's clock
-report and sign-off judge the tree that it makes (recovery run record). The
-SLVT share of release 2.0 is 8.3%.
+setup slack, so no list is given, and the flow then puts every SLVT tree cell
+on the LVT cell of its size (section 8.1). Both trees of release 2.0 are LVT,
+and each layout's clock report and sign-off judge the tree that it makes
+(recovery run record). The SLVT share of release 2.0 is 3.3%.
 
 9.3 Port budgets
 ----------------
@@ -872,7 +893,7 @@ crossbar to the macro write port
 =============================================== ==================================== =========
 
 The 1,055 ps of the update loops is about 965 ps of Liberty delay before the
-derate. The setup repairs of the flow keep 60 ps of this in hand after the
+derate. The setup repairs of the flow keep 75 ps of this in hand after the
 tree and on global routes, and none runs before the tree. The update loops lose 16 to 57 ps to the built tree, and with no margin
 the 28-bit adders kept whichever carry structure the last repair had reached,
 which moved the worst slack by about 100 ps (+133.6 ps to +30.3 ps) between two
@@ -885,6 +906,13 @@ after the tree (+14.9 ps at 20 ps, +25.3 ps at 40 ps, +95.7 ps at 60 ps, and
 and from +5.8 to +128.6 ps with the repair steps around the tree, because the
 level-1 and level-3 buses that pass the level-2 channel take their detours as
 the router finds room (recovery run record).
+
+From global routing on, the wire estimates follow the extraction rules that
+sign-off extracts with. With them the repair on global routes adds fewer
+buffers, and the margin went from 60 to 75 ps. On the five trials with these
+estimates and 75 ps, sign-off's worst slack came between 10 ps below and
+54 ps above the margin (T50 and T55 to T58), and with 60 ps one trial (T48)
+ended 24 ps below it, at +35.6 ps. The release 2.0 layout met +81.0 ps.
 
 10. Engineering changes
 =======================
@@ -1102,5 +1130,5 @@ PASS), those of section 10 the ECO's run record and those of section 11 the
 run record of the spare cells, and are kept in the run records, the table of
 runs and the figures that each recorded sign-off writes. The figures of
 sections 6.6, 8 and 9 that name release 2.0 come from its release run (commit
-b6c7765, SIGNOFF OPEN) and the recovery run record. Measured timing, power and IR drop rest on the typical-only
+ce14698) and the recovery run record. Measured timing, power and IR drop rest on the typical-only
 macro views, so they are estimates too.

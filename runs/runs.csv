@@ -105,3 +105,6 @@ recovery_t55,2026-12-21,0363306-dirty,signoff,64.9,0,10.1,,,43538,,T54 extractio
 recovery_t56,2026-12-21,0363306-dirty,signoff,81.0,0,9.5,,,44021,,T55 tree buffers to LVT before the repair; 10.319 mW; latest clk pin 273.7 ps; every aim met taken (59a5929)
 recovery_t57,2026-12-21,0363306-dirty,signoff,97.7,0,10.2,,,43624,,T55 without hold margin; 10.502 mW
 recovery_t58,2026-12-21,0363306-dirty,signoff,129.4,0,9.6,,,44021,,T56 without hold margin; 10.338 mW
+release_2_0_ce14698,2026-12-21,ce14698,signoff,81.0,0,9.5,,0,44021,6665.9,"release 2.0 from a clean checkout: SIGNOFF PASS (28), release run SIGNOFF PASS (29), every project script passing; DEF eb9efa327ba6"
+draw_4_threads_59a5929,2026-12-21,59a5929,signoff,81.0,0,9.5,,0,44021,,4-thread layout of the flow commit equal to the 8-thread layouts and the release run (eb9efa327ba6); timing and power groups passed
+tree_rules_line_removed,2026-12-21,b0b86cf,route,,,,,,44021,,"tree stage without the extraction rules, which its clock wire values ended; tree stage onward from the 4-thread placement; routed DEF unchanged (eb9efa327ba6)"

@@ -2,19 +2,19 @@ name,figure,value
 bpe,bench_banked_events_per_kcycle,2000
 bpe,bench_latency_cycles,10
 bpe,bench_uniform_events_per_kcycle,1714
-bpe,cell_area_um2,6755.79
+bpe,cell_area_um2,6665.95
 bpe,core_area_um2,19450.1
 bpe,die_area_um2,21085.4
 bpe,excepted_endpoints,1612
 bpe,exceptions,14
-bpe,hold_slack_ns,0.005765
+bpe,hold_slack_ns,0.009519
 bpe,max_delays_ns,1.25
 bpe,period_ns,1.25
-bpe,power_mw,57.1454
-bpe,setup_slack_ns,0.074292
+bpe,power_mw,56.6142
+bpe,setup_slack_ns,0.081036
 bpe,synth_cells,24848
 bpe,timed_endpoints,29496
-bpe,wire_length_um,546746
+bpe,wire_length_um,550436
 bpe_eco1,bench_banked_events_per_kcycle,2000
 bpe_eco1,bench_latency_cycles,10
 bpe_eco1,bench_uniform_events_per_kcycle,1714
