@@ -317,29 +317,36 @@ The release commit b6c7765 was laid out the same way. Its final DEF equals
 that of its release run at 8 threads and of trial T40 to the byte (checksum
 807b0eed0abb), and the timing group passed on it again, 8 checks of 8.
 
+The flow of the signed-off release was laid out as commit 59a5929, whose
+layout inputs equal those of the release commit ce14698, at 4 and at 8
+threads. Both final DEFs equal that of trial T56 and of the release run to
+the byte (checksum eb9efa327ba6), and the timing and power groups passed on
+the 4-thread one, 9 checks of 9.
+
 5. Open
 =======
 
 The latest register clock pin met its aim of 325 ps with the larger leaf
-clusters (T34, 313.5 ps) and fell to 223.4 ps without the placement's setup
-repair (T40).
+clusters (T34, 313.5 ps), fell to 223.4 ps without the placement's setup
+repair (T40), and stands at 273.7 ps with the LVT tree (T56).
 
-The standard-cell power of the workload stays short of the aim of 5% below
-release 1.1. Six attempts missed it: taking the placer's buffers out (T28,
-+8.6%), barring the largest flip-flop sizes (T29, +5.2%; T30, +5.7%), power
-recovery on global routes (taken back by the repair), larger leaf clusters
-(T34, +4.2%) and no setup repair at placement (T40, -0.3%). T39 came to
-about 10.34 mW, at the aim, but with +5.8 ps of slack, and T36 to 10.45 mW
-with 19,860 added cells.
-The cause is that the repairs meet the 70 ps slew limit with larger cells
-where the buffers went, and that most of the standard-cell power is drawn by
-the flip-flops' clock pins (3.23 mW in T40) and the long bus nets, which the
-cell count does not move. In the layout of e7f0db9 about 0.79 mW of it was
-the internal power of the 587 ungated registers of the group pipeline. The
-workload holds ``enq_valid`` and ``deq_valid`` high in 82% and 80% of its
-cycles (activity of the release run's power check), so clock gating of those
-registers by their valid bits, an RTL change that was not tried, would save
-about a fifth of that at most.
+The standard-cell power of the workload met the aim of 5% below release 1.1
+in T56, at 10.319 mW (5.1% below), after six attempts without the workload's
+activity had missed it: taking the placer's buffers out (T28, +8.6%), barring
+the largest flip-flop sizes (T29, +5.2%; T30, +5.7%), power recovery on
+global routes (taken back by the repair), larger leaf clusters (T34, +4.2%)
+and no setup repair at placement (T40, -0.3%). The release run of commit
+ce14698 gave the same DEF and the same figures (run record of release 2.0).
+The aim is met by 0.016 mW and the workload power goal by 9 uW, so a change
+on the routed database must be judged on both again. The flip-flops' clock
+pins (3.17 mW), the tree (2.01 mW) and the repair buffers on the long bus
+nets (3.09 mW) still draw most of the standard-cell power. In the group
+pipeline the valid bit of lane 0 is high in 81.6% of the workload's cycles
+and that of lane 1 in 57.2% (activity of the release run's power check), so
+clock gating of each lane's fields by its valid bit, an RTL change that was
+not tried, could save part of the 0.8 mW that the pipeline's registers draw.
+An earlier version of this section took the valid rate from the event
+inputs (about 80%), which understated what that gating could save.
 
 6. Not tried
 ============
@@ -347,5 +354,7 @@ about a fifth of that at most.
 Synthesis with the floorplan's wire loads, a second floorplan of the level-2
 columns, partial placement blockages beside the level-2 channel, and clock
 gating of the group pipeline's data fields by their lane valid bits, an RTL
-change that would need its own review, were not tried in the time of this
-work.
+change that would need its own review, were not tried. The scan_en tree of
+full groups (T51 to T53) waits for a way to hold the tree builder's family,
+and the tree stage on the extraction rules, which its own clock wire values
+end, was not tried.
