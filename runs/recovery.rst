@@ -321,7 +321,9 @@ The flow of the signed-off release was laid out as commit 59a5929, whose
 layout inputs equal those of the release commit ce14698, at 4 and at 8
 threads. Both final DEFs equal that of trial T56 and of the release run to
 the byte (checksum eb9efa327ba6), and the timing and power groups passed on
-the 4-thread one, 9 checks of 9.
+the 4-thread one, 9 checks of 9. The release commit ce14698 itself was then
+laid out from a clean checkout at 4 threads through routing. Its DEF is the
+same (eb9efa327ba6), and the timing group passed on it, 8 checks of 8.
 
 5. Open
 =======

@@ -28,7 +28,11 @@ layouts of commit 59a5929 at 4 and 8 threads (checksum eb9efa327ba6). Commit
 step of the layout reads. On its 4-thread layout,
 ``signoff run signoff/bpe.toml --only timing,power`` passed all 9 checks of
 the two groups: electrical (13 of 13), parasitics, slack (36 of 36), corners,
-constrained, clocks (16 of 16), exceptions, sdc and power. A later commit that stops the
+constrained, clocks (16 of 16), exceptions, sdc and power. The release
+commit itself, laid out from a clean checkout at 4 threads through routing,
+gave the same DEF, and ``signoff run signoff/bpe.toml --only timing`` passed
+all 8 checks of the group on it. CI of commit c888615, which adds the records
+of this run, passed 7 of 7 steps from a fresh clone with an empty HOME. A later commit that stops the
 tree stage from loading the extraction rules, which its own clock wire values
 ended at once, gives the same DEF (recovery run record).
 

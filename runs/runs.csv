@@ -108,3 +108,4 @@ recovery_t58,2026-12-21,0363306-dirty,signoff,129.4,0,9.6,,,44021,,T56 without h
 release_2_0_ce14698,2026-12-21,ce14698,signoff,81.0,0,9.5,,0,44021,6665.9,"release 2.0 from a clean checkout: SIGNOFF PASS (28), release run SIGNOFF PASS (29), every project script passing; DEF eb9efa327ba6"
 draw_4_threads_59a5929,2026-12-21,59a5929,signoff,81.0,0,9.5,,0,44021,,4-thread layout of the flow commit equal to the 8-thread layouts and the release run (eb9efa327ba6); timing and power groups passed
 tree_rules_line_removed,2026-12-21,b0b86cf,route,,,,,,44021,,"tree stage without the extraction rules, which its clock wire values ended; tree stage onward from the 4-thread placement; routed DEF unchanged (eb9efa327ba6)"
+draw_4_threads_ce14698,2026-12-21,ce14698,signoff,81.0,0,9.5,,0,44021,,4-thread layout of the release commit from a clean checkout equal to the release DEF (eb9efa327ba6); timing group 8 of 8 passed
