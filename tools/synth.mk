@@ -42,11 +42,11 @@ build/synth/bpe.v:       SYNTH_L3_ENTRIES = 64
 build/synth_l3_32/bpe.v: SYNTH_L3_ENTRIES = 32
 
 # The ECO's netlist is synthesized from the patched copy of the RTL
-ECO_SOURCE_DIR ?= build/eco1/src
-build/eco1/synth/bpe.v:  SYNTH_L3_ENTRIES = 64
-build/eco1/synth/bpe.v:  SYNTH_FROM = $(ECO_SOURCE_DIR)/
+ECO_SOURCE_DIR ?= build/eco2/src
+build/eco2/synth/bpe.v:  SYNTH_L3_ENTRIES = 64
+build/eco2/synth/bpe.v:  SYNTH_FROM = $(ECO_SOURCE_DIR)/
 
-build/synth/bpe.v build/synth_l3_32/bpe.v build/eco1/synth/bpe.v: tools/synth.tcl design.json \
+build/synth/bpe.v build/synth_l3_32/bpe.v build/eco2/synth/bpe.v: tools/synth.tcl design.json \
     $(SYNTH_SOURCES) $(SYNTH_SDC) constraints/long_life.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
