@@ -17,10 +17,12 @@ include flow/reports.mk
 SIGNOFF            ?= signoff
 SIGNOFF_JOBS       ?= 8
 SIGNOFF_CONFIG     := signoff/bpe.toml
+ECO_SIGNOFF_CONFIG := signoff/bpe_eco2.toml
 STAMPS             := build/stamps
 
 .PHONY: all netlist layout routed placed-netlist place-checks equiv-placed \
-        equiv-final model-test early signoff-ci ci signoff picture views handoff
+        equiv-final model-test early signoff-ci ci signoff picture views handoff \
+        handoff-2.0 eco-source eco-netlist eco-edits eco eco-views signoff-ci-eco eco-masks
 
 all: layout
 
@@ -53,10 +55,67 @@ routed: layout
 views: routed
 	$(MAKE) --no-print-directory view-files
 
-# The hand-off set for chip integration, in build/handoff/. Its constraints are
-# checked against the report of a sign-off run on the same layout.
-handoff: routed
-	$(MAKE) --no-print-directory handoff-files HANDOFF_DIR=build/handoff HANDOFF_STAMPS=$(STAMPS)/handoff
+# The hand-off set for chip integration, in build/handoff/, is that of the ECO
+# database, with the list of the masks that it changes. Its constraints are
+# checked against the report of a sign-off run on the same layout. Release
+# 2.0's set goes to build/handoff_2_0/.
+ECO_VIEWS = VIEWS_DIR=build/eco2/views VIEWS_STAMPS=$(STAMPS)/eco2_views \
+            VIEWS_ODB=build/eco2/pnr/bpe_final.odb VIEWS_DEF=build/eco2/pnr/final.def \
+            VIEWS_GDS=build/eco2/pnr/final.gds VIEWS_NETLIST=build/eco2/pnr/final.v \
+            VIEWS_SIGNOFF_REPORT=build/signoff/bpe_eco2/report.json
+
+handoff: eco eco-masks
+	$(MAKE) --no-print-directory handoff-files $(ECO_VIEWS) \
+	  HANDOFF_DIR=build/handoff HANDOFF_STAMPS=$(STAMPS)/handoff_eco2
+	cp build/eco2/masks.txt build/handoff/
+
+handoff-2.0: routed
+	$(MAKE) --no-print-directory handoff-files HANDOFF_DIR=build/handoff_2_0 \
+	  HANDOFF_STAMPS=$(STAMPS)/handoff_2_0
+
+# ==============================================================================
+# Readback-status ECO on the routed database of release 2.0
+# ==============================================================================
+
+# Copy of the RTL, model and testbench with the ECO's patches applied
+ECO_SOURCE  := build/eco2/src
+ECO_PATCHES := $(sort $(wildcard eco/eco2_*.patch))
+ECO_COPIED  := $(SYNTH_SOURCES) $(wildcard tb/*.sv model/*.py tests/*.py tests/*.sv)
+
+eco-source:
+	python3 scripts/if_changed.py $(STAMPS)/eco2_source $(ECO_SOURCE)/rtl/bpe_ctrl.sv $(ECO_PATCHES) $(ECO_COPIED) -- \
+	  sh -c 'rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb model tests $(ECO_SOURCE)/ && \
+	    for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done'
+
+eco-netlist: eco-source
+	python3 scripts/if_changed.py $(STAMPS)/eco2_netlist build/eco2/synth/bpe.v $(NETLIST_INPUTS) \
+	  $(addprefix $(ECO_SOURCE)/,$(SYNTH_SOURCES)) -- \
+	  $(MAKE) --no-print-directory -B build/eco2/synth/bpe.v
+
+# The gate change is derived again from both netlists and the routed layout,
+# and must equal the committed edit list, which the ECO stage applies.
+ECO_MAP = python3 scripts/eco_spares.py build/pnr/final.v build/eco2/synth/bpe.v \
+            --def build/pnr/final.def --chains build/pnr/scan_chains.txt --prefix eco2
+
+eco-edits: routed eco-netlist
+	mkdir -p build/eco2
+	$(ECO_MAP) --out build/eco2/eco2_edits.tcl --config $(ECO_SIGNOFF_CONFIG)
+	diff -u eco/eco2_edits.tcl build/eco2/eco2_edits.tcl
+
+ECO_INPUTS := build/pnr/final.def build/pnr/bpe_final.odb eco/eco2_edits.tcl $(wildcard flow/eco/*.tcl flow/eco/*.py) \
+              tools/eco.mk $(LAYOUT_INPUTS)
+
+eco: eco-edits
+	python3 scripts/if_changed.py $(STAMPS)/eco2 build/eco2/pnr/final.def $(ECO_INPUTS) -- \
+	  $(MAKE) --no-print-directory -f tools/pnr.mk -f tools/eco.mk eco-layout
+
+eco-views: eco
+	$(MAKE) --no-print-directory view-files $(ECO_VIEWS)
+
+# Layers whose shapes differ between the GDS of release 2.0 and of the ECO
+eco-masks: eco
+	python3 scripts/mask_diff.py build/pnr/final.gds build/eco2/pnr/final.gds \
+	  --held V5,V6,V7,V8,M6,M7,M8,M9 --out build/eco2/masks.txt
 
 # ------------------------------------------------------------------------------
 # Placed netlist and its checks
@@ -95,6 +154,10 @@ early: layout
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci
+
+signoff-ci-eco: eco-source
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_eco2
 
 # The landing checks, as CI runs them
 ci:

@@ -1,0 +1,167 @@
+diff -ruN a/rtl/bpe_ctrl.sv b/rtl/bpe_ctrl.sv
+--- a/rtl/bpe_ctrl.sv
++++ b/rtl/bpe_ctrl.sv
+@@ -301,21 +301,25 @@
+   logic                 readback_result_clk;
+   logic [BACKLOG_W-1:0] readback_backlog;
+   logic [7:0]           readback_bitmap;
++  logic                 readback_uncorrectable;
+   logic [BACKLOG_W-1:0] result_backlog;
+   logic [7:0]           result_bitmap;
++  logic                 result_uncorrectable;
+ 
+   assign readback_level_ok = (cmd_data[2:0] >= 3'd1) & (cmd_data[2:0] <= 3'd5);
+   assign readback_granted  = ps_grant & (ps_kind == KIND_READBACK);
+ 
+   always_comb begin
+-    readback_result = 1'b0;
+-    result_backlog  = '0;
+-    result_bitmap   = '0;
++    readback_result      = 1'b0;
++    result_backlog       = '0;
++    result_bitmap        = '0;
++    result_uncorrectable = 1'b0;
+     for (int level = 1; level <= 5; level++) begin
+       readback_result = readback_result | readback[level].valid;
+       if (readback[level].valid) begin
+-        result_backlog = result_backlog | readback[level].backlog;
+-        result_bitmap  = result_bitmap | readback[level].bitmap;
++        result_backlog       = result_backlog | readback[level].backlog;
++        result_bitmap        = result_bitmap | readback[level].bitmap;
++        result_uncorrectable = result_uncorrectable | readback[level].uncorrectable;
+       end
+     end
+   end
+@@ -348,11 +352,13 @@
+ 
+   always_ff @(posedge readback_result_clk) begin
+     if (rst | write_readback) begin
+-      readback_backlog <= '0;
+-      readback_bitmap  <= '0;
+-    end else begin
+-      readback_backlog <= result_backlog;
+-      readback_bitmap  <= result_bitmap;
++      readback_backlog       <= '0;
++      readback_bitmap        <= '0;
++      readback_uncorrectable <= 1'b0;
++    end else begin
++      readback_backlog       <= result_backlog;
++      readback_bitmap        <= result_bitmap;
++      readback_uncorrectable <= result_uncorrectable;
+     end
+   end
+ 
+@@ -669,6 +675,7 @@
+     status_live.readback_pending       = readback_waiting | (readback_in_flight & !readback_discard);
+     status_live.readback_backlog       = readback_backlog;
+     status_live.readback_bitmap        = readback_bitmap;
++    status_live.readback_uncorrectable = readback_uncorrectable;
+     status_live.l1_corrected           = l1_corrected;
+     status_live.l1_uncorrectable       = l1_uncorrectable;
+     status_live.l1_error_logged        = l1_error_logged;
+diff -ruN a/rtl/bpe_file_level.sv b/rtl/bpe_file_level.sv
+--- a/rtl/bpe_file_level.sv
++++ b/rtl/bpe_file_level.sv
+@@ -252,9 +252,10 @@
+ 
+   // Readback result of lane 1, or of lane 0 where it was folded in
+   always_comb begin
+-    readback.valid   = readback_q;
+-    readback.backlog = result_q[!readback_folded_q][BACKLOG_W-1:0];
+-    readback.bitmap  = {{(8 - CHILDREN){1'b0}}, result_q[!readback_folded_q][FIELD_W-1:BACKLOG_W]};
++    readback.valid         = readback_q;
++    readback.uncorrectable = 1'b0;
++    readback.backlog       = result_q[!readback_folded_q][BACKLOG_W-1:0];
++    readback.bitmap        = {{(8 - CHILDREN){1'b0}}, result_q[!readback_folded_q][FIELD_W-1:BACKLOG_W]};
+   end
+ 
+ endmodule
+diff -ruN a/rtl/bpe_level1.sv b/rtl/bpe_level1.sv
+--- a/rtl/bpe_level1.sv
++++ b/rtl/bpe_level1.sv
+@@ -383,9 +383,10 @@
+   end
+ 
+   // A level-1 pseudo-update never meets lane 0, so its result is lane 1's
+-  assign readback.valid   = readback_q;
+-  assign readback.backlog = forward_q[0][1][BACKLOG_W-1:0];
+-  assign readback.bitmap  = forward_q[0][1][ECC_DATA_W-1:BACKLOG_W];
++  assign readback.valid         = readback_q;
++  assign readback.uncorrectable = dropped_q[0][1];
++  assign readback.backlog       = forward_q[0][1][BACKLOG_W-1:0];
++  assign readback.bitmap        = forward_q[0][1][ECC_DATA_W-1:BACKLOG_W];
+ 
+   // ============================================================================
+   // Encode and error injection
+diff -ruN a/rtl/bpe_level2.sv b/rtl/bpe_level2.sv
+--- a/rtl/bpe_level2.sv
++++ b/rtl/bpe_level2.sv
+@@ -381,6 +381,7 @@
+   logic [1:0][SYNDROME_W-1:0] ecc_syndrome_q;
+   logic                       readback_q;
+   logic                       readback_folded_q;
++  logic                       lane0_uncorrectable_q;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -401,10 +402,11 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    carry_set           <= new_active;
+-    ecc_uncorrectable_q <= uncorrectable;
+-    ecc_syndrome_q      <= syndrome;
+-    readback_folded_q   <= join_here[UPDATE_STAGE];
++    carry_set             <= new_active;
++    ecc_uncorrectable_q   <= uncorrectable;
++    ecc_syndrome_q        <= syndrome;
++    readback_folded_q     <= join_here[UPDATE_STAGE];
++    lane0_uncorrectable_q <= lane_uncorrectable[0];
+   end
+ 
+   // The report leaves one cycle after the check, with that group's node
+@@ -419,9 +421,10 @@
+ 
+   // Readback result of lane 1, or of lane 0 where it was folded in
+   always_comb begin
+-    readback.valid   = readback_q;
+-    readback.backlog = forward_q[0][!readback_folded_q][BACKLOG_W-1:0];
+-    readback.bitmap  = forward_q[0][!readback_folded_q][ECC_DATA_W-1:BACKLOG_W];
++    readback.valid         = readback_q;
++    readback.uncorrectable = readback_folded_q ? lane0_uncorrectable_q : dropped_q[0][1];
++    readback.backlog       = forward_q[0][!readback_folded_q][BACKLOG_W-1:0];
++    readback.bitmap        = forward_q[0][!readback_folded_q][ECC_DATA_W-1:BACKLOG_W];
+   end
+ 
+   // ============================================================================
+diff -ruN a/rtl/bpe_pkg.sv b/rtl/bpe_pkg.sv
+--- a/rtl/bpe_pkg.sv
++++ b/rtl/bpe_pkg.sv
+@@ -94,6 +94,7 @@
+ 
+   typedef struct packed {
+     logic                 valid;
++    logic                 uncorrectable;
+     logic [BACKLOG_W-1:0] backlog;
+     logic [7:0]           bitmap;
+   } readback_t;
+@@ -153,6 +154,7 @@
+ 
+   // Main-domain values that the ring reads
+   typedef struct packed {
++    logic                        readback_uncorrectable;
+     logic [3:0]                  port_enable;
+     logic                        scrub_enable;
+     logic [SCRUB_INTERVAL_W-1:0] scrub_interval;
+diff -ruN a/rtl/bpe_ring.sv b/rtl/bpe_ring.sv
+--- a/rtl/bpe_ring.sv
++++ b/rtl/bpe_ring.sv
+@@ -178,7 +178,7 @@
+         read_value[2:0]   = status.readback_level;
+         read_value[26:16] = status.readback_node;
+       end
+-      REG_READBACK_STATUS:  read_value[1:0] = {status.readback_pending, status.readback_done};
++      REG_READBACK_STATUS:  read_value[2:0] = {status.readback_uncorrectable, status.readback_pending, status.readback_done};
+       REG_READBACK_BACKLOG: read_value[BACKLOG_W-1:0] = status.readback_backlog;
+       REG_READBACK_BITMAP:  read_value[7:0] = status.readback_bitmap;
+       REG_L1_CORRECTED:     read_value[COUNTER_W-1:0] = status.l1_corrected;
