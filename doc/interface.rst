@@ -262,7 +262,7 @@ Address Name Access Domain Reset  Fields
 0x013        ``INJECT_MASK_LO``   RW     main 0          [31:0] codeword bits 31:0 to invert
 0x014        ``INJECT_MASK_HI``   RW     main 0          [10:0] codeword bits 42:32 to invert
 0x015        ``READBACK_CMD``     RW     main 0          [2:0] level 1 to 5, [26:16] node id; a write starts a readback
-0x016        ``READBACK_STATUS``  R      main 0          [0] done, [1] pending
+0x016        ``READBACK_STATUS``  R      main 0          [0] done, [1] pending, [2] uncorrectable (from release 2.1)
 0x017        ``READBACK_BACKLOG`` R      main 0          [27:0] backlog
 0x018        ``READBACK_BITMAP``  R      main 0          [7:0] bitmap
 0x020        ``L1_CORRECTED``     R      main 0          Corrected single-bit errors at level 1
@@ -377,6 +377,46 @@ completes at once with ``done`` set and a zero result, and node-id bits above
 the level's width are ignored. A readback of a word with an uncorrectable error
 returns its data bits as read. Bits of the bitmap above
 the level's child count read as zero.
+
+From release 2.1, ``READBACK_STATUS.uncorrectable`` tells the ring that the
+result is not the node's state. It is set with ``done`` when the result rests on
+a level-1 or level-2 word that its check found uncorrectable. Where forwarding
+replaced the read data, the result is the forwarded value and the bit stays
+clear, whatever the word held. A readback folded into lane 0's event update
+takes the bit from that update's read. A write of ``READBACK_CMD`` and the main
+reset clear the bit. It reads zero for levels 3 to 5 and for a level outside 1
+to 5. The readback's read is counted and logged as in section 6.2 whether or
+not its result is used. In release 2.0, bit 2 reads zero, and a result read
+from an uncorrectable word looks like any other.
+
+The outcomes where a readback meets other requests on its node in one cycle, or
+in the cycles that its pseudo-update spends in the pipeline, are given in the
+following table.
+
+============================================== =====================================================================
+Meeting                                        Result and ``uncorrectable``
+============================================== =====================================================================
+Event update of the node issued earlier and    The forwarded value, bit clear
+still in the pipeline
+Event update of the node in the same group     Folded into lane 0's update at levels 3 to 5 only, bit zero. At
+                                               levels 1 and 2 the pseudo-update's bank differs from lane 0's, so
+                                               the two never share a group
+Event update of the node issued later          The result is the node before the event. On an uncorrectable word
+                                               the bit is set, and the readback is not forwarded, so the event
+                                               reads the word again and fails active
+Scrub of the node                              Scrub and readback both use lane 1 and never issue together. After
+                                               a scrub that corrected the word the result is correct and the bit
+                                               clear. A scrub of an uncorrectable word writes nothing, so a later
+                                               readback reads the same word and sets the bit
+Armed error injection at the level             The injection may take the readback's own write. The result and
+                                               the bit follow the word as read, and the injected error appears at
+                                               the next read of the node
+Write of ``READBACK_CMD``                      Replaces the readback, clears ``done`` and the bit, and the
+                                               replaced result is discarded with its bit
+Main reset                                     Clears the bit, ``done`` and ``pending``. A readback written in the
+                                               first cycle after the reset runs as usual
+Ring reset                                     No effect on the bit, which the ring reads through its status copy
+============================================== =====================================================================
 
 6.6 Port enables and announcements
 ----------------------------------
