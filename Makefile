@@ -99,7 +99,7 @@ ECO_MAP = python3 scripts/eco_spares.py build/pnr/final.v build/eco2/synth/bpe.v
 
 eco-edits: routed eco-netlist
 	mkdir -p build/eco2
-	$(ECO_MAP) --out build/eco2/eco2_edits.tcl --config $(ECO_SIGNOFF_CONFIG)
+	$(ECO_MAP) --out build/eco2/eco2_edits.tcl --chains-out build/eco2/scan_chains.txt --config $(ECO_SIGNOFF_CONFIG)
 	diff -u eco/eco2_edits.tcl build/eco2/eco2_edits.tcl
 
 ECO_INPUTS := build/pnr/final.def build/pnr/bpe_final.odb eco/eco2_edits.tcl $(wildcard flow/eco/*.tcl flow/eco/*.py) \

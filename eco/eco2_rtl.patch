@@ -100,7 +100,7 @@ diff -ruN a/rtl/bpe_level2.sv b/rtl/bpe_level2.sv
    logic [1:0][SYNDROME_W-1:0] ecc_syndrome_q;
    logic                       readback_q;
    logic                       readback_folded_q;
-+  logic                       lane0_uncorrectable_q;
++  logic                       folded_uncorrectable_q;
  
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -112,23 +112,27 @@ diff -ruN a/rtl/bpe_level2.sv b/rtl/bpe_level2.sv
 -    ecc_uncorrectable_q <= uncorrectable;
 -    ecc_syndrome_q      <= syndrome;
 -    readback_folded_q   <= join_here[UPDATE_STAGE];
-+    carry_set             <= new_active;
-+    ecc_uncorrectable_q   <= uncorrectable;
-+    ecc_syndrome_q        <= syndrome;
-+    readback_folded_q     <= join_here[UPDATE_STAGE];
-+    lane0_uncorrectable_q <= lane_uncorrectable[0];
++    carry_set              <= new_active;
++    ecc_uncorrectable_q    <= uncorrectable;
++    ecc_syndrome_q         <= syndrome;
++    readback_folded_q      <= join_here[UPDATE_STAGE];
++    folded_uncorrectable_q <= join_here[UPDATE_STAGE] & lane_uncorrectable[0];
    end
  
    // The report leaves one cycle after the check, with that group's node
-@@ -419,9 +421,10 @@
+@@ -417,11 +419,13 @@
+     end
+   end
  
-   // Readback result of lane 1, or of lane 0 where it was folded in
+-  // Readback result of lane 1, or of lane 0 where it was folded in
++  // Readback result of lane 1, or of lane 0 where it was folded in. Lane 1 is
++  // idle at the level where it folds in, so its dropped bit is then clear.
    always_comb begin
 -    readback.valid   = readback_q;
 -    readback.backlog = forward_q[0][!readback_folded_q][BACKLOG_W-1:0];
 -    readback.bitmap  = forward_q[0][!readback_folded_q][ECC_DATA_W-1:BACKLOG_W];
 +    readback.valid         = readback_q;
-+    readback.uncorrectable = readback_folded_q ? lane0_uncorrectable_q : dropped_q[0][1];
++    readback.uncorrectable = folded_uncorrectable_q | dropped_q[0][1];
 +    readback.backlog       = forward_q[0][!readback_folded_q][BACKLOG_W-1:0];
 +    readback.bitmap        = forward_q[0][!readback_folded_q][ECC_DATA_W-1:BACKLOG_W];
    end

@@ -1,0 +1,882 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_spares.py
+# Gate change of a metal-only ECO, on spare cells
+# ==============================================================================
+#
+# Usage: eco_spares.py START.v TARGET.v --def START.def --chains CHAINS.txt
+#                      --prefix NAME --out EDITS.tcl [--chains-out FILE] [--config TOML]
+#
+# The registers whose next state differs and the registers that only the target
+# has (eco_cones.py) take the target's cones. A cone net is taken from the start
+# netlist wherever a start net computes the same function, and every other gate
+# is rebuilt from the kinds of the spare clusters and placed in the cluster
+# nearest its drivers and loads. New registers take spare flip-flops, which join
+# the nearest leaf of their clock's tree and of the scan_en tree and are spliced
+# into the nearest scan chain of their clock.
+
+import argparse
+import itertools
+import math
+import random
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+import eco_cones
+from eco_cones import DIRECTIONS, Netlist, Simulator, canonical
+
+eco_cones.WIDTH = 4096
+eco_cones.MASK = (1 << eco_cones.WIDTH) - 1
+WIDTH = eco_cones.WIDTH
+MASK = eco_cones.MASK
+
+HELD_LAYERS = {"M6", "M7", "M8", "M9"}
+HELD_VIA = re.compile(r"^VIA([5-9])([6-9])")
+EXHAUSTIVE_LEAVES = 20
+
+# Spare kinds of every cluster: kind, instance suffixes, inputs, output
+SPARE_KINDS = {
+    "INV":   (["inv_0", "inv_1"], ["A"], "Y"),
+    "BUF":   (["buf_0", "buf_1"], ["A"], "Y"),
+    "NAND2": (["nand2_0", "nand2_1"], ["A", "B"], "Y"),
+    "NOR2":  (["nor2_0", "nor2_1"], ["A", "B"], "Y"),
+    "AO21":  (["ao21_0"], ["A1", "A2", "B"], "Y"),
+    "OA21":  (["oa21_0"], ["A1", "A2", "B"], "Y"),
+    "XOR2":  (["xor2_0"], ["A", "B"], "Y"),
+    "SDFH":  (["sdfh_0"], ["CLK", "D", "SE", "SI"], "QN"),
+}
+SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+)$")
+TIE = "tie"
+
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+def read_layout(path: Path):
+    """Component places and, for every routed net, the layers of its wires."""
+    text = path.read_text()
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    places = {}
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+    for match in pattern.finditer(section):
+        places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    nets = text[text.index("\nNETS "):text.index("END NETS")]
+    held = set()
+    for block in nets.split("\n    - ")[1:]:
+        name = block.split(None, 1)[0].replace("\\", "")
+        layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", block))
+        vias = re.findall(r"\bVIA\d\d\w*", block)
+        if layers & HELD_LAYERS or any(HELD_VIA.match(via) for via in vias):
+            held.add(name)
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text[:4000])
+    return places, held, int(units.group(1)) if units else 1000
+
+
+def read_chains(path: Path) -> list[tuple[int, str, int, str]]:
+    rows = []
+    for line in path.read_text().splitlines()[1:]:
+        words = line.split(None, 3)
+        if len(words) == 4:
+            rows.append((int(words[0]), words[1], int(words[2]), words[3].strip()))
+    return rows
+
+
+# ------------------------------------------------------------------------------
+# Boolean functions of target gates
+# ------------------------------------------------------------------------------
+
+def truth_table(function, pins: list[str]) -> int:
+    """Bit m of the result is the output for input minterm m (pin i is bit i)."""
+    size = 1 << len(pins)
+    values = {}
+    for index, pin in enumerate(pins):
+        value = 0
+        for minterm in range(size):
+            if minterm >> index & 1:
+                value |= 1 << minterm
+        values[pin] = value
+    return function(values) & ((1 << size) - 1)
+
+
+def prime_cover(table: int, count: int) -> list[tuple[int, int]]:
+    """A small sum of products of a truth table, as (care mask, value) cubes."""
+    ones = [minterm for minterm in range(1 << count) if table >> minterm & 1]
+    if not ones:
+        return []
+    cubes = {((1 << count) - 1, minterm) for minterm in ones}
+    primes = set()
+    while cubes:
+        merged = set()
+        used = set()
+        for first, second in itertools.combinations(sorted(cubes), 2):
+            if first[0] != second[0]:
+                continue
+            difference = first[1] ^ second[1]
+            if bin(difference).count("1") == 1:
+                merged.add((first[0] & ~difference, first[1] & ~difference))
+                used.update((first, second))
+        primes |= cubes - used
+        cubes = merged
+
+    def covers(cube, minterm):
+        return (minterm & cube[0]) == cube[1]
+
+    chosen = []
+    left = set(ones)
+    while left:
+        best = max(sorted(primes), key=lambda cube: (sum(covers(cube, m) for m in left), -bin(cube[0]).count("1")))
+        chosen.append(best)
+        left = {m for m in left if not covers(best, m)}
+    return chosen
+
+
+def factor(cubes: list[tuple[int, int]], count: int):
+    """Expression tree of a cover: ('lit', pin index, positive), ('and', [...]),
+    ('or', [...]), ('const', value)."""
+    if not cubes:
+        return ("const", 0)
+    if any(cube[0] == 0 for cube in cubes):
+        return ("const", 1)
+    if len(cubes) == 1:
+        care, value = cubes[0]
+        literals = [("lit", index, bool(value >> index & 1)) for index in range(count) if care >> index & 1]
+        return literals[0] if len(literals) == 1 else ("and", literals)
+    tally = {}
+    for care, value in cubes:
+        for index in range(count):
+            if care >> index & 1:
+                key = (index, bool(value >> index & 1))
+                tally[key] = tally.get(key, 0) + 1
+    (index, positive), uses = max(sorted(tally.items()), key=lambda item: item[1])
+    if uses < 2:
+        return ("or", [factor([cube], count) for cube in cubes])
+    bit = 1 << index
+    inner = [(care & ~bit, value & ~bit) for care, value in cubes if care & bit and bool(value & bit) == positive]
+    outer = [cube for cube in cubes if not (cube[0] & bit and bool(cube[1] & bit) == positive)]
+    product = ("and", [("lit", index, positive), factor(inner, count)])
+    return product if not outer else ("or", [product, factor(outer, count)])
+
+
+# ------------------------------------------------------------------------------
+# Mapping onto spare kinds
+# ------------------------------------------------------------------------------
+# A plan is (cost, recipe). A recipe is ('net', reference), ('tie',) or
+# ('gate', kind, [input recipes]); each gate is one spare cell.
+
+def gate(kind, *inputs):
+    return (1 + sum(item[0] for item in inputs), ("gate", kind, [item[1] for item in inputs]))
+
+
+TIE_PLAN = (0, ("tie",))
+
+
+def best(*plans):
+    return min(plans, key=lambda plan: plan[0])
+
+
+def map_tree(tree, literal_plans):
+    """Plans of a tree for both polarities."""
+    kind = tree[0]
+    if kind == "const":
+        if tree[1] == 0:
+            return TIE_PLAN, (math.inf, None)
+        return (math.inf, None), TIE_PLAN
+    if kind == "lit":
+        positive, negative = literal_plans[tree[1]]
+        return (positive, negative) if tree[2] else (negative, positive)
+    children = [map_tree(child, literal_plans) for child in tree[1]]
+    if kind == "and":
+        positive, negative = map_and(tree[1], children, literal_plans)
+    else:
+        positive, negative = map_or(tree[1], children, literal_plans)
+    positive = best(positive, gate("INV", negative)) if negative[0] < math.inf else positive
+    negative = best(negative, gate("INV", positive))
+    return positive, negative
+
+
+def map_and(trees, children, literal_plans):
+    if len(children) == 1:
+        return children[0]
+    first, rest = children[0], map_and(trees[1:], children[1:], literal_plans)
+    positive = best(gate("AO21", first[0], rest[0], TIE_PLAN), gate("NOR2", first[1], rest[1]))
+    negative = gate("NAND2", first[0], rest[0])
+    # An OR inside an AND is an OR-AND
+    for index, tree in enumerate(trees):
+        if tree[0] == "or" and len(tree[1]) == 2:
+            left = map_tree(tree[1][0], literal_plans)
+            right = map_tree(tree[1][1], literal_plans)
+            others = [child for number, child in enumerate(children) if number != index]
+            other_trees = [t for number, t in enumerate(trees) if number != index]
+            remainder = map_and(other_trees, others, literal_plans)
+            positive = best(positive, gate("OA21", left[0], right[0], remainder[0]))
+    return positive, negative
+
+
+def map_or(trees, children, literal_plans):
+    if len(children) == 1:
+        return children[0]
+    first, rest = children[0], map_or(trees[1:], children[1:], literal_plans)
+    positive = gate("NAND2", first[1], rest[1])
+    negative = gate("NOR2", first[0], rest[0])
+    # An AND inside an OR is an AND-OR
+    for index, tree in enumerate(trees):
+        if tree[0] == "and" and len(tree[1]) == 2:
+            left = map_tree(tree[1][0], literal_plans)
+            right = map_tree(tree[1][1], literal_plans)
+            others = [child for number, child in enumerate(children) if number != index]
+            other_trees = [t for number, t in enumerate(trees) if number != index]
+            remainder = map_or(other_trees, others, literal_plans) if others else TIE_PLAN
+            if others:
+                positive = best(positive, gate("AO21", left[0], right[0], remainder[0]))
+    return positive, negative
+
+
+def map_function(table: int, count: int, literal_plans):
+    """Plans of a gate function for both polarities, from the cheaper of the
+    covers of the function and of its complement."""
+    full = (1 << (1 << count)) - 1
+    if count == 2 and table in (0b0110, 0b1001):
+        first, second = literal_plans
+        xor = best(gate("XOR2", first[0], second[0]), gate("XOR2", first[1], second[1]))
+        xnor = best(gate("XOR2", first[1], second[0]), gate("XOR2", first[0], second[1]))
+        return (xor, xnor) if table == 0b0110 else (xnor, xor)
+    direct = map_tree(factor(prime_cover(table, count), count), literal_plans)
+    inverse = map_tree(factor(prime_cover(full & ~table, count), count), literal_plans)
+    return best(direct[0], inverse[1]), best(direct[1], inverse[0])
+
+
+# ------------------------------------------------------------------------------
+# Gate change
+# ------------------------------------------------------------------------------
+
+class Change:
+    def __init__(self, arguments):
+        self.arguments = arguments
+        functions, directions = eco_cones.read_cells()
+        DIRECTIONS.update(directions)
+        self.compiled = {(master, pin): eco_cones.compile_function(text)
+                         for master, pins in functions.items() for pin, text in pins.items()}
+        self.start = Netlist(arguments.start, functions, directions)
+        self.target = Netlist(arguments.target, functions, directions)
+        self.places, self.held, self.units = read_layout(arguments.def_path)
+        self.chains = read_chains(arguments.chains)
+        self.notes: list[str] = []
+
+    # Simulation on shared register and port values, with some leaves biased
+    # low or high so that wide decodes are also seen true
+    def simulate(self):
+        random.seed(self.arguments.seed)
+        leaves: dict[str, int] = {}
+        block = WIDTH // 4
+
+        def biased(_name):
+            value = random.getrandbits(2 * block)
+            low = random.getrandbits(block) & random.getrandbits(block) & random.getrandbits(block)
+            high = random.getrandbits(block) | random.getrandbits(block) | random.getrandbits(block)
+            return value | low << (2 * block) | high << (3 * block)
+
+        class Biased(Simulator):
+            def leaf_value(self, leaf):
+                if leaf not in ("0", "1", "scan_en") and leaf not in self.leaves:
+                    self.leaves[leaf] = biased(leaf)
+                return super().leaf_value(leaf)
+
+        self.simulator_class = Biased
+        self.start_sim = Biased(self.start, leaves, self.compiled)
+        self.target_sim = Biased(self.target, leaves, self.compiled)
+        scan_sim = Biased(self.start, leaves, self.compiled)
+        scan_sim.scan_en = random.getrandbits(WIDTH)
+        for net in self.start.driver:
+            self.start_sim.value(net)
+            scan_sim.value(net)
+        self.by_value: dict[int, list[str]] = {}
+        for net, value in self.start_sim.values.items():
+            if scan_sim.values.get(net) == value and net not in ("1'b0", "1'b1"):
+                self.by_value.setdefault(value, []).append(net)
+
+    def endpoints(self):
+        start_points = self.start.endpoints()
+        target_points = self.target.endpoints()
+        only_start = sorted(set(start_points) - set(target_points))
+        stray = [point for point in only_start if not point.startswith("spare_")]
+        if stray:
+            sys.exit(f"eco_spares: endpoints of the start netlist missing in the target: {' '.join(stray[:5])}")
+        self.new_registers = sorted(point for point in set(target_points) - set(start_points))
+        self.new_leaves = set()
+        for point in self.new_registers:
+            if not point.endswith("/D"):
+                sys.exit(f"eco_spares: {point} is new in the target and is not a flip-flop input")
+            register = point[:-2]
+            self.new_leaves.add(f"{register}/QN")
+        changed = []
+        for point in sorted(set(start_points) & set(target_points)):
+            _, read = eco_cones.cone(self.target, target_points[point])
+            if read & self.new_leaves:
+                changed.append(point)
+            elif self.start_sim.value(start_points[point]) != self.target_sim.value(target_points[point]):
+                changed.append(point)
+        self.changed = changed
+        self.start_points = start_points
+        self.target_points = target_points
+
+    # Nets of the start netlist, and the kinds of net that a new load should
+    # not hang on: SRAM read data and the forwarding registers' fan-out
+    def avoided_nets(self):
+        avoid = set()
+        self.fan_in_seen = set()
+        self.relaxed = False
+        stack = []
+        for name, (master, connections) in self.start.cells.items():
+            if master.startswith("fakeregfile"):
+                stack += [net for pin, net in connections.items()
+                          if DIRECTIONS[master].get(pin.split("[")[0]) == "output"]
+            elif "g_forward" in name and not self.start.is_combinational(master):
+                stack += [net for pin, net in connections.items() if pin == "QN"]
+        loads: dict[str, list[str]] = {}
+        for name, (master, connections) in self.start.cells.items():
+            if self.start.is_combinational(master):
+                for pin, net in connections.items():
+                    if DIRECTIONS[master].get(pin) == "input":
+                        loads.setdefault(net, []).append(name)
+        while stack:
+            net = stack.pop()
+            if net in avoid:
+                continue
+            avoid.add(net)
+            for name in loads.get(net, []):
+                master, connections = self.start.cells[name]
+                stack += [n for p, n in connections.items() if DIRECTIONS[master].get(p) == "output"]
+
+        # Gates that feed the forwarding registers
+        stack = [connections["D"] for name, (master, connections) in self.start.cells.items()
+                 if "g_forward" in name and not self.start.is_combinational(master)]
+        while stack:
+            net = stack.pop()
+            if net not in self.start.driver or net in self.fan_in_seen:
+                continue
+            self.fan_in_seen.add(net)
+            name, _ = self.start.driver[net]
+            master, connections = self.start.cells[name]
+            if not self.start.is_combinational(master):
+                continue
+            avoid.add(net)
+            stack += [n for p, n in connections.items() if DIRECTIONS[master].get(p) == "input"]
+        self.avoid = avoid
+
+    def support(self, netlist, net) -> set[str]:
+        return eco_cones.cone(netlist, net)[1]
+
+    def proven_equal(self, target_net: str, start_net: str, inverted: bool) -> bool:
+        """Exhaustive comparison where the two cones read few leaves."""
+        leaves = sorted(self.support(self.target, target_net) | self.support(self.start, start_net))
+        leaves = [leaf for leaf in leaves if leaf not in ("0", "1")]
+        if len(leaves) > EXHAUSTIVE_LEAVES:
+            return True
+        size = 1 << len(leaves)
+        table = {}
+        for index, leaf in enumerate(leaves):
+            period = 1 << index
+            pattern = ((1 << period) - 1) << period
+            span = 2 * period
+            repeated = 0
+            for offset in range(0, size, span):
+                repeated |= pattern << offset
+            table[leaf] = repeated
+        mask = (1 << size) - 1
+
+        class Exact(Simulator):
+            def leaf_value(self, leaf):
+                if leaf == "0":
+                    return 0
+                if leaf == "1":
+                    return mask
+                if leaf == "scan_en":
+                    return 0
+                return table[leaf]
+
+        if size not in self.exact_functions:
+            saved = eco_cones.MASK
+            eco_cones.MASK = mask
+            self.exact_functions[size] = {key: eco_cones.compile_function(text)
+                                          for key, text in self.function_texts.items()}
+            eco_cones.MASK = saved
+        compiled = self.exact_functions[size]
+        first = Exact(self.target, {}, compiled).value(target_net)
+        second = Exact(self.start, {}, compiled).value(start_net)
+        return first == (second ^ mask if inverted else second)
+
+    # Start nets that compute a target net, in either polarity
+    def candidates(self, target_net: str, inverted: bool) -> list[str]:
+        _, read = eco_cones.cone(self.target, target_net)
+        if read & self.new_leaves:
+            return []
+        value = self.target_sim.value(target_net)
+        if inverted:
+            value ^= MASK
+        found = [net for net in self.by_value.get(value, []) if net in self.start.driver or net in self.start.inputs]
+        for net in sorted(found, key=self.rank):
+            if net in self.avoid and not self.registered(net) and not self.relaxed:
+                continue
+            if self.proven_equal(target_net, net, inverted):
+                return [net]
+        return []
+
+    def registered(self, net: str) -> bool:
+        if net not in self.start.driver:
+            return net in self.start.inputs
+        return not self.start.is_combinational(self.start.cells[self.start.driver[net][0]][0])
+
+    def rank(self, net: str):
+        """Nets with no wire on a held layer first, then registered nets, then
+        nets off the SRAM-read and forwarding paths."""
+        return (net in self.held, not self.registered(net), net in self.avoid, net)
+
+    def pick(self, nets: list[str]) -> str:
+        return min(nets, key=self.rank)
+
+    # Plans of a target net in both polarities
+    def plans(self, target_net: str):
+        if target_net in self.memo:
+            return self.memo[target_net]
+        self.memo[target_net] = ((math.inf, None), (math.inf, None))
+        leaf = self.target.leaf(target_net)
+        if leaf in self.new_leaves:
+            result = ((0, ("new", leaf)), gate("INV", (0, ("new", leaf))))
+            self.memo[target_net] = result
+            return result
+        positive = self.candidates(target_net, False)
+        negative = self.candidates(target_net, True)
+        if positive:
+            net = self.pick(positive)
+            plan_positive = (0, ("net", net))
+            plan_negative = (0, ("net", self.pick(negative))) if negative else gate("INV", plan_positive)
+        elif negative:
+            plan_negative = (0, ("net", self.pick(negative)))
+            plan_positive = gate("INV", plan_negative)
+        elif leaf is not None:
+            sys.exit(f"eco_spares: no start net for the target leaf {leaf}")
+        else:
+            name, pin = self.target.driver[target_net]
+            master, connections = self.target.cells[name]
+            inputs = sorted(p for p in connections if DIRECTIONS[master].get(p) == "input")
+            table = truth_table(self.compiled[(master, pin)], inputs)
+            literal_plans = [self.plans(connections[p]) for p in inputs]
+            plan_positive, plan_negative = map_function(table, len(inputs), literal_plans)
+        self.memo[target_net] = (plan_positive, plan_negative)
+        return self.memo[target_net]
+
+    # A register whose input changes only where a new register's output has
+    # one value keeps its start input net, and a start net H adds or removes
+    # the new case: D = S | (L & H) or D = S & !(L & H).
+    def cofactor_plan(self, point: str):
+        target_net = self.target_points[point]
+        start_net = self.start_points[point]
+        _, read = eco_cones.cone(self.target, target_net)
+        new = sorted(read & self.new_leaves)
+        if len(new) != 1:
+            return None
+        leaf = new[0]
+        old = self.start_sim.value(start_net)
+        cofactors = []
+        for forced in (0, MASK):
+            leaves = dict(self.target_sim.leaves)
+            leaves[leaf] = forced
+            cofactors.append(self.simulator_class(self.target, leaves, self.compiled).value(target_net))
+        if cofactors[0] == old:
+            differing, literal = cofactors[1], True
+        elif cofactors[1] == old:
+            differing, literal = cofactors[0], False
+        else:
+            return None
+        choices = []
+        for value, nets in self.by_value.items():
+            usable = [net for net in nets if net in self.start.driver or net in self.start.inputs]
+            if not usable:
+                continue
+            if value & ~differing & MASK == 0 and differing & ~old & ~value & MASK == 0:
+                choices.append(("or", self.pick(usable)))
+            if (old & ~value & MASK) == differing:
+                choices.append(("and", self.pick(usable)))
+        if not choices:
+            return None
+        kind, helper = min(choices, key=lambda choice: self.rank(choice[1]))
+        new_plans = self.plans_of_leaf(leaf)
+        literal_plans = [new_plans if literal else (new_plans[1], new_plans[0]),
+                         ((0, ("net", helper)), gate("INV", (0, ("net", helper)))),
+                         ((0, ("net", start_net)), gate("INV", (0, ("net", start_net))))]
+        if kind == "or":
+            tree = ("or", [("and", [("lit", 0, True), ("lit", 1, True)]), ("lit", 2, True)])
+        else:
+            tree = ("and", [("lit", 2, True), ("or", [("lit", 0, False), ("lit", 1, False)])])
+        plan = map_tree(tree, literal_plans)[0]
+        self.notes.append(f"{point}: start input {start_net} kept, {'S | (L & H)' if kind == 'or' else 'S & !(L & H)'} "
+                          f"with L = {'' if literal else '!'}{leaf} and H = {helper}")
+        return plan
+
+    def plans_of_leaf(self, leaf: str):
+        return ((0, ("new", leaf)), gate("INV", (0, ("new", leaf))))
+
+    def derive(self):
+        self.memo = {}
+        self.exact_functions = {}
+        self.function_texts = {}
+        for master, pins in self.start.functions.items():
+            for pin, text in pins.items():
+                self.function_texts[(master, pin)] = text
+        self.roots = []
+        for point in self.new_registers + self.changed:
+            register, pin = point.rsplit("/", 1)
+            plan = self.plans(self.target_points[point])[0]
+            if plan[0] == math.inf:
+                self.relaxed = True
+                self.memo = {}
+                plan = self.plans(self.target_points[point])[0]
+                self.relaxed = False
+                self.memo = {}
+                self.notes.append(f"{point}: taps a net of an SRAM-read or forwarding path")
+            if point in self.changed:
+                shortcut = self.cofactor_plan(point)
+                if shortcut is not None and shortcut[0] < plan[0]:
+                    plan = shortcut
+            if plan[0] == math.inf:
+                sys.exit(f"eco_spares: no mapping for {point}")
+            self.roots.append((point, plan))
+
+
+# ------------------------------------------------------------------------------
+# Spare cells, trees and chains
+# ------------------------------------------------------------------------------
+
+class Placement:
+    def __init__(self, change: Change):
+        self.change = change
+        start = change.start
+        self.free: dict[tuple[int, str], list[str]] = {}
+        self.cluster_place: dict[int, tuple[int, int]] = {}
+        for name in sorted(start.cells):
+            match = SPARE_NAME.match(name)
+            if not match or match.group(2) == "tielo":
+                continue
+            cluster, suffix = int(match.group(1)), match.group(2)
+            kind = next((k for k, (suffixes, _, _) in SPARE_KINDS.items() if suffix in suffixes), None)
+            if kind is None:
+                sys.exit(f"eco_spares: unknown spare {name}")
+            master, connections = start.cells[name]
+            output = SPARE_KINDS[kind][2]
+            if connections.get(output):
+                continue
+            self.free.setdefault((cluster, kind), []).append(name)
+            self.cluster_place.setdefault(cluster, change.places[name])
+        self.loads: dict[str, list[tuple[str, str]]] = {}
+        for name, (master, connections) in start.cells.items():
+            for pin, net in connections.items():
+                if DIRECTIONS[master].get(pin.split("[")[0]) == "input":
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def distance(self, first, second) -> float:
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def take(self, kind: str, near: tuple[int, int]) -> tuple[str, int]:
+        """The free spare of a kind in the cluster nearest a place."""
+        options = sorted((self.distance(self.cluster_place[cluster], near), cluster)
+                         for (cluster, each), names in self.free.items() if each == kind and names)
+        if not options:
+            sys.exit(f"eco_spares: no free spare {kind} is left")
+        _, cluster = options[0]
+        name = self.free[(cluster, kind)].pop(0)
+        return name, cluster
+
+    def tree_leaves(self, root: str, sink_pin: str) -> list[str]:
+        """Nets below a root net, through buffers and inverters only, that
+        reach a flip-flop or clock gate pin of the given name."""
+        start = self.change.start
+        leaves, seen, stack = [], set(), [root]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            sinks = False
+            for name, pin in self.loads.get(net, []):
+                master = start.cells[name][0]
+                if pin == sink_pin and not start.is_combinational(master) and not name.startswith("spare_"):
+                    sinks = True
+                elif start.is_combinational(master) and re.match(r"^(BUF|INV|CKINV|HB)", master):
+                    stack += [n for p, n in start.cells[name][1].items() if DIRECTIONS[master].get(p) == "output"]
+            if sinks:
+                leaves.append(net)
+        return leaves
+
+    def net_reach(self, net: str, place: tuple[int, int]) -> float:
+        """Distance from a place to the nearest cell on a net."""
+        start = self.change.start
+        cells = [name for name, _ in self.loads.get(net, [])]
+        if net in start.driver:
+            cells.append(start.driver[net][0])
+        return min((self.distance(self.change.places[name], place) for name in cells
+                    if name in self.change.places), default=math.inf)
+
+    def nearest_net(self, nets: list[str], place: tuple[int, int], what: str) -> str:
+        usable = [net for net in nets if net not in self.change.held]
+        if not usable:
+            sys.exit(f"eco_spares: every {what} has a wire on a held layer")
+        return min(usable, key=lambda net: (self.net_reach(net, place), net))
+
+
+def clock_root(netlist: Netlist, net: str) -> tuple[str, str]:
+    """The clock gate or port behind a register's clock net, through buffers."""
+    while net in netlist.driver:
+        name, _ = netlist.driver[net]
+        master, connections = netlist.cells[name]
+        if master.startswith("ICG"):
+            return canonical(name), connections["GCLK"]
+        if not re.match(r"^(BUF|INV|CKINV|HB)", master):
+            sys.exit(f"eco_spares: clock net {net} is driven by {master}")
+        net = connections["A"]
+    return net, net
+
+
+def build(change: Change, arguments) -> int:
+    start, target = change.start, change.target
+    placement = Placement(change)
+    prefix = arguments.prefix
+    counter = itertools.count(1)
+    new_nets: dict[str, str] = {}
+    for point in change.new_registers:
+        new_nets[point[:-2] + "/QN"] = f"{prefix}_net_{next(counter)}"
+
+    # Gates of the plans, one for each distinct recipe
+    gates: list[dict] = []
+    by_recipe: dict[str, dict] = {}
+
+    def materialize(recipe, owner):
+        if recipe[0] == "net":
+            return recipe[1]
+        if recipe[0] == "new":
+            return new_nets[recipe[1]]
+        if recipe[0] == "tie":
+            return TIE
+        key = repr(recipe)
+        if key in by_recipe:
+            return by_recipe[key]["output"]
+        inputs = [materialize(item, owner) for item in recipe[2]]
+        entry = {"kind": recipe[1], "inputs": inputs, "output": f"{prefix}_net_{next(counter)}", "owner": owner}
+        by_recipe[key] = entry
+        gates.append(entry)
+        return entry["output"]
+
+    register_inputs: dict[str, str] = {}
+    for point, plan in change.roots:
+        register_inputs[point] = materialize(plan[1], point[:-2])
+
+    # Anchors: cells of the start netlist on each new cell's nets
+    flops = []
+    for point in change.new_registers:
+        register = point[:-2]
+        flops.append({"kind": "SDFH", "register": register, "d": register_inputs[point],
+                      "output": new_nets[register + "/QN"], "owner": register})
+    items = flops + gates
+    driver_of = {item["output"]: item for item in items}
+    net_users: dict[str, list[dict]] = {}
+    for item in items:
+        for net in (item["inputs"] if "inputs" in item else [item["d"]]):
+            net_users.setdefault(net, []).append(item)
+
+    def fixed_neighbours(item):
+        places = []
+        nets = item["inputs"] if "inputs" in item else [item["d"]]
+        for net in nets:
+            if net in start.driver and net not in driver_of:
+                places.append(change.places[start.driver[net][0]])
+        for point, net in register_inputs.items():
+            if net == item["output"] and point in change.changed:
+                instance = next(name for name in start.cells if canonical(name) == point[:-2])
+                places.append(change.places[instance])
+        return places
+
+    position = {}
+    for item in items:
+        places = fixed_neighbours(item)
+        if places:
+            position[id(item)] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+    for _ in range(20):
+        for item in items:
+            places = fixed_neighbours(item)
+            for net in (item["inputs"] if "inputs" in item else [item["d"]]):
+                if net in driver_of and id(driver_of[net]) in position:
+                    places.append(position[id(driver_of[net])])
+            for user in net_users.get(item["output"], []):
+                if id(user) in position:
+                    places.append(position[id(user)])
+            if places:
+                position[id(item)] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+    missing = [item["owner"] for item in items if id(item) not in position]
+    if missing:
+        sys.exit(f"eco_spares: no placed neighbour for the cells of {missing[0]}")
+
+    # Spare cells, flip-flops first
+    for item in flops + gates:
+        item["instance"], item["cluster"] = placement.take(item["kind"], position[id(item)])
+        item["reach"] = placement.distance(placement.cluster_place[item["cluster"]], position[id(item)]) / change.units
+
+    # Clock, scan enable and chain of each spare flip-flop
+    chains = change.chains
+    edits = []
+    chain_rows = list(chains)
+    for flop in flops:
+        register = flop["register"]
+        target_instance = next(name for name in target.cells if canonical(name) == register)
+        root, gated = clock_root(target, target.cells[target_instance][1]["CLK"])
+        if root == gated:
+            root_net = root
+            domain = root
+        else:
+            gate_instance = next((name for name in start.cells if canonical(name) == root), None)
+            if gate_instance is None:
+                sys.exit(f"eco_spares: clock gate {root} of {register} is not in the start netlist")
+            root_net = start.cells[gate_instance][1]["GCLK"]
+            domain = clock_root(target, target.cells[next(name for name in target.cells
+                                                          if canonical(name) == root)][1]["CLK"])[0]
+        place = change.places[flop["instance"]]
+        flop["clock"] = placement.nearest_net(placement.tree_leaves(root_net, "CLK"), place, f"leaf of {root}")
+        flop["scan_enable"] = placement.nearest_net(placement.tree_leaves("scan_en", "SE"), place, "scan_en leaf")
+        chain_clock = "ring_clk" if domain == "ring_clk" else "clk"
+        links = []
+        for index, (chain, clock, order, instance) in enumerate(chain_rows):
+            if clock != chain_clock or order == 0:
+                continue
+            name = instance.replace("\\", "")
+            si_net = start.cells[name][1]["SI"]
+            if si_net in change.held:
+                continue
+            links.append((si_net in change.avoid, placement.distance(change.places[name], place), index, name, si_net))
+        if not links:
+            sys.exit(f"eco_spares: no scan chain link for {register}")
+        _, _, index, after, si_net = min(links)
+        chain, clock, order, _ = chain_rows[index]
+        flop["chain"] = (chain, order, after, si_net)
+        chain_rows.insert(index, (chain, clock, order, flop["instance"]))
+        chain_rows = [(c, k, (o if c != chain else None), n) for c, k, o, n in chain_rows]
+        numbered, counts = [], {}
+        for c, k, o, n in chain_rows:
+            if o is None:
+                o = counts.get(c, 0)
+            counts[c] = counts.get(c, 0) + 1
+            numbered.append((c, k, o, n))
+        chain_rows = numbered
+
+    # Edit list
+    touched = set()
+
+    def connect(instance, pin, net):
+        old = start.cells[instance][1].get(pin) if instance in start.cells else None
+        if old:
+            touched.add(old)
+        touched.add(net)
+        edits.append(f"eco_connect {{{instance}}} {pin} {net}")
+
+    lines = ["# " + "=" * 78, f"# {arguments.out.name}", "# Spare-cell gate change of the readback-status ECO",
+             "# " + "=" * 78, "#",
+             f"# Written by scripts/eco_spares.py from {arguments.start}, {arguments.target}",
+             f"# and {arguments.def_path}, with the scan chains of {arguments.chains}.", ""]
+    edits.append("# New registers on spare flip-flops")
+    for flop in flops:
+        instance = flop["instance"]
+        chain, order, after, si_net = flop["chain"]
+        edits.append(f"# {flop['register']}: cluster {flop['cluster']}, {flop['reach']:.1f} um from its cone, "
+                     f"chain {chain} ahead of {after}")
+        connect(instance, "D", flop["d"])
+        connect(instance, "CLK", flop["clock"])
+        connect(instance, "SE", flop["scan_enable"])
+        connect(instance, "SI", si_net)
+        connect(instance, "QN", flop["output"])
+        connect(after, "SI", flop["output"])
+    edits.append("")
+    edits.append("# Gates of the new and changed cones")
+    for item in gates:
+        suffixes, pins, output = SPARE_KINDS[item["kind"]]
+        edits.append(f"# {item['kind']} for {item['owner']}: cluster {item['cluster']}, {item['reach']:.1f} um from its nets")
+        for pin, net in zip(pins, item["inputs"]):
+            if net != TIE:
+                connect(item["instance"], pin, net)
+        connect(item["instance"], output, item["output"])
+    edits.append("")
+    edits.append("# Register inputs moved to the new cones")
+    for point in change.changed:
+        instance = next(name for name in start.cells if canonical(name) == point[:-2])
+        connect(instance, point.rsplit("/", 1)[1], register_inputs[point])
+
+    held = sorted(net for net in touched if net in change.held)
+    if held:
+        sys.exit(f"eco_spares: nets with wires on a held layer would change: {' '.join(held)}")
+    used = [item["instance"] for item in flops + gates]
+    clusters = {}
+    for item in flops + gates:
+        clusters.setdefault(item["cluster"], []).append(item["instance"])
+    ties = {f"spare_c{cluster:02d}_low" for cluster in clusters}
+    touched |= ties
+    summary = [f"# Registers: {len(flops)} new on spare flip-flops, {len(change.changed)} with a changed input",
+               f"# Spare cells used: {len(used)} in {len(clusters)} clusters ({', '.join(str(c) for c in sorted(clusters))})",
+               f"# Nets whose pins change: {len(touched)}"]
+    summary += [f"# {note}" for note in change.notes]
+    arguments.out.write_text("\n".join(lines[:7] + summary + [""] + edits) + "\n")
+    print(f"eco_spares: {len(flops)} new registers, {len(change.changed)} changed, {len(used)} spare cells "
+          f"in {len(clusters)} clusters, {len(touched)} nets with changed pins")
+    for item in flops + gates:
+        print(f"  {item['instance']:22s} {item['kind']:6s} {item['reach']:5.1f} um  {item['owner']}")
+
+    if arguments.chains_out:
+        text = [arguments.chains.read_text().splitlines()[0]]
+        text += [f"{c:<5} {k:<8} {o:<6} {n}" for c, k, o, n in chain_rows]
+        arguments.chains_out.write_text("\n".join(text) + "\n")
+
+    # The sign-off configuration names the spare flip-flops under [frozen]
+    # except and bounds the rerouted nets by the changed nets
+    if arguments.config:
+        config = tomllib.loads(arguments.config.read_text())
+        listed = set(config.get("frozen", {}).get("except", []))
+        wanted = {flop["instance"] for flop in flops}
+        status = 0
+        if listed != wanted:
+            print(f"eco_spares: [frozen] except of {arguments.config} differs from the spare flip-flops used, "
+                  f"{len(wanted - listed)} missing and {len(listed - wanted)} extra", file=sys.stderr)
+            status = 1
+        bound = [goal.get("max") for goal in config.get("goal", []) if goal.get("figure") == "nets_rerouted"]
+        if bound != [len(touched)]:
+            print(f"eco_spares: the nets_rerouted goal of {arguments.config} is {bound}, "
+                  f"not the {len(touched)} nets whose pins change", file=sys.stderr)
+            status = 1
+        return status
+    return 0
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main() -> int:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start", type=Path)
+    parser.add_argument("target", type=Path)
+    parser.add_argument("--def", dest="def_path", type=Path, required=True)
+    parser.add_argument("--chains", type=Path, required=True)
+    parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--chains-out", type=Path)
+    parser.add_argument("--config", type=Path)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    change = Change(arguments)
+    change.simulate()
+    change.endpoints()
+    change.avoided_nets()
+    change.derive()
+    return build(change, arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
