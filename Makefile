@@ -113,8 +113,10 @@ eco-views: eco
 	$(MAKE) --no-print-directory view-files $(ECO_VIEWS)
 
 # Layers whose shapes differ between the GDS of release 2.0 and of the ECO
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 eco-masks: eco
-	python3 scripts/mask_diff.py build/pnr/final.gds build/eco2/pnr/final.gds \
+	$(LAYOUT_PYTHON) scripts/mask_diff.py build/pnr/final.gds build/eco2/pnr/final.gds \
 	  --held V5,V6,V7,V8,M6,M7,M8,M9 --out build/eco2/masks.txt
 
 # ------------------------------------------------------------------------------
@@ -163,17 +165,26 @@ signoff-ci-eco: eco-source
 ci:
 	bash .ci/run
 
-# The whole sign-off, followed by the project's own scripts on the routed
-# layout and its extracted parasitics. SIGNOFF_RECORD=--record writes the run's
-# figures to runs/signoff.csv, which later runs are held to.
+# The whole sign-off of release 2.0 and of the ECO, each followed by the
+# project's own scripts on its routed layout and extracted parasitics.
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, which
+# later runs are held to.
 SIGNOFF_RECORD     ?=
 PROJECT_SCRIPTS    := scan-shift reset-check check-derates check-slvt check-spares check-utilization clock-report census
+ECO_SCRIPT_ARGS    := VERIFY_NETLIST=build/eco2/pnr/final.v VERIFY_CHAINS=build/eco2/scan_chains.txt \
+                      REPORT_DEF=build/eco2/pnr/final.def REPORT_SPEF_DIR=build/eco2/views REPORT_DIR=build/eco2/reports \
+                      SPARES_USED=eco/eco2_edits.tcl CENSUS_POWER=build/signoff/bpe_eco2/power/instances.tsv \
+                      RESET_OPTIONS="--rtl-patch eco/eco2_rtl.patch --out build/eco2/reset_check"
 
-signoff: routed views
+signoff: routed views eco eco-views eco-masks
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for target in $(PROJECT_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target VERIFY_NETLIST=build/pnr/final.v REPORT_DEF=build/pnr/final.def \
 	    REPORT_SPEF_DIR=build/views || status=1; \
+	done; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	for target in $(PROJECT_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$target $(ECO_SCRIPT_ARGS) || status=1; \
 	done; \
 	exit $$status

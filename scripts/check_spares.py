@@ -67,9 +67,23 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cell clusters of a placed or routed DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--platform", default=str(layout.PLATFORM_DIR))
+    parser.add_argument("--used", help="ECO edit list whose spare cells are in use")
     args = parser.parse_args()
 
     checker = Checker()
+    used = set()
+    if args.used:
+        try:
+            text = open(args.used).read()
+        except OSError as error:
+            checker.report("spare cells", False, f"cannot read the edit list: {error}")
+            print(f"check_spares: {checker.passed} passed, {checker.failed} failed")
+            return 1
+        used = set(re.findall(r"^eco_connect \{(spare_c\d+_\w+)\}", text, re.M))
+        if not used:
+            checker.report("spare cells", False, f"{args.used} names no spare cell")
+            print(f"check_spares: {checker.passed} passed, {checker.failed} failed")
+            return 1
     try:
         library = layout.read_lefs(layout.kit_lefs(args.platform))
         design = layout.read_def(args.def_file, sections=("COMPONENTS", "NETS"))
@@ -106,11 +120,16 @@ def main():
     ties = {name for members in clusters.values() for name in members
             if kind_of(components[name]["master"]) == "TIELO"}
     gates = sum(len(members) for members in clusters.values()) - len(ties)
-    share = 100.0 * gates / placed if placed else 0.0
-    checker.report("spare count", gates >= MINIMUM_CELLS and not strays,
-                   f"{gates} spare cells and {len(ties)} tie cells in {len(clusters)} clusters, "
-                   f"{share:.2f} % of {placed} other standard cells; at least {MINIMUM_CELLS}"
-                   + (f"; {len(strays)} outside a cluster, first {strays[0]}" if strays else ""))
+    in_use = {name for members in clusters.values() for name in members if plain(name) in used}
+    unknown_used = sorted(used - {plain(name) for name in in_use})
+    free = gates - len(in_use)
+    share = 100.0 * free / placed if placed else 0.0
+    checker.report("spare count", free >= MINIMUM_CELLS and not strays and not unknown_used,
+                   f"{free} unused spare cells ({len(in_use)} in use) and {len(ties)} tie cells in "
+                   f"{len(clusters)} clusters, {share:.2f} % of {placed} other standard cells; at least {MINIMUM_CELLS}"
+                   + (f"; {len(strays)} outside a cluster, first {strays[0]}" if strays else "")
+                   + (f"; {len(unknown_used)} named in use are not spare cells, first {unknown_used[0]}"
+                      if unknown_used else ""))
 
     incomplete = []
     loose = []
@@ -151,6 +170,8 @@ def main():
     inputs = outputs = 0
     for members in clusters.values():
         for name in members:
+            if name in in_use:
+                continue
             master = library["masters"][components[name]["master"]]
             for pin, entry in master["pins"].items():
                 if pin in ("VDD", "VSS"):
@@ -167,10 +188,10 @@ def main():
                     if net_name is not None and len(design["nets"][net_name]["connections"]) > 1:
                         driven.append(f"{plain(name)}/{pin}")
     checker.report("inputs tied", inputs > 0 and not untied,
-                   f"{inputs - len(untied)} of {inputs} spare inputs on their cluster's tie cell"
+                   f"{inputs - len(untied)} of {inputs} inputs of unused spare cells on their cluster's tie cell"
                    + (f"; first untied {untied[0]}" if untied else ""))
     checker.report("outputs open", outputs > 0 and not driven,
-                   f"{outputs - len(driven)} of {outputs} spare outputs unconnected"
+                   f"{outputs - len(driven)} of {outputs} outputs of unused spare cells unconnected"
                    + (f"; first connected {driven[0]}" if driven else ""))
 
     # --------------------------------------------------------------------------
@@ -180,6 +201,8 @@ def main():
     # centre.
     centres = {}
     for cluster, members in clusters.items():
+        if all(name in in_use or name in ties for name in members):
+            continue
         points = [centre(components[name], library, dbu) for name in members]
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
