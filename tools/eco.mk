@@ -1,17 +1,26 @@
 # ==============================================================================
 # eco.mk
-# ECO stages on the routed database of release 1.0
+# Metal-only ECO stage on the routed database of release 2.0
 # ==============================================================================
 
-ECO_NAME     ?= eco1
+ECO_NAME     ?= eco2
 ECO_DIR      := build/$(ECO_NAME)
 ECO_PNR_DIR  := $(abspath $(ECO_DIR)/pnr)
 ECO_WORK     := $(ECO_PNR_DIR)/orfs
 ECO_RESULTS  := $(ECO_WORK)/results/asap7/bpe/base
+ECO_REPORTS  := $(ECO_PNR_DIR)/reports
 ECO_START    := $(PNR_RESULTS)
+ECO_EDITS    ?= eco/$(ECO_NAME)_edits.tcl
+ECO_THREADS  ?= 4
+ECO_SCRIPTS  := $(PNR_ROOT)/flow/eco
+ECO_TECH_LEF := $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef
 
-# The ECO runs in a work folder of its own. The floorplan, pin order and scan
-# chain files still come from release 1.0's layout folder.
+# laypnr's detailed router mends antennas with metal bridges alone, so that
+# the change adds no diode.
+ECO_ROUTE_ARGS := -bridge_antennas
+
+# The stage runs in a work folder of its own. The floorplan, pin order and
+# scan chain files still come from release 2.0's layout folder.
 ECO_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) \
@@ -19,35 +28,56 @@ ECO_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   PNR_DIR=$(PNR_DIR) \
   FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(LAYPNR) \
-  NUM_CORES=$(PNR_THREADS) \
-  SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR)/synth/bpe.v) \
+  NUM_CORES=$(ECO_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
   SDC_FILE=$(abspath $(PNR_SDC)) \
-  TRUNK_ROUTING_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl \
   -o $(ECO_RESULTS)/1_2_yosys.v \
   -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+ECO_CHANGED := $(ECO_RESULTS)/eco_changed_nets.txt
 
 .PHONY: eco-layout
 
 # ------------------------------------------------------------------------------
-# Gate change, placement and routing, then the flow's final report and GDS
+# Edits, scratch route of the changed nets, splice, final report and GDS
 # ------------------------------------------------------------------------------
 eco-layout:
 	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_RESULTS) $(ECO_PNR_DIR)/reports
-	cp $(PNR_DIR)/bpe_final.odb $(ECO_RESULTS)/eco1_start.odb
-	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco1_start.sdc
-	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	rm -f $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/bpe_final.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(abspath $(PNR_NETLIST)) $(ECO_RESULTS)/1_2_yosys.v
 	echo "source $(abspath $(PNR_SDC))" > $(ECO_RESULTS)/1_2_yosys.sdc
-	$(ECO_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco/$(ECO_NAME).tcl RUN_LOG_NAME_STEM=$(ECO_NAME) \
-	  ECO_EDITS=$(PNR_ROOT)/eco/$(ECO_NAME)_edits.tcl \
-	  ECO_REPORT_TCL=$(PNR_ROOT)/flow/eco/eco_timing.tcl
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_edit.tcl RUN_LOG_NAME_STEM=eco2_edit \
+	  ECO_START_ODB=$(PNR_DIR)/bpe_final.odb ECO_EDITS=$(abspath $(ECO_EDITS)) \
+	  ECO_CHANGED_NETS=$(ECO_CHANGED) ECO_CHANGED_CELLS=$(ECO_RESULTS)/eco_changed_cells.txt \
+	  ECO_DONT_TOUCH=$(ECO_RESULTS)/eco_dont_touch.txt ECO_PATCHED_DEF=$(ECO_RESULTS)/eco_patched.def
+	python3 $(ECO_SCRIPTS)/eco2_held_nets.py --def $(ECO_RESULTS)/eco_patched.def \
+	  --changed $(ECO_CHANGED) --tech-lef $(ECO_TECH_LEF) --out $(ECO_RESULTS)/eco_scratch.def
+	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route \
+	  ECO_SCRATCH_DEF=$(ECO_RESULTS)/eco_scratch.def ECO_ROUTED_DEF=$(ECO_RESULTS)/eco_scratch_routed.def \
+	  ECO_ROUTE_DRC=$(ECO_REPORTS)/eco2_route_drc.rpt ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)"
+	python3 $(ECO_SCRIPTS)/eco2_splice.py --def $(ECO_RESULTS)/eco_patched.def \
+	  --routed $(ECO_RESULTS)/eco_scratch_routed.def --changed $(ECO_CHANGED) \
+	  --tech-lef $(ECO_TECH_LEF) --out $(ECO_RESULTS)/eco_spliced.def
+	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_database.tcl RUN_LOG_NAME_STEM=eco2_database \
+	  ECO_SPLICED_DEF=$(ECO_RESULTS)/eco_spliced.def ECO_DONT_TOUCH=$(ECO_RESULTS)/eco_dont_touch.txt \
+	  ECO_LAYOUT_DRC=$(ECO_REPORTS)/eco2_layout_drc.rpt ECO_ANTENNA_REPORT=$(ECO_REPORTS)/eco2_antennas.rpt \
+	  ECO_ANTENNA_COUNT=$(ECO_RESULTS)/eco_antenna_nets.txt
 	$(ECO_FLOW) do-6_report
 	$(ECO_FLOW) do-gds
+	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_timing.tcl RUN_LOG_NAME_STEM=eco2_timing \
+	  ECO_CHANGED_CELLS=$(ECO_RESULTS)/eco_changed_cells.txt
+	cp $(ECO_WORK)/logs/asap7/bpe/base/eco2_timing.log $(ECO_REPORTS)/eco2_timing.txt
+	python3 $(ECO_SCRIPTS)/eco2_check.py --start $(PNR_DIR)/final.def --final $(ECO_RESULTS)/6_final.def \
+	  --changed $(ECO_CHANGED) --route-drc $(ECO_REPORTS)/eco2_route_drc.rpt \
+	  --layout-drc $(ECO_REPORTS)/eco2_layout_drc.rpt --antenna-count $(ECO_RESULTS)/eco_antenna_nets.txt \
+	  --tech-lef $(ECO_TECH_LEF) --report $(ECO_REPORTS)/eco2_checks.txt
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_PNR_DIR)/bpe_final.odb
-	cp $(ECO_RESULTS)/6_final.def $(ECO_PNR_DIR)/final.def
 	cp $(ECO_RESULTS)/6_final.v $(ECO_PNR_DIR)/final.v
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_PNR_DIR)/final.gds
-	LAYOUT_DEF=$(ECO_PNR_DIR)/final.def IMAGE_FILE=$(ECO_PNR_DIR)/reports/route.png QT_QPA_PLATFORM=offscreen \
+	cp $(ECO_RESULTS)/6_final.def $(ECO_PNR_DIR)/final.def
+	LAYOUT_DEF=$(ECO_PNR_DIR)/final.def IMAGE_FILE=$(ECO_REPORTS)/route.png QT_QPA_PLATFORM=offscreen \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(PNR_ROOT)/flow/layout_image.tcl RUN_LOG_NAME_STEM=route_image \
 	  OPENROAD_EXE=$$(command -v $(OPENROAD))
