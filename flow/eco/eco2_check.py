@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco2_check.py
+# ECO layout against the start DEF
+# ==============================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+import eco_def
+from eco_def import DefError
+
+CHANGE_LAYERS = {"M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"}
+
+
+def drc_count(path):
+    """Violations in a router DRC report; an empty file has none."""
+    if not Path(path).is_file():
+        raise DefError(f"missing DRC report {path}")
+    text = Path(path).read_text()
+    count = len(re.findall(r"^violation type", text, re.MULTILINE))
+    if text.strip() and count == 0:
+        raise DefError(f"unread DRC report {path}")
+    return count
+
+
+def outside_nets(lines):
+    """The DEF without its NETS section and generator comments."""
+    start, end = eco_def.section(lines, "NETS")
+    kept = lines[:start] + lines[end + 1:]
+    return [line for line in kept if not line.startswith("#")]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check an ECO layout against its start DEF")
+    parser.add_argument("--start", required=True, help="DEF of the start release")
+    parser.add_argument("--final", required=True, help="DEF of the ECO database")
+    parser.add_argument("--changed", required=True, help="changed nets from the edit step")
+    parser.add_argument("--route-drc", required=True, help="DRC report of the scratch route")
+    parser.add_argument("--layout-drc", required=True, help="DRC report of the whole ECO layout")
+    parser.add_argument("--antenna-count", required=True, help="antenna violations of the ECO layout")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    start = eco_def.read_lines(args.start)
+    final = eco_def.read_lines(args.final)
+    route, removed = eco_def.read_names(args.changed)
+    changed = set(route) | set(removed)
+    start_nets = dict(eco_def.net_entries(start)[2])
+    final_nets = dict(eco_def.net_entries(final)[2])
+    results = []
+
+    def result(name, passed, detail):
+        results.append(f"{'PASS' if passed else 'FAIL'}  {name:<20} {detail}")
+
+    # ------------------------------------------------------------------------------
+    # Changed and held nets
+    # ------------------------------------------------------------------------------
+    new_nets = set(final_nets) - set(start_nets)
+    result("changed nets", len(changed) > 0 and new_nets <= set(route),
+           f"{len(changed)} changed ({len(route)} routed, {len(removed)} removed, "
+           f"{len(new_nets & set(route))} new)")
+
+    held = [name for name in start_nets if name not in changed]
+    differ = [name for name in held if final_nets.get(name) != start_nets[name]]
+    result("held nets", not differ,
+           f"{len(held) - len(differ)} of {len(held)} NETS entries equal to the start DEF"
+           + (f"; first that differs: {differ[0]}" if differ else ""))
+
+    left = [name for name in removed if name in final_nets]
+    missing = [name for name in route if name not in final_nets]
+    result("removed nets", not left and not missing,
+           f"{len(removed)} removed nets absent, {len(route) - len(missing)} of {len(route)} routed nets present")
+
+    # ------------------------------------------------------------------------------
+    # Cells and the rest of the DEF
+    # ------------------------------------------------------------------------------
+    start_cells = eco_def.section(start, "COMPONENTS")
+    final_cells = eco_def.section(final, "COMPONENTS")
+    cells_equal = start[start_cells[0]:start_cells[1] + 1] == final[final_cells[0]:final_cells[1] + 1]
+    result("components", cells_equal,
+           f"COMPONENTS section of {final_cells[1] - final_cells[0] - 1} cells "
+           + ("equal to" if cells_equal else "differs from") + " the start DEF")
+
+    rest = outside_nets(start) == outside_nets(final)
+    result("other sections", rest,
+           "every section but NETS " + ("equal to" if rest else "differs from") + " the start DEF")
+
+    # ------------------------------------------------------------------------------
+    # Router and layout rules
+    # ------------------------------------------------------------------------------
+    route_drc = drc_count(args.route_drc)
+    result("router drc", route_drc == 0, f"{route_drc} violations left by the router")
+
+    layout_drc = drc_count(args.layout_drc)
+    result("layout drc", layout_drc == 0, f"{layout_drc} violations in the whole ECO layout")
+
+    antenna = int(Path(args.antenna_count).read_text().split()[0])
+    result("antennas", antenna == 0, f"{antenna} nets over an antenna ratio")
+
+    # ------------------------------------------------------------------------------
+    # Layers of the changed nets
+    # ------------------------------------------------------------------------------
+    # Wires and patches count on their metal, vias on their cut layer
+    widths, vias = eco_def.lef_layers(args.tech_lef)
+    vias.update(eco_def.def_vias(final))
+    shapes = Counter()
+    for name in route:
+        if name not in final_nets:
+            continue
+        for path in eco_def.routed_paths(eco_def.net_parts("".join(final_nets[name]))[1]):
+            cuts = [layer for word in path[1:] if word in vias for layer in vias[word] if layer not in widths]
+            shapes.update(cuts)
+            if "RECT" in path or path.count("(") > 1:
+                shapes[path[0]] += 1
+    order = sorted(shapes, key=lambda layer: (int(layer[1:]), layer[0] == "V"))
+    outside = [layer for layer in order if layer not in CHANGE_LAYERS]
+    result("change layers", not outside,
+           "wires and vias of the changed nets: " + ", ".join(f"{layer} {shapes[layer]}" for layer in order)
+           + (f"; outside M1 to M5: {', '.join(outside)}" if outside else ""))
+
+    failed = sum(line.startswith("FAIL") for line in results)
+    results.append(f"eco2_check: {len(results) - failed} passed, {failed} failed")
+    Path(args.report).write_text("\n".join(results) + "\n")
+    print("\n".join(results))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except DefError as error:
+        print(f"eco2_check: {error}", file=sys.stderr)
+        sys.exit(1)
