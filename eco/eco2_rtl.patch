@@ -32,8 +32,12 @@ diff -ruN a/rtl/bpe_ctrl.sv b/rtl/bpe_ctrl.sv
        end
      end
    end
-@@ -348,11 +352,13 @@
+@@ -346,13 +350,17 @@
+     .gated_clk   (readback_result_clk)
+   );
  
++  // A write with a valid level does not clock the result, so the status bit
++  // reads through done, which the write clears.
    always_ff @(posedge readback_result_clk) begin
      if (rst | write_readback) begin
 -      readback_backlog <= '0;
@@ -51,11 +55,11 @@ diff -ruN a/rtl/bpe_ctrl.sv b/rtl/bpe_ctrl.sv
      end
    end
  
-@@ -669,6 +675,7 @@
+@@ -669,6 +677,7 @@
      status_live.readback_pending       = readback_waiting | (readback_in_flight & !readback_discard);
      status_live.readback_backlog       = readback_backlog;
      status_live.readback_bitmap        = readback_bitmap;
-+    status_live.readback_uncorrectable = readback_uncorrectable;
++    status_live.readback_uncorrectable = readback_uncorrectable & readback_done;
      status_live.l1_corrected           = l1_corrected;
      status_live.l1_uncorrectable       = l1_uncorrectable;
      status_live.l1_error_logged        = l1_error_logged;
@@ -96,43 +100,20 @@ diff -ruN a/rtl/bpe_level1.sv b/rtl/bpe_level1.sv
 diff -ruN a/rtl/bpe_level2.sv b/rtl/bpe_level2.sv
 --- a/rtl/bpe_level2.sv
 +++ b/rtl/bpe_level2.sv
-@@ -381,6 +381,7 @@
-   logic [1:0][SYNDROME_W-1:0] ecc_syndrome_q;
-   logic                       readback_q;
-   logic                       readback_folded_q;
-+  logic                       folded_uncorrectable_q;
- 
-   always_ff @(posedge clk) begin
-     if (rst) begin
-@@ -401,10 +402,11 @@
-   end
- 
-   always_ff @(posedge clk) begin
--    carry_set           <= new_active;
--    ecc_uncorrectable_q <= uncorrectable;
--    ecc_syndrome_q      <= syndrome;
--    readback_folded_q   <= join_here[UPDATE_STAGE];
-+    carry_set              <= new_active;
-+    ecc_uncorrectable_q    <= uncorrectable;
-+    ecc_syndrome_q         <= syndrome;
-+    readback_folded_q      <= join_here[UPDATE_STAGE];
-+    folded_uncorrectable_q <= join_here[UPDATE_STAGE] & lane_uncorrectable[0];
-   end
- 
-   // The report leaves one cycle after the check, with that group's node
-@@ -417,11 +419,13 @@
+@@ -417,11 +417,14 @@
      end
    end
  
 -  // Readback result of lane 1, or of lane 0 where it was folded in
-+  // Readback result of lane 1, or of lane 0 where it was folded in. Lane 1 is
-+  // idle at the level where it folds in, so its dropped bit is then clear.
++  // Readback result of lane 1, or of lane 0 where it was folded in. A level-2
++  // pseudo-update issues only beside another bank, so it never folds in here
++  // and its read is lane 1's.
    always_comb begin
 -    readback.valid   = readback_q;
 -    readback.backlog = forward_q[0][!readback_folded_q][BACKLOG_W-1:0];
 -    readback.bitmap  = forward_q[0][!readback_folded_q][ECC_DATA_W-1:BACKLOG_W];
 +    readback.valid         = readback_q;
-+    readback.uncorrectable = folded_uncorrectable_q | dropped_q[0][1];
++    readback.uncorrectable = dropped_q[0][1];
 +    readback.backlog       = forward_q[0][!readback_folded_q][BACKLOG_W-1:0];
 +    readback.bitmap        = forward_q[0][!readback_folded_q][ECC_DATA_W-1:BACKLOG_W];
    end

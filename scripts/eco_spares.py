@@ -278,10 +278,21 @@ class Change:
             high = random.getrandbits(block) | random.getrandbits(block) | random.getrandbits(block)
             return value | low << (2 * block) | high << (3 * block)
 
+        # The first patterns are those that sensitize a new register's paths
+        justified = self.justified
+        count = len(justified)
+
+        def seeded(name):
+            value = biased(name) & ~((1 << count) - 1)
+            for index, assignment in enumerate(justified):
+                bit = assignment.get(name, random.getrandbits(1))
+                value |= bit << index
+            return value
+
         class Biased(Simulator):
             def leaf_value(self, leaf):
                 if leaf not in ("0", "1", "scan_en") and leaf not in self.leaves:
-                    self.leaves[leaf] = biased(leaf)
+                    self.leaves[leaf] = seeded(leaf)
                 return super().leaf_value(leaf)
 
         self.simulator_class = Biased
@@ -297,7 +308,7 @@ class Change:
             if scan_sim.values.get(net) == value and net not in ("1'b0", "1'b1"):
                 self.by_value.setdefault(value, []).append(net)
 
-    def endpoints(self):
+    def new_state(self):
         start_points = self.start.endpoints()
         target_points = self.target.endpoints()
         only_start = sorted(set(start_points) - set(target_points))
@@ -311,6 +322,12 @@ class Change:
                 sys.exit(f"eco_spares: {point} is new in the target and is not a flip-flop input")
             register = point[:-2]
             self.new_leaves.add(f"{register}/QN")
+        self.start_points = start_points
+        self.target_points = target_points
+
+    def endpoints(self):
+        start_points = self.start_points
+        target_points = self.target_points
         changed = []
         for point in sorted(set(start_points) & set(target_points)):
             _, read = eco_cones.cone(self.target, target_points[point])
@@ -321,6 +338,146 @@ class Change:
         self.changed = changed
         self.start_points = start_points
         self.target_points = target_points
+
+    # Leaf values under which a new register's output reaches a changed
+    # register: each gate on the path takes side inputs that pass it, and each
+    # side value is justified back to registers and ports with random choices.
+    # Random patterns alone rarely meet a wide decode such as a register address.
+    def justify(self, tries: int = 400, wanted: int = 64):
+        target = self.target
+        loads: dict[str, list[tuple[str, str]]] = {}
+        for name, (master, connections) in target.cells.items():
+            if target.is_combinational(master):
+                for pin, net in connections.items():
+                    if DIRECTIONS[master].get(pin) == "input":
+                        loads.setdefault(net, []).append((name, pin))
+        tables = {}
+
+        def table_of(name):
+            if name not in tables:
+                master, connections = target.cells[name]
+                inputs = sorted(p for p in connections if DIRECTIONS[master].get(p) == "input")
+                output = next(p for p in connections if DIRECTIONS[master].get(p) == "output")
+                tables[name] = (inputs, output, truth_table(self.compiled[(master, output)], inputs))
+            return tables[name]
+
+        def paths(source, sink, limit=8):
+            found, stack = [], [(source, [])]
+            while stack and len(found) < limit:
+                net, path = stack.pop()
+                if net == sink:
+                    found.append(path)
+                    continue
+                if len(path) > 40:
+                    continue
+                for name, pin in loads.get(net, []):
+                    inputs, output, _ = table_of(name)
+                    stack.append((target.cells[name][1][output], path + [(name, pin)]))
+            return found
+
+        # Three-valued value of a net under a partial leaf assignment
+        def evaluate(net, partial, memo):
+            if net in memo:
+                return memo[net]
+            leaf = target.leaf(net)
+            if leaf is not None:
+                if leaf in ("0", "1"):
+                    value = int(leaf == "1")
+                elif leaf == "scan_en":
+                    value = 0
+                else:
+                    value = partial.get(leaf)
+                memo[net] = value
+                return value
+            name, _ = target.driver[net]
+            inputs, output, table = table_of(name)
+            connections = target.cells[name][1]
+            known_mask = known_value = 0
+            for index, pin in enumerate(inputs):
+                value = evaluate(connections[pin], partial, memo)
+                if value is not None:
+                    known_mask |= 1 << index
+                    known_value |= value << index
+            outputs = {table >> m & 1 for m in range(1 << len(inputs)) if m & known_mask == known_value}
+            memo[net] = outputs.pop() if len(outputs) == 1 else None
+            return memo[net]
+
+        def satisfy(required):
+            """Leaf values that give every required net its value, found by
+            assigning the leaves one at a time in random order and keeping
+            only values that leave every requirement open or met."""
+            leaves = sorted(set().union(*(eco_cones.cone(target, net)[1] for net in required))
+                            - {"0", "1", "scan_en"})
+            random.shuffle(leaves)
+            partial = {}
+            for leaf in leaves:
+                first = random.getrandbits(1)
+                for value in (first, 1 - first):
+                    partial[leaf] = value
+                    memo = {}
+                    if all(evaluate(net, partial, memo) in (None, wanted) for net, wanted in required.items()):
+                        break
+                else:
+                    return None
+            memo = {}
+            if all(evaluate(net, partial, memo) == wanted for net, wanted in required.items()):
+                return partial
+            return None
+
+        self.justified = []
+        random.seed(self.arguments.seed)
+        for point in sorted(set(self.start_points) & set(self.target_points)):
+            _, read = eco_cones.cone(target, self.target_points[point])
+            for leaf in sorted(read & self.new_leaves):
+                register = leaf.rsplit("/", 1)[0]
+                instance = next(name for name in target.cells if canonical(name) == register)
+                source = target.cells[instance][1]["QN"]
+                routes = paths(source, self.target_points[point])
+                found = 0
+                for attempt in range(tries):
+                    if found >= wanted or not routes:
+                        break
+                    route = routes[attempt % len(routes)]
+                    required = {}
+                    for name, pin in route:
+                        inputs, output, table = table_of(name)
+                        index = inputs.index(pin)
+                        sensitive = [m for m in range(1 << len(inputs))
+                                     if (table >> m & 1) != (table >> (m ^ (1 << index)) & 1)]
+                        minterm = random.choice(sensitive)
+                        connections = target.cells[name][1]
+                        for number, other in enumerate(inputs):
+                            if other != pin:
+                                required[connections[other]] = minterm >> number & 1
+                    assignment = satisfy(required)
+                    if assignment is not None:
+                        self.justified.append(assignment)
+                        found += 1
+                self.notes.append(f"{point}: {found} patterns justified through {len(routes)} paths from {leaf}")
+
+    # Clock domain of every start register, by the port at its tree's root
+    def domains(self):
+        start = self.start
+        self.domain_of = {}
+        for name, (master, connections) in start.cells.items():
+            if "CLK" in connections and not start.is_combinational(master):
+                net = connections["CLK"]
+                while net in start.driver:
+                    driver, _ = start.driver[net]
+                    driver_master, driver_connections = start.cells[driver]
+                    net = driver_connections.get("CLK") if driver_master.startswith("ICG") else \
+                        driver_connections.get("A")
+                    if net is None:
+                        break
+                self.domain_of[canonical(name)] = net
+
+    def net_domains(self, net: str) -> set:
+        domains = set()
+        for leaf in self.support(self.start, net):
+            register = leaf.rsplit("/", 1)[0]
+            if register in self.domain_of:
+                domains.add(self.domain_of[register])
+        return domains
 
     # Nets of the start netlist, and the kinds of net that a new load should
     # not hang on: SRAM read data and the forwarding registers' fan-out
@@ -461,9 +618,12 @@ class Change:
         else:
             name, pin = self.target.driver[target_net]
             master, connections = self.target.cells[name]
-            inputs = sorted(p for p in connections if DIRECTIONS[master].get(p) == "input")
-            table = truth_table(self.compiled[(master, pin)], inputs)
-            literal_plans = [self.plans(connections[p]) for p in inputs]
+            pins = sorted(p for p in connections if DIRECTIONS[master].get(p) == "input")
+            nets = sorted({connections[p] for p in pins})
+            function = self.compiled[(master, pin)]
+            table = truth_table(lambda values: function({p: values[connections[p]] for p in pins}), nets)
+            literal_plans = [self.plans(net) for net in nets]
+            inputs = nets
             plan_positive, plan_negative = map_function(table, len(inputs), literal_plans)
         self.memo[target_net] = (plan_positive, plan_negative)
         return self.memo[target_net]
@@ -485,35 +645,80 @@ class Change:
             leaves = dict(self.target_sim.leaves)
             leaves[leaf] = forced
             cofactors.append(self.simulator_class(self.target, leaves, self.compiled).value(target_net))
+        if cofactors[0] == cofactors[1]:
+            self.notes.append(f"{point}: no pattern in which {leaf} changes the input, so no shortcut")
+            return None
         if cofactors[0] == old:
             differing, literal = cofactors[1], True
         elif cofactors[1] == old:
             differing, literal = cofactors[0], False
         else:
             return None
-        choices = []
-        for value, nets in self.by_value.items():
-            usable = [net for net in nets if net in self.start.driver or net in self.start.inputs]
-            if not usable:
-                continue
-            if value & ~differing & MASK == 0 and differing & ~old & ~value & MASK == 0:
-                choices.append(("or", self.pick(usable)))
-            if (old & ~value & MASK) == differing:
-                choices.append(("and", self.pick(usable)))
-        if not choices:
+        # Where the new case differs from the start input: only set bits (OR)
+        # or only cleared bits (AND). H, a product of up to three start nets
+        # of the register's own clock domain, must cover every differing
+        # pattern and none that must keep its value.
+        differ = differing ^ old
+        if old & ~differing & MASK == 0:
+            kind, forbidden = "or", ~differing & MASK
+        elif differing & ~old & MASK == 0:
+            kind, forbidden = "and", differing
+        else:
+            self.notes.append(f"{point}: the new case both sets and clears the input, so no shortcut")
             return None
-        kind, helper = min(choices, key=lambda choice: self.rank(choice[1]))
+        register = point.rsplit("/", 1)[0]
+        domain = {self.domain_of.get(register)}
+        covering = []
+        for value, nets in self.by_value.items():
+            for polarity, signature in ((True, value), (False, ~value & MASK)):
+                if signature & differ == differ:
+                    covering.append((bin(signature & forbidden).count("1"), polarity, signature, nets))
+        covering.sort(key=lambda item: item[0])
+        chosen = None
+        for first in covering[:40]:
+            product, members = first[2], [first]
+            for other in covering:
+                if product & forbidden == 0 or len(members) == 3:
+                    break
+                if other[2] & product != product:
+                    members.append(other)
+                    product &= other[2]
+            if product & forbidden:
+                continue
+            picked = []
+            for _, polarity, _, nets in members:
+                usable = [net for net in nets if (net in self.start.driver or net in self.start.inputs)
+                          and self.net_domains(net) <= domain]
+                if not usable:
+                    break
+                picked.append((self.pick(usable), polarity))
+            else:
+                key = (len(picked), sum(not polarity for _, polarity in picked),
+                       [self.rank(net) for net, _ in picked])
+                if chosen is None or key < chosen[0]:
+                    chosen = (key, picked)
+        if chosen is None:
+            self.notes.append(f"{point}: no product of start nets covers the new case, so no shortcut")
+            return None
+        picked = chosen[1]
         new_plans = self.plans_of_leaf(leaf)
         literal_plans = [new_plans if literal else (new_plans[1], new_plans[0]),
-                         ((0, ("net", helper)), gate("INV", (0, ("net", helper)))),
                          ((0, ("net", start_net)), gate("INV", (0, ("net", start_net))))]
+        for net, _ in picked:
+            literal_plans.append(((0, ("net", net)), gate("INV", (0, ("net", net)))))
+        product = ("and", [("lit", 0, True)] + [("lit", 2 + index, polarity)
+                                                 for index, (_, polarity) in enumerate(picked)])
         if kind == "or":
-            tree = ("or", [("and", [("lit", 0, True), ("lit", 1, True)]), ("lit", 2, True)])
+            tree = ("or", [product, ("lit", 1, True)])
         else:
-            tree = ("and", [("lit", 2, True), ("or", [("lit", 0, False), ("lit", 1, False)])])
+            tree = ("and", [("lit", 1, True), ("or", [("lit", 0, False)] +
+                                                [("lit", 2 + index, not polarity)
+                                                 for index, (_, polarity) in enumerate(picked)])])
         plan = map_tree(tree, literal_plans)[0]
-        self.notes.append(f"{point}: start input {start_net} kept, {'S | (L & H)' if kind == 'or' else 'S & !(L & H)'} "
-                          f"with L = {'' if literal else '!'}{leaf} and H = {helper}")
+        terms = " & ".join(("" if polarity else "!") + net for net, polarity in picked)
+        self.notes.append(f"{point}: start input {start_net} kept, "
+                          f"{'S | (L & H)' if kind == 'or' else 'S & !(L & H)'} with "
+                          f"L = {'' if literal else '!'}{leaf} and H = {terms}")
         return plan
 
     def plans_of_leaf(self, leaf: str):
@@ -637,6 +842,36 @@ def clock_root(netlist: Netlist, net: str) -> tuple[str, str]:
             sys.exit(f"eco_spares: clock net {net} is driven by {master}")
         net = connections["A"]
     return net, net
+
+
+def verify(change: Change, edits: list[str], standing: dict[str, str]) -> list[str]:
+    import copy
+    edited = copy.copy(change.start)
+    edited.cells = {name: (master, dict(connections)) for name, (master, connections) in change.start.cells.items()}
+    edited.driver = dict(change.start.driver)
+    for line in edits:
+        match = re.match(r"^eco_connect \{(.*?)\} (\w+) (\S+)$", line)
+        if not match:
+            continue
+        instance, pin, net = match.groups()
+        master, connections = edited.cells[instance]
+        connections[pin] = net
+        if DIRECTIONS[master].get(pin) == "output":
+            edited.driver[net] = (instance, pin)
+    for spare, register in standing.items():
+        edited.cells[register] = edited.cells.pop(spare)
+        for net, (instance, pin) in list(edited.driver.items()):
+            if instance == spare:
+                edited.driver[net] = (register, pin)
+    leaves = dict(change.target_sim.leaves)
+    first = change.simulator_class(edited, leaves, change.compiled)
+    second = change.simulator_class(change.target, leaves, change.compiled)
+    edited_points = edited.endpoints()
+    differing = []
+    for point, net in sorted(change.target_points.items()):
+        if point not in edited_points or first.value(edited_points[point]) != second.value(net):
+            differing.append(point)
+    return differing
 
 
 def build(change: Change, arguments) -> int:
@@ -809,6 +1044,12 @@ def build(change: Change, arguments) -> int:
         instance = next(name for name in start.cells if canonical(name) == point[:-2])
         connect(instance, point.rsplit("/", 1)[1], register_inputs[point])
 
+    # The edited start netlist, simulated beside the target on the same
+    # patterns, with each spare flip-flop standing for its register
+    edited = verify(change, edits, {flop["instance"]: flop["register"] for flop in flops})
+    if edited:
+        sys.exit(f"eco_spares: the edited netlist differs from the target at {len(edited)} endpoints, "
+                 f"first {edited[0]}")
     held = sorted(net for net in touched if net in change.held)
     if held:
         sys.exit(f"eco_spares: nets with wires on a held layer would change: {' '.join(held)}")
@@ -871,8 +1112,11 @@ def main() -> int:
     arguments = parser.parse_args()
 
     change = Change(arguments)
+    change.new_state()
+    change.justify()
     change.simulate()
     change.endpoints()
+    change.domains()
     change.avoided_nets()
     change.derive()
     return build(change, arguments)

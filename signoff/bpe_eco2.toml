@@ -169,7 +169,7 @@ The cells, their places and the fill are those of release 2.0, and only M1 to
 M5 and the vias up to V4 may change, so the masks of V5 to V8 and M6 to M9 and
 the clock trunks on M5 to M7 stay as they are. The spare flip-flops under except
 join the clock tree, each on the leaf net nearest to it (eco/eco2_edits.tcl)."""
-except = ["spare_c11_sdfh_0", "spare_c21_sdfh_0", "spare_c22_sdfh_0", "spare_c23_sdfh_0"]
+except = ["spare_c22_sdfh_0", "spare_c23_sdfh_0", "spare_c24_sdfh_0"]
 
 # Budgets of the change
 [[goal]]
@@ -190,7 +190,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 51
+max    = 41
 
 # Release 2.0's margin, its workload power plus 0.1% and its clock network
 # power plus 0.5%
