@@ -791,7 +791,9 @@ class Placement:
         if not options:
             sys.exit(f"eco_spares: no free spare {kind} is left")
         _, cluster = options[0]
-        name = self.free[(cluster, kind)].pop(0)
+        names = self.free[(cluster, kind)]
+        name = max(names, key=lambda each: (self.change.start.cells[each][0].split("_")[0][-1], each))
+        names.remove(name)
         return name, cluster
 
     def tree_leaves(self, root: str, sink_pin: str) -> list[str]:
@@ -823,6 +825,14 @@ class Placement:
             cells.append(start.driver[net][0])
         return min((self.distance(self.change.places[name], place) for name in cells
                     if name in self.change.places), default=math.inf)
+
+    def net_centre(self, net: str) -> tuple[float, float]:
+        start = self.change.start
+        cells = [name for name, _ in self.loads.get(net, [])]
+        if net in start.driver:
+            cells.append(start.driver[net][0])
+        places = [self.change.places[name] for name in cells if name in self.change.places]
+        return (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
 
     def nearest_net(self, nets: list[str], place: tuple[int, int], what: str) -> str:
         usable = [net for net in nets if net not in self.change.held]
@@ -952,8 +962,44 @@ def build(change: Change, arguments) -> int:
     if missing:
         sys.exit(f"eco_spares: no placed neighbour for the cells of {missing[0]}")
 
-    # Spare cells, flip-flops first
-    for item in flops + gates:
+    # Clock tree of each new register, from the target's clock gate or port
+    for flop in flops:
+        register = flop["register"]
+        target_instance = next(name for name in target.cells if canonical(name) == register)
+        root, gated = clock_root(target, target.cells[target_instance][1]["CLK"])
+        if root == gated:
+            flop["root_net"], flop["domain"] = root, root
+        else:
+            gate_instance = next((name for name in start.cells if canonical(name) == root), None)
+            if gate_instance is None:
+                sys.exit(f"eco_spares: clock gate {root} of {register} is not in the start netlist")
+            flop["root_net"] = start.cells[gate_instance][1]["GCLK"]
+            flop["domain"] = clock_root(target, target.cells[next(name for name in target.cells
+                                                                  if canonical(name) == root)][1]["CLK"])[0]
+        flop["root"] = root
+        flop["leaves"] = placement.tree_leaves(flop["root_net"], "CLK")
+
+    # A spare flip-flop stands among the sinks of the clock leaf nearest its
+    # cone, because the clock slew limit leaves the least room. The gates of a
+    # register's cone fill the clusters nearest the cone and its flip-flop, so
+    # that they share wires within a cluster.
+    for flop in flops:
+        leaf = placement.nearest_net(flop["leaves"], position[id(flop)], f"leaf of {flop['root']}")
+        flop["instance"], flop["cluster"] = placement.take("SDFH", placement.net_centre(leaf))
+        flop["reach"] = placement.distance(placement.cluster_place[flop["cluster"]], position[id(flop)]) / change.units
+    for _ in range(20):
+        for item in gates:
+            places = fixed_neighbours(item)
+            for net in item["inputs"]:
+                if net in driver_of:
+                    source = driver_of[net]
+                    places.append(placement.cluster_place[source["cluster"]] if "cluster" in source
+                                  else position[id(source)])
+            for user in net_users.get(item["output"], []):
+                places.append(placement.cluster_place[user["cluster"]] if "cluster" in user else position[id(user)])
+            if places:
+                position[id(item)] = (sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places))
+    for item in gates:
         item["instance"], item["cluster"] = placement.take(item["kind"], position[id(item)])
         item["reach"] = placement.distance(placement.cluster_place[item["cluster"]], position[id(item)]) / change.units
 
@@ -963,20 +1009,9 @@ def build(change: Change, arguments) -> int:
     chain_rows = list(chains)
     for flop in flops:
         register = flop["register"]
-        target_instance = next(name for name in target.cells if canonical(name) == register)
-        root, gated = clock_root(target, target.cells[target_instance][1]["CLK"])
-        if root == gated:
-            root_net = root
-            domain = root
-        else:
-            gate_instance = next((name for name in start.cells if canonical(name) == root), None)
-            if gate_instance is None:
-                sys.exit(f"eco_spares: clock gate {root} of {register} is not in the start netlist")
-            root_net = start.cells[gate_instance][1]["GCLK"]
-            domain = clock_root(target, target.cells[next(name for name in target.cells
-                                                          if canonical(name) == root)][1]["CLK"])[0]
+        root, root_net, domain = flop["root"], flop["root_net"], flop["domain"]
         place = change.places[flop["instance"]]
-        flop["clock"] = placement.nearest_net(placement.tree_leaves(root_net, "CLK"), place, f"leaf of {root}")
+        flop["clock"] = placement.nearest_net(flop["leaves"], place, f"leaf of {root}")
         flop["scan_enable"] = placement.nearest_net(placement.tree_leaves("scan_en", "SE"), place, "scan_en leaf")
         chain_clock = "ring_clk" if domain == "ring_clk" else "clk"
         links = []
@@ -1003,6 +1038,81 @@ def build(change: Change, arguments) -> int:
             numbered.append((c, k, o, n))
         chain_rows = numbered
 
+    # Repeaters: a new wire longer than the reach of a spare cell's drive is
+    # split by spare buffers in the clusters along its way, and a start net
+    # whose new loads lie far from its driver reaches them through them too
+    reach = arguments.reach * change.units
+    for flop in flops:
+        flop["chain_net"] = flop["output"]
+    loads: dict[str, list] = {}
+    for item in gates:
+        for index, net in enumerate(item["inputs"]):
+            if net != TIE:
+                loads.setdefault(net, []).append([placement.cluster_place[item["cluster"]], ("gate", item, index)])
+    for flop in flops:
+        loads.setdefault(flop["d"], []).append([placement.cluster_place[flop["cluster"]], ("d", flop)])
+        loads.setdefault(flop["output"], []).append([change.places[flop["chain"][2]], ("chain", flop)])
+    for point in change.changed:
+        instance = next(name for name in start.cells if canonical(name) == point[:-2])
+        loads.setdefault(register_inputs[point], []).append([change.places[instance], ("register", point)])
+    source_of = {item["output"]: placement.cluster_place[item["cluster"]] for item in flops + gates}
+    master_of = {item["output"]: start.cells[item["instance"]][0] for item in flops + gates}
+
+    def drive_reach(master: str) -> float:
+        """Wire that a cell drives within the slew limit: half the reach for
+        a drive of 1 or less."""
+        size = re.match(r"^[A-Z0-9]+?(?:x(\d+)|xp\d+)", master)
+        strength = int(size.group(1)) if size and size.group(1) else 0
+        return reach if strength >= 2 else reach / 2
+
+    def move(load, net):
+        kind = load[1][0]
+        if kind == "gate":
+            load[1][1]["inputs"][load[1][2]] = net
+        elif kind == "d":
+            load[1][1]["d"] = net
+        elif kind == "chain":
+            load[1][1]["chain_net"] = net
+        else:
+            register_inputs[load[1][1]] = net
+
+    repeaters = []
+    for net in sorted(loads):
+        if net in source_of:
+            source, limit = source_of[net], drive_reach(master_of[net])
+        elif net in start.driver and start.driver[net][0] in change.places:
+            source = change.places[start.driver[net][0]]
+            limit = drive_reach(start.cells[start.driver[net][0]][0])
+        else:
+            continue
+        pending = loads[net]
+        current = net
+        while True:
+            far = [load for load in pending if placement.distance(source, load[0]) > limit]
+            if not far:
+                break
+            goal = max(far, key=lambda load: placement.distance(source, load[0]))[0]
+            fraction = min(1.0, 0.8 * limit / placement.distance(source, goal))
+            point = (source[0] + fraction * (goal[0] - source[0]), source[1] + fraction * (goal[1] - source[1]))
+            instance, cluster = placement.take("BUF", point)
+            place = placement.cluster_place[cluster]
+            # A weak driver may hand over to a buffer beside it
+            if placement.distance(place, goal) >= placement.distance(source, goal) and \
+                    (limit >= reach or placement.distance(place, source) > limit):
+                placement.free[(cluster, "BUF")].append(instance)
+                break
+            limit = reach
+            output = f"{prefix}_net_{next(counter)}"
+            buffer = {"kind": "BUF", "inputs": [current], "output": output, "instance": instance, "cluster": cluster,
+                      "owner": f"the wire of {net}", "reach": placement.distance(place, point) / change.units}
+            repeaters.append(buffer)
+            moved = [load for load in pending if any(load is other for other in far)
+                     or placement.distance(place, load[0]) < placement.distance(source, load[0])]
+            for load in moved:
+                move(load, output)
+            pending, current, source = moved, output, place
+    gates += repeaters
+
     # Edit list
     touched = set()
 
@@ -1028,7 +1138,7 @@ def build(change: Change, arguments) -> int:
         connect(instance, "SE", flop["scan_enable"])
         connect(instance, "SI", si_net)
         connect(instance, "QN", flop["output"])
-        connect(after, "SI", flop["output"])
+        connect(after, "SI", flop["chain_net"])
     edits.append("")
     edits.append("# Gates of the new and changed cones")
     for item in gates:
@@ -1109,6 +1219,7 @@ def main() -> int:
     parser.add_argument("--chains-out", type=Path)
     parser.add_argument("--config", type=Path)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reach", type=float, default=18.0, help="longest new wire in um that a spare cell drives")
     arguments = parser.parse_args()
 
     change = Change(arguments)
