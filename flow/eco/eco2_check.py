@@ -48,8 +48,8 @@ def main():
 
     start = eco_def.read_lines(args.start)
     final = eco_def.read_lines(args.final)
-    route, removed = eco_def.read_names(args.changed)
-    changed = set(route) | set(removed)
+    route, grow, removed = eco_def.read_names(args.changed)
+    changed = set(route) | set(grow) | set(removed)
     start_nets = dict(eco_def.net_entries(start)[2])
     final_nets = dict(eco_def.net_entries(final)[2])
     results = []
@@ -62,8 +62,8 @@ def main():
     # ------------------------------------------------------------------------------
     new_nets = set(final_nets) - set(start_nets)
     result("changed nets", len(changed) > 0 and new_nets <= set(route),
-           f"{len(changed)} changed ({len(route)} routed, {len(removed)} removed, "
-           f"{len(new_nets & set(route))} new)")
+           f"{len(changed)} changed ({len(route)} routed in full, {len(grow)} grown, "
+           f"{len(removed)} removed, {len(new_nets & set(route))} new)")
 
     held = [name for name in start_nets if name not in changed]
     differ = [name for name in held if final_nets.get(name) != start_nets[name]]
@@ -72,9 +72,39 @@ def main():
            + (f"; first that differs: {differ[0]}" if differ else ""))
 
     left = [name for name in removed if name in final_nets]
-    missing = [name for name in route if name not in final_nets]
+    kept = route + grow
+    missing = [name for name in kept if name not in final_nets]
     result("removed nets", not left and not missing,
-           f"{len(removed)} removed nets absent, {len(route) - len(missing)} of {len(route)} routed nets present")
+           f"{len(removed)} removed nets absent, {len(kept) - len(missing)} of {len(kept)} routed nets present")
+
+    # ------------------------------------------------------------------------------
+    # Grown nets
+    # ------------------------------------------------------------------------------
+    def paths(entries, name):
+        return [tuple(path) for path in eco_def.routed_paths(eco_def.net_parts("".join(entries[name]))[1])]
+
+    branches = {}
+    old_paths = 0
+    faults = []
+    for name in grow:
+        if name not in start_nets or name not in final_nets:
+            faults.append(f"{name} absent")
+            continue
+        start_pins = eco_def.net_parts("".join(start_nets[name]))[0]
+        final_pins = eco_def.net_parts("".join(final_nets[name]))[0]
+        if any(words not in final_pins for words in start_pins) or len(final_pins) <= len(start_pins):
+            faults.append(f"{name} does not only gain pins")
+        start_paths = paths(start_nets, name)
+        final_paths = paths(final_nets, name)
+        lost = [path for path in start_paths if path not in set(final_paths)]
+        if lost:
+            faults.append(f"{name} lost {len(lost)} of its 2.0 wires and vias, first {' '.join(lost[0])}")
+        old_paths += len(start_paths)
+        branches[name] = [path for path in final_paths if path not in set(start_paths)]
+    result("grown nets", not faults,
+           f"{len(grow) - len(faults)} of {len(grow)} grown nets hold all {old_paths} of their 2.0 wires "
+           f"and vias, with {sum(len(added) for added in branches.values())} added"
+           + (f"; {faults[0]}" if faults else ""))
 
     # ------------------------------------------------------------------------------
     # Cells and the rest of the DEF
@@ -105,14 +135,17 @@ def main():
     # ------------------------------------------------------------------------------
     # Layers of the changed nets
     # ------------------------------------------------------------------------------
-    # Wires and patches count on their metal, vias on their cut layer
+    # Wires and patches count on their metal, vias on their cut layer. Of a
+    # grown net only the branches count, since its 2.0 wiring may reach M6.
     widths, vias = eco_def.lef_layers(args.tech_lef)
     vias.update(eco_def.def_vias(final))
     shapes = Counter()
+    new_paths = {name: branches.get(name, []) for name in grow}
     for name in route:
-        if name not in final_nets:
-            continue
-        for path in eco_def.routed_paths(eco_def.net_parts("".join(final_nets[name]))[1]):
+        if name in final_nets:
+            new_paths[name] = paths(final_nets, name)
+    for name, added in new_paths.items():
+        for path in added:
             cuts = [layer for word in path[1:] if word in vias for layer in vias[word] if layer not in widths]
             shapes.update(cuts)
             if "RECT" in path or path.count("(") > 1:
@@ -120,7 +153,7 @@ def main():
     order = sorted(shapes, key=lambda layer: (int(layer[1:]), layer[0] == "V"))
     outside = [layer for layer in order if layer not in CHANGE_LAYERS]
     result("change layers", not outside,
-           "wires and vias of the changed nets: " + ", ".join(f"{layer} {shapes[layer]}" for layer in order)
+           "new wires and vias of the changed nets: " + ", ".join(f"{layer} {shapes[layer]}" for layer in order)
            + (f"; outside M1 to M5: {', '.join(outside)}" if outside else ""))
 
     failed = sum(line.startswith("FAIL") for line in results)

@@ -122,7 +122,8 @@ def main():
     args = parser.parse_args()
 
     lines = eco_def.read_lines(args.def_file)
-    changed = set(eco_def.read_names(args.changed)[0])
+    route, grow = eco_def.read_names(args.changed)[:2]
+    changed = set(route) | set(grow)
     widths, vias = eco_def.lef_layers(args.tech_lef)
     vias.update(eco_def.def_vias(lines))
     rules = eco_def.rule_widths(lines)
@@ -131,9 +132,15 @@ def main():
     special_start, special_end = eco_def.section(lines, "SPECIALNETS")
     special_count = len(eco_def.entries(lines, special_start, special_end))
 
+    # A grown net stays a regular net with its old wires, so the router keeps
+    # them and routes only the branches to its new pins. As special wiring of
+    # its own name the whole net would be marked special, and the router
+    # leaves such a net open.
     kept, held = [], []
     for name, body in nets:
-        if name in changed:
+        if name in grow:
+            kept.append(body)
+        elif name in changed:
             if eco_def.routed_paths(eco_def.net_parts("".join(body))[1]):
                 raise DefError(f"changed net {name} still has wires in the patched DEF")
             kept.append(body)
@@ -154,7 +161,8 @@ def main():
         for body in kept:
             out.writelines(body)
         out.writelines(lines[nets_end:])
-    print(f"held as special nets: {held_count}; left to route: {len(kept)}")
+    print(f"held as special nets: {held_count}; left to route: {len(kept)}, "
+          f"of which {len(grow)} grow from their old wires")
     return 0
 
 

@@ -11,6 +11,35 @@ import eco_def
 from eco_def import DefError
 
 
+# ------------------------------------------------------------------------------
+# Grown nets
+# ------------------------------------------------------------------------------
+# The router may cut an old wire where a branch joins it and drops min-area
+# patches that the branch makes needless. The old wiring is therefore written
+# back as it was, followed by those routed wires and vias that it does not
+# already hold.
+def grown_entry(name, patched_lines, routed_lines):
+    connections, parts = eco_def.net_parts("".join(patched_lines))
+    old = eco_def.routed_paths(parts)
+    routed = eco_def.routed_paths(eco_def.net_parts("".join(routed_lines))[1])
+
+    moved = [path for path in eco_def.uncovered(old, routed) if "RECT" not in path]
+    if moved:
+        raise DefError(f"the router moved {len(moved)} old wires of grown net {name}, "
+                       f"first {' '.join(moved[0])}")
+    branch = eco_def.uncovered(routed, old)
+
+    head = f"    - {name} " + " ".join(f"( {' '.join(words)} )" for words in connections)
+    for part in parts:
+        if part[0] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            head += f" + {' '.join(part)}"
+    lines = [head + "\n"]
+    for index, path in enumerate(old + branch):
+        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + " ".join(path) + "\n")
+    lines[-1] = lines[-1].rstrip("\n") + " ;\n"
+    return lines, len(branch)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy the changed nets' wiring from the scratch route into the patched DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="patched DEF")
@@ -22,7 +51,7 @@ def main():
 
     patched = eco_def.read_lines(args.def_file)
     routed = eco_def.read_lines(args.routed)
-    route = eco_def.read_names(args.changed)[0]
+    route, grow = eco_def.read_names(args.changed)[:2]
 
     # ------------------------------------------------------------------------------
     # Scratch route against the patched DEF
@@ -40,12 +69,12 @@ def main():
 
     routed_nets = dict(eco_def.net_entries(routed)[2])
     nets_start, nets_end, nets = eco_def.net_entries(patched)
-    if set(routed_nets) != set(route):
+    if set(routed_nets) != set(route) | set(grow):
         raise DefError("the scratch route holds other nets than the changed ones")
 
     vias = eco_def.lef_layers(args.tech_lef)[1]
     vias.update(eco_def.def_vias(patched))
-    for name in route:
+    for name in routed_nets:
         parts = eco_def.net_parts("".join(routed_nets[name]))[1]
         for path in eco_def.routed_paths(parts):
             unknown = [word for word in path[1:] if word[0].isalpha()
@@ -56,24 +85,30 @@ def main():
     # ------------------------------------------------------------------------------
     # Splice
     # ------------------------------------------------------------------------------
-    spliced = 0
+    spliced = grown = branch_paths = 0
     body = []
     for name, lines in nets:
-        if name in routed_nets:
-            before = eco_def.net_parts("".join(lines))[0]
-            after = eco_def.net_parts("".join(routed_nets[name]))[0]
-            if sorted(before) != sorted(after):
-                raise DefError(f"net {name} has other pins in the scratch route")
-            body += routed_nets[name]
-            spliced += 1
-        else:
+        if name not in routed_nets:
             body += lines
+            continue
+        before = eco_def.net_parts("".join(lines))[0]
+        after = eco_def.net_parts("".join(routed_nets[name]))[0]
+        if sorted(before) != sorted(after):
+            raise DefError(f"net {name} has other pins in the scratch route")
+        if name in grow:
+            lines, added = grown_entry(name, lines, routed_nets[name])
+            grown += 1
+            branch_paths += added
+        else:
+            lines = routed_nets[name]
+        body += lines
+        spliced += 1
 
     with open(args.out, "w") as out:
         out.writelines(patched[:nets_start + 1])
         out.writelines(body)
         out.writelines(patched[nets_end:])
-    print(f"spliced nets: {spliced}")
+    print(f"spliced nets: {spliced}, of which {grown} grown by {branch_paths} wires and vias")
     return 0
 
 

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import re
+from collections import defaultdict
 from pathlib import Path
 
 
@@ -58,19 +59,16 @@ def net_entries(lines):
 
 
 def read_names(path):
-    """Changed nets from the edit step's list: those to route and those removed."""
-    route, removed = [], []
+    """Changed nets from the edit step's list: routed in full, grown and removed."""
+    names = {"route": [], "grow": [], "removed": []}
     for line in Path(path).read_text().splitlines():
         words = line.split()
         if not words:
             continue
-        if words[0] == "route":
-            route.append(words[1])
-        elif words[0] == "removed":
-            removed.append(words[1])
-        else:
+        if words[0] not in names or len(words) != 2:
             raise DefError(f"unread line in {path}: {line}")
-    return route, removed
+        names[words[0]].append(words[1])
+    return names["route"], names["grow"], names["removed"]
 
 
 # ------------------------------------------------------------------------------
@@ -114,6 +112,43 @@ def routed_paths(parts):
                     path.append(word)
             paths.append(path)
     return [path for path in paths if path]
+
+
+def wire_span(path):
+    """Layer, line and end points of a plain two-point wire, else None."""
+    if len(path) != 9 or path[1] != "(" or path[4] != ")" or path[5] != "(" or path[8] != ")":
+        return None
+    x1, y1 = number(path[2]), number(path[3])
+    if path[6] == "*" and path[7] != "*":
+        return path[0], "x", x1, *sorted((y1, number(path[7])))
+    if path[7] == "*" and path[6] != "*":
+        return path[0], "y", y1, *sorted((x1, number(path[6])))
+    return None
+
+
+def uncovered(paths, wiring):
+    """Paths that the wiring does not hold: vias and patches as they are,
+    plain wires anywhere under the joined wires of their layer and line."""
+    exact = {tuple(path) for path in wiring}
+    lines = defaultdict(list)
+    for path in wiring:
+        span = wire_span(path)
+        if span:
+            lines[span[:3]].append(span[3:])
+    found = []
+    for path in paths:
+        if tuple(path) in exact:
+            continue
+        span = wire_span(path)
+        if span:
+            reach = span[3]
+            for low, high in sorted(lines[span[:3]]):
+                if low <= reach:
+                    reach = max(reach, high)
+            if reach >= span[4]:
+                continue
+        found.append(path)
+    return found
 
 
 def lef_layers(path):
