@@ -18,8 +18,10 @@
 import argparse
 import itertools
 import math
+import os
 import random
 import re
+import subprocess
 import sys
 import tomllib
 from pathlib import Path
@@ -35,6 +37,7 @@ MASK = eco_cones.MASK
 HELD_LAYERS = {"M6", "M7", "M8", "M9"}
 HELD_VIA = re.compile(r"^VIA([5-9])([6-9])")
 EXHAUSTIVE_LEAVES = 20
+ABC = os.environ.get("ABC", "yosys-abc")
 
 # Spare kinds of every cluster: kind, instance suffixes, inputs, output
 SPARE_KINDS = {
@@ -252,6 +255,95 @@ def map_function(table: int, count: int, literal_plans):
 # Gate change
 # ------------------------------------------------------------------------------
 
+class Prover:
+    """Combinational equivalence of two cones by the ABC tool's cec command,
+    with every register output and port of the two netlists as shared inputs."""
+
+    def __init__(self, compiled, folder: Path):
+        self.compiled = compiled
+        self.folder = folder
+        self.folder.mkdir(parents=True, exist_ok=True)
+        self.tables = {}
+        self.count = 0
+
+    def table(self, netlist, name):
+        key = (id(netlist), name)
+        if key not in self.tables:
+            master, connections = netlist.cells[name]
+            pins = sorted(p for p in connections if DIRECTIONS[master].get(p) == "input")
+            output = next(p for p in connections if DIRECTIONS[master].get(p) == "output" and connections[p])
+            self.tables[key] = (pins, truth_table(self.compiled[(master, output)], pins))
+        return self.tables[key]
+
+    def cone_lines(self, netlist, tag, net, lines, leaves, done):
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if (tag, current) in done:
+                continue
+            done.add((tag, current))
+            leaf = netlist.leaf(current)
+            name = self.name(tag, current)
+            if leaf is not None:
+                if leaf in ("0", "1", "scan_en"):
+                    lines.append(f".names {name}" + ("\n1" if leaf == "1" else ""))
+                else:
+                    leaves.add(leaf)
+                    lines.append(f".names {self.leaf_name(leaf)} {name}\n1 1")
+                continue
+            instance, _ = netlist.driver[current]
+            pins, table = self.table(netlist, instance)
+            connections = netlist.cells[instance][1]
+            inputs = [self.name(tag, connections[p]) for p in pins]
+            cubes = ["".join(str(m >> i & 1) for i in range(len(pins))) + " 1"
+                     for m in range(1 << len(pins)) if table >> m & 1]
+            lines.append(f".names {' '.join(inputs)} {name}" + ("\n" + "\n".join(cubes) if cubes else ""))
+            stack += [connections[p] for p in pins]
+
+    @staticmethod
+    def name(tag, net):
+        return f"{tag}_" + re.sub(r"[^A-Za-z0-9_]", "_", net) + f"_{abs(hash(net)) % 100000}"
+
+    @staticmethod
+    def leaf_name(leaf):
+        return "in_" + re.sub(r"[^A-Za-z0-9_]", "_", leaf) + f"_{abs(hash(leaf)) % 100000}"
+
+    def equal(self, first: list, second: list, combine=None) -> bool:
+        """first: (netlist, net, inverted) of one cone; second: a list of such
+        cones and an optional list of cubes over them, or one cone alone."""
+        self.count += 1
+        leaves = set()
+        texts = []
+        for index, cones in enumerate((first, second)):
+            lines, done = [], set()
+            outputs = []
+            for number, (netlist, net, inverted) in enumerate(cones):
+                tag = f"n{index}{number}"
+                self.cone_lines(netlist, tag, net, lines, leaves, done)
+                outputs.append((self.name(tag, net), inverted))
+            if index == 1 and combine is not None:
+                names = " ".join(name for name, _ in outputs)
+                lines.append(f".names {names} out\n" + "\n".join(f"{cube} 1" for cube in combine))
+            else:
+                name, inverted = outputs[0]
+                lines.append(f".names {name} out\n{'0' if inverted else '1'} 1")
+            texts.append(lines)
+        paths = []
+        inputs = " ".join(sorted(self.leaf_name(leaf) for leaf in leaves))
+        for index, lines in enumerate(texts):
+            path = self.folder / f"cone_{self.count}_{index}.blif"
+            path.write_text(f".model cone{index}\n.inputs {inputs}\n.outputs out\n" + "\n".join(lines) + "\n.end\n")
+            paths.append(path)
+        result = subprocess.run([ABC, "-c", f"cec {paths[0]} {paths[1]}"], capture_output=True, text=True)
+        for path in paths:
+            path.unlink()
+        if "Networks are equivalent" in result.stdout:
+            return True
+        if "Verification failed" in result.stdout or "are NOT EQUIVALENT" in result.stdout:
+            return False
+        sys.exit(f"eco_spares: the equivalence run gave no verdict: {result.stdout[-400:]} {result.stderr[-400:]}")
+
+
 class Change:
     def __init__(self, arguments):
         self.arguments = arguments
@@ -264,6 +356,7 @@ class Change:
         self.places, self.held, self.units = read_layout(arguments.def_path)
         self.chains = read_chains(arguments.chains)
         self.notes: list[str] = []
+        self.prover = Prover(self.compiled, arguments.out.parent / f"{arguments.out.stem}_proofs")
 
     # Simulation on shared register and port values, with some leaves biased
     # low or high so that wide decodes are also seen true
@@ -531,7 +624,7 @@ class Change:
         leaves = sorted(self.support(self.target, target_net) | self.support(self.start, start_net))
         leaves = [leaf for leaf in leaves if leaf not in ("0", "1")]
         if len(leaves) > EXHAUSTIVE_LEAVES:
-            return True
+            return self.prover.equal([(self.target, target_net, False)], [(self.start, start_net, inverted)])
         size = 1 << len(leaves)
         table = {}
         for index, leaf in enumerate(leaves):
@@ -674,7 +767,7 @@ class Change:
                 if signature & differ == differ:
                     covering.append((bin(signature & forbidden).count("1"), polarity, signature, nets))
         covering.sort(key=lambda item: item[0])
-        chosen = None
+        options = []
         for first in covering[:40]:
             product, members = first[2], [first]
             for other in covering:
@@ -695,12 +788,31 @@ class Change:
             else:
                 key = (len(picked), sum(not polarity for _, polarity in picked),
                        [self.rank(net) for net, _ in picked])
-                if chosen is None or key < chosen[0]:
-                    chosen = (key, picked)
+                if (key, picked) not in options:
+                    options.append((key, picked))
+
+        # Each product in turn is proved against the target's input
+        source = next(net for net, driver in self.target.driver.items()
+                      if self.target.leaf(net) == leaf)
+        chosen = None
+        tried = 0
+        for _, picked in sorted(options)[:25]:
+            tried += 1
+            cones = [(self.start, start_net, False), (self.target, source, False)]
+            cones += [(self.start, net, False) for net, _ in picked]
+            literals = ("1" if literal else "0") + "".join("1" if polarity else "0" for _, polarity in picked)
+            if kind == "or":
+                cubes = ["1" + "-" * len(literals), "-" + literals]
+            else:
+                cubes = ["1" + "-" * index + ("0" if bit == "1" else "1") + "-" * (len(literals) - index - 1)
+                         for index, bit in enumerate(literals)]
+            if self.prover.equal([(self.target, target_net, False)], cones, cubes):
+                chosen = picked
+                break
         if chosen is None:
-            self.notes.append(f"{point}: no product of start nets covers the new case, so no shortcut")
+            self.notes.append(f"{point}: no product of start nets was proved to cover the new case, so no shortcut")
             return None
-        picked = chosen[1]
+        picked = chosen
         new_plans = self.plans_of_leaf(leaf)
         literal_plans = [new_plans if literal else (new_plans[1], new_plans[0]),
                          ((0, ("net", start_net)), gate("INV", (0, ("net", start_net))))]
@@ -716,6 +828,7 @@ class Change:
                                                  for index, (_, polarity) in enumerate(picked)])])
         plan = map_tree(tree, literal_plans)[0]
         terms = " & ".join(("" if polarity else "!") + net for net, polarity in picked)
+        self.notes.append(f"{point}: {tried} products of start nets tried, the last proved equal to the target")
         self.notes.append(f"{point}: start input {start_net} kept, "
                           f"{'S | (L & H)' if kind == 'or' else 'S & !(L & H)'} with "
                           f"L = {'' if literal else '!'}{leaf} and H = {terms}")
@@ -1059,11 +1172,12 @@ def build(change: Change, arguments) -> int:
     master_of = {item["output"]: start.cells[item["instance"]][0] for item in flops + gates}
 
     def drive_reach(master: str) -> float:
-        """Wire that a cell drives within the slew limit: half the reach for
-        a drive of 1 or less."""
+        """Wire that a cell drives within the slew limit. A cell of drive 1
+        or less drives only within its own cluster, because the router's
+        detours doubled such wires."""
         size = re.match(r"^[A-Z0-9]+?(?:x(\d+)|xp\d+)", master)
         strength = int(size.group(1)) if size and size.group(1) else 0
-        return reach if strength >= 2 else reach / 2
+        return reach if strength >= 2 else reach / 6
 
     def move(load, net):
         kind = load[1][0]
