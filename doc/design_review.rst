@@ -332,3 +332,44 @@ change on the routed database may open it again. It did not run the view
 checks, judge whether LVT cells age differently from SLVT, check the clock
 slew at FF with its own timing, or measure what the power weight does on
 global routes.
+
+6. Review of release 2.1
+========================
+
+The readback-status change of release 2.1 (BPE interface specification,
+section 6.5) was reviewed before its ECO stage ran, by a reviewer who had no
+part in it. The review read the rule, the patched RTL, the edit list and its
+generator, and worked the cases of the change's tests and the one-cycle
+meetings of section 6.5 through them, partly by simulation of a scratch bench
+and of the edited netlist. The cases found are given in the following table.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix or reason for none                     Covered by
+===== ============================================== ======== ========================================== ====================================
+V21   The first edit list set the changed input of   High     The generator now proves every kept input  Sign-off's equivalence and RTL checks
+      ``ring_out_data[2]`` as S & !(L & H) with H a           and product by an equivalence check        on the ECO layout, and the
+      ``clk``-domain merge term. A read of                    before taking it, takes helper nets only   generator's own simulation of the
+      ``READBACK_STATUS`` returned bit 2 as 0 and             from the register's clock domain, and      edited netlist
+      passing flits lost data bit 2 in 185 of 4,096           justifies patterns through the new
+      patterns. Random patterns never met the                 register's path. The kept input is now
+      read-address decode, so any rarely true net             S | (L & H) with H a product of two
+      qualified.                                              ring-domain nets.
+V22   A write of ``READBACK_CMD`` with a valid level Medium   The bit reads through ``done``, which the  ``ecc`` (a replacing command while
+      did not clear the bit, because the result's             write clears, so backlog and bitmap keep   the bit is set, in both directions)
+      clock gate opens only on a result or a bad              their release 2.0 behaviour. The           and the scoreboard's check that a
+      level. The ring read 110 while the new                  testbench found the same case.             pending readback shows the bit clear
+      readback was pending.
+V23   The level-2 fold term can never fire, since a  Low      The level-2 bit is lane 1's dropped read,  The bench check that a level-1 or
+      level-2 pseudo-update issues only beside               as at level 1. The model refuses a         level-2 readback never folds in, and
+      another bank, yet it took a spare flip-flop,            level-1 or level-2 pseudo-update on lane   the model's error on such a group
+      5 gates and taps on the level-2 forwarding              0's bank.
+      path.
+===== ============================================== ======== ========================================== ====================================
+
+The review found the four spare flip-flops of the first list on the right
+clock leaves (the readback result's gate, the status snapshot's gate, ``clk``
+and the ring's status-copy gate), the scan splices in chains of their own
+clock domain, the status crossing built as in release 2.0 and listed, and the
+new scan links' hold met by at least 18.1 ps (estimate on placement
+parasitics). It did not run an equivalence check, a gate-level simulation, the
+scan shift of the edited netlist, the ECO route or sign-off.

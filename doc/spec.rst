@@ -22,10 +22,10 @@ child's active state changes, and reports each node update to the dequeue
 scheduler on the north side. A register ring on a separate clock reaches the
 control and status registers.
 
-The block is one flat level on the stock ASAP7 kit at 800 MHz, with 24,561
-synthesized logic cells, 52,145 placed standard cells and 24 SRAM macros in the
-fifth whole sign-off (commit f0423ea, section 5), and it is closed with the
-long-life rules of section 9. Ports, event semantics and registers are
+The block is one flat level on the stock ASAP7 kit at 800 MHz, with 24,836
+synthesized logic cells, 44,021 placed standard cells and 24 SRAM macros in
+release 2.0 (commit ce14698, census of release 2.0, section 5), and it is
+closed with the long-life rules of section 9. Ports, event semantics and registers are
 given in the BPE interface specification.
 
 1.2 Node tree and storage
@@ -406,6 +406,15 @@ cells, and 54,458 standard cells are placed and routed (run record of the
 fourth whole sign-off). The fifth whole sign-off (commit f0423ea) places and
 routes 52,145 standard cells on the same netlist. The design's claimed size for
 sign-off is that measured count of 24,561 logic cells.
+
+Release 2.0 (commit ce14698) is synthesized from the RTL of release 1.1, with
+24,836 logic cells, and places and routes 44,021 standard cells, the 576 spare
+cells and their 48 ties among them (census of release 2.0). That is 10% below
+the 49,000 of the first estimate. The flow of release 2.0 adds 18,549 cells to
+the synthesized netlist, against 27,363 in release 1.1, because the tree's
+leaf clusters are larger, the setup repair at placement is left out and the
+repairs are priced by power (recovery run record). The metal-only change of
+release 2.1 keeps every cell of release 2.0 (section 10.3).
 
 6. Floorplan
 ============
@@ -995,6 +1004,60 @@ old lane choice, and changes the pins of 354 nets (ECO run record). The repair
 of the stage added 86 buffers, so the change adds 186 cells in all, and no cell
 of release 1.0 moved (run record of release 1.1).
 
+10.3 Metal-only change on spare cells
+-------------------------------------
+
+From release 2.1 a change to a signed-off release is made in metal alone, as
+after tape-out. No cell is added, removed, moved or resized, and the masks of
+V5 to V8 and M6 to M9 stay those of the release, so the clock trunks on M5 to
+M7 do not move. The RTL, model and testbench changes are patches under
+``eco/``, and the reference netlist is synthesized from the patched copy as in
+section 10.1.
+
+``scripts/eco_spares.py`` derives the gate change from the routed netlist of
+the release and the reference netlist. Registers that only the reference has
+take spare flip-flops. A register whose next state differs keeps its own cell
+and takes a new input cone. Each net of a new cone is taken from the release
+where a net of the release computes the same function in the same clock
+domain, and registered nets and nets off the SRAM-read and forwarding paths are
+preferred. Every other gate of the reference is rebuilt from the kinds of the
+spare clusters (section 11.1) by a small technology mapping that covers its
+function and its complement with NAND, NOR, AND-OR, OR-AND, XOR and inverters,
+an AND being an AND-OR whose third input stays on the tie net. Where a changed
+register's input differs from the release's only for one value of a new
+register, the release's input net is kept and the new case is added by a
+product of release nets, which the script looks for on patterns that are
+justified through the new register's path. Random patterns alone rarely
+meet a wide decode such as a register address.
+
+Each spare flip-flop stands among the sinks of the leaf net of its clock that
+lies nearest its cone, takes that leaf for its clock, the nearest ``scan_en``
+leaf for its scan enable, and the nearest link of a chain of its clock domain
+for its scan input (section 11.4). The gates go to the clusters nearest their
+drivers and loads, the x2 cells first. A new wire longer than a spare cell can
+drive within the slew limit (18 um from an x2 cell, 9 um from an x1 cell) is
+split by spare buffers in the clusters along its way, and a release net whose
+new loads lie beyond its driver's reach reaches them through such buffers too.
+The script simulates the edited netlist of the release beside the reference on
+4,096 patterns and stops if an endpoint differs. Simulation is no proof, so
+sign-off's equivalence check proves the result.
+
+The stage applies the edit list to the routed database of the release. Every
+net whose pins change is routed again on M2 to M5, and every other net is held
+as special wiring in a scratch session, so that its wires and vias stay exactly
+as in the release. The changed nets' wiring is then spliced into the release's
+DEF. The stage checks that every other net, every component and every other
+DEF section equal the release's, that the router left no violation and which
+layers the changed nets use, and it refuses a changed net with a wire on a held
+layer. ``scripts/mask_diff.py`` lists the mask layers whose shapes differ
+between the GDS of the release and of the change.
+
+The sign-off configuration of the change freezes ports, pin shapes, pin order,
+outline, base layers (every cell and its place, fill included), the clock tree
+(the used spare flip-flops excepted) and the held layers against the
+release's routed DEF, and bounds the rerouted nets by the nets whose pins
+change.
+
 11. Spare cells
 ===============
 
@@ -1049,7 +1112,9 @@ centre gap. The pitch is never larger than 35.4 um, at which a site halfway
 between four clusters lies 25 um from each. A rectangular grid of steps px
 and py puts every site within sqrt(px^2 + py^2) / 2 of a grid point.
 
-The grid of the placement of commit 8bf0e64 is given in the following table.
+The grid and the spare share of the routed layout of release 2.0 (commit
+ce14698, whose DEF ``make check-spares`` read) are given in the following
+table. The grid is the one that the placement of commit 8bf0e64 first built.
 
 ====================================== ===================================
 Figure                                 Value
@@ -1058,18 +1123,18 @@ Grid steps                             17.32 um by 15.59 um
 Grid lines                             2 in the band, 2 in the centre gap
 Clusters                               48 (36 in the band, 12 in the gap)
 Spare cells                            576, with 48 tie cells
-Other placed standard cells            49,680
-Spare share                            1.16%
-Farthest placed cell from a cluster    11.8 um (grid 11.7 um)
+Other placed standard cells            43,397
+Spare share                            1.33%
+Farthest placed cell from a cluster    11.9 um (grid 11.7 um)
 ====================================== ===================================
 
 The farthest cell lies slightly beyond the grid figure because a cluster moves
 off its grid point to clear taps and end caps. The clusters take 71.4 um2, or
 0.4% of the core, and the floorplan's utilization rises from 50.5% at commit
-d2a3c36 to 50.8%. After the clock tree and the repairs at global route the
-layout holds 53,948 other standard cells, and the spare share is then 1.07%.
-``make check-spares`` holds a placed or routed layout to the count, the
-contents of every cluster, the ties, the open outputs and a reach of 25 um.
+d2a3c36 to 50.8%. ``make check-spares`` holds a placed or routed layout to the
+count, the contents of every cluster, the ties, the open outputs and a reach
+of 25 um. On the layout of a change it accepts the spare cells that the
+change's edit list names, and still requires 400 unused ones within reach.
 
 11.3 Placement
 --------------
