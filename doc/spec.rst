@@ -1042,14 +1042,18 @@ The script simulates the edited netlist of the release beside the reference on
 4,096 patterns and stops if an endpoint differs. Simulation is no proof, so
 sign-off's equivalence check proves the result.
 
-The stage applies the edit list to the routed database of the release. Every
-net whose pins change is routed again on M2 to M5, and every other net is held
-as special wiring in a scratch session, so that its wires and vias stay exactly
-as in the release. The changed nets' wiring is then spliced into the release's
+The stage applies the edit list to the routed database of the release and
+routes in a scratch session in which every net that the change leaves alone is
+held as special wiring, so that its wires and vias stay exactly as in the
+release. A changed net that only gains pins (a tapped net, a clock leaf that
+gains a spare flip-flop, a ``scan_en`` leaf) keeps its wires and vias and gets
+only the branches to its new pins. A net that loses a pin, and every new net,
+is routed again on M2 to M5, and the stage refuses such a net if it had a wire
+on a held layer. The changed nets' wiring is then spliced into the release's
 DEF. The stage checks that every other net, every component and every other
-DEF section equal the release's, that the router left no violation and which
-layers the changed nets use, and it refuses a changed net with a wire on a held
-layer. ``scripts/mask_diff.py`` lists the mask layers whose shapes differ
+DEF section equal the release's, that every grown net still holds its wiring
+of the release, that the router left no violation, and which layers the new
+wires use. ``scripts/mask_diff.py`` lists the mask layers whose shapes differ
 between the GDS of the release and of the change.
 
 The sign-off configuration of the change freezes ports, pin shapes, pin order,
