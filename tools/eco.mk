@@ -35,6 +35,7 @@ ECO_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -o $(ECO_RESULTS)/1_2_yosys.sdc
 
 ECO_CHANGED := $(ECO_RESULTS)/eco_changed_nets.txt
+ECO_SPLICED := $(ECO_RESULTS)/eco_changed_spliced.txt
 
 .PHONY: eco-layout
 
@@ -60,7 +61,7 @@ eco-layout:
 	  ECO_ROUTE_DRC=$(ECO_REPORTS)/eco2_route_drc.rpt ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)"
 	python3 $(ECO_SCRIPTS)/eco2_splice.py --def $(ECO_RESULTS)/eco_patched.def \
 	  --routed $(ECO_RESULTS)/eco_scratch_routed.def --changed $(ECO_CHANGED) \
-	  --tech-lef $(ECO_TECH_LEF) --out $(ECO_RESULTS)/eco_spliced.def
+	  --tech-lef $(ECO_TECH_LEF) --out $(ECO_RESULTS)/eco_spliced.def --changed-out $(ECO_SPLICED)
 	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_database.tcl RUN_LOG_NAME_STEM=eco2_database \
 	  ECO_SPLICED_DEF=$(ECO_RESULTS)/eco_spliced.def ECO_DONT_TOUCH=$(ECO_RESULTS)/eco_dont_touch.txt \
 	  ECO_LAYOUT_DRC=$(ECO_REPORTS)/eco2_layout_drc.rpt ECO_ANTENNA_REPORT=$(ECO_REPORTS)/eco2_antennas.rpt \
@@ -71,7 +72,7 @@ eco-layout:
 	  ECO_CHANGED_CELLS=$(ECO_RESULTS)/eco_changed_cells.txt
 	cp $(ECO_WORK)/logs/asap7/bpe/base/eco2_timing.log $(ECO_REPORTS)/eco2_timing.txt
 	python3 $(ECO_SCRIPTS)/eco2_check.py --start $(PNR_DIR)/final.def --final $(ECO_RESULTS)/6_final.def \
-	  --changed $(ECO_CHANGED) --route-drc $(ECO_REPORTS)/eco2_route_drc.rpt \
+	  --changed $(ECO_SPLICED) --route-drc $(ECO_REPORTS)/eco2_route_drc.rpt \
 	  --layout-drc $(ECO_REPORTS)/eco2_layout_drc.rpt --antenna-count $(ECO_RESULTS)/eco_antenna_nets.txt \
 	  --tech-lef $(ECO_TECH_LEF) --report $(ECO_REPORTS)/eco2_checks.txt
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_PNR_DIR)/bpe_final.odb
