@@ -95,14 +95,14 @@ eco-netlist: eco-source
 # The gate change is derived again from both netlists and the routed layout,
 # and must equal the committed edit list, which the ECO stage applies.
 ECO_MAP = python3 scripts/eco_spares.py build/pnr/final.v build/eco2/synth/bpe.v \
-            --def build/pnr/final.def --chains build/pnr/scan_chains.txt --prefix eco2
+            --def build/pnr/final.def --chains build/pnr/scan_chains.txt --prefix eco2 --repair eco/eco2_repair.txt
 
 eco-edits: routed eco-netlist
 	mkdir -p build/eco2
 	$(ECO_MAP) --out build/eco2/eco2_edits.tcl --chains-out build/eco2/scan_chains.txt --config $(ECO_SIGNOFF_CONFIG)
 	diff -u eco/eco2_edits.tcl build/eco2/eco2_edits.tcl
 
-ECO_INPUTS := build/pnr/final.def build/pnr/bpe_final.odb eco/eco2_edits.tcl $(wildcard flow/eco/*.tcl flow/eco/*.py) \
+ECO_INPUTS := build/pnr/final.def build/pnr/bpe_final.odb eco/eco2_edits.tcl eco/eco2_repair.txt $(wildcard flow/eco/*.tcl flow/eco/*.py) \
               tools/eco.mk $(LAYOUT_INPUTS)
 
 eco: eco-edits

@@ -169,8 +169,14 @@ def factor(cubes: list[tuple[int, int]], count: int):
 # A plan is (cost, recipe). A recipe is ('net', reference), ('tie',) or
 # ('gate', kind, [input recipes]); each gate is one spare cell.
 
+# Kinds that each cluster has only at drive 1 cost a little more, so that a
+# mapping of equal size takes the kinds that have an x2 cell
+WEAK_KINDS = {"AO21": 0.4, "XOR2": 0.4}
+
+
 def gate(kind, *inputs):
-    return (1 + sum(item[0] for item in inputs), ("gate", kind, [item[1] for item in inputs]))
+    return (1 + WEAK_KINDS.get(kind, 0.0) + sum(item[0] for item in inputs),
+            ("gate", kind, [item[1] for item in inputs]))
 
 
 TIE_PLAN = (0, ("tie",))
@@ -675,14 +681,34 @@ class Change:
         return []
 
     def registered(self, net: str) -> bool:
+        """A register's output, or a buffered copy of one."""
+        while net in self.start.driver:
+            master, connections = self.start.cells[self.start.driver[net][0]]
+            if not self.start.is_combinational(master):
+                return True
+            if not re.match(r"^(BUF|INV|HB)", master):
+                return False
+            net = connections["A"]
+        return net in self.start.inputs
+
+    def weak(self, net: str) -> bool:
+        """A net driven by a cell of drive 1 or less."""
         if net not in self.start.driver:
-            return net in self.start.inputs
-        return not self.start.is_combinational(self.start.cells[self.start.driver[net][0]][0])
+            return False
+        master = self.start.cells[self.start.driver[net][0]][0]
+        size = re.match(r"^[A-Z0-9]+?(?:x(\d+)|xp\d+)", master)
+        return not (size and size.group(1) and int(size.group(1)) >= 2)
+
+    def tap_cost(self, net: str) -> float:
+        """A weak driver's net costs a little, so that a strong copy of the
+        same function or its complement wins a tie."""
+        return 0.3 if self.weak(net) else 0.0
 
     def rank(self, net: str):
-        """Nets with no wire on a held layer first, then registered nets, then
-        nets off the SRAM-read and forwarding paths."""
-        return (net in self.held, not self.registered(net), net in self.avoid, net)
+        """Nets with no wire on a held layer first, then nets off the
+        SRAM-read and forwarding paths, registered nets, and strong drivers."""
+        return (net in self.held, net in self.avoid and not self.registered(net), not self.registered(net),
+                self.weak(net), net)
 
     def pick(self, nets: list[str]) -> str:
         return min(nets, key=self.rank)
@@ -701,10 +727,15 @@ class Change:
         negative = self.candidates(target_net, True)
         if positive:
             net = self.pick(positive)
-            plan_positive = (0, ("net", net))
-            plan_negative = (0, ("net", self.pick(negative))) if negative else gate("INV", plan_positive)
+            plan_positive = (self.tap_cost(net), ("net", net))
+            if negative:
+                other = self.pick(negative)
+                plan_negative = (self.tap_cost(other), ("net", other))
+            else:
+                plan_negative = gate("INV", plan_positive)
         elif negative:
-            plan_negative = (0, ("net", self.pick(negative)))
+            other = self.pick(negative)
+            plan_negative = (self.tap_cost(other), ("net", other))
             plan_positive = gate("INV", plan_negative)
         elif leaf is not None:
             sys.exit(f"eco_spares: no start net for the target leaf {leaf}")
@@ -898,8 +929,15 @@ class Placement:
         return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
     def take(self, kind: str, near: tuple[int, int]) -> tuple[str, int]:
-        """The free spare of a kind in the cluster nearest a place."""
-        options = sorted((self.distance(self.cluster_place[cluster], near), cluster)
+        """The free spare of a kind in the cluster nearest a place, where a
+        cluster that has only the x1 cell of the kind left counts 8 um
+        farther."""
+        def weak_only(names):
+            return all(not self.change.start.cells[name][0].split("_")[0].endswith("x2") for name in names)
+
+        options = sorted((self.distance(self.cluster_place[cluster], near)
+                          + (8 * self.change.units if weak_only(names) and kind in ("INV", "NAND2", "NOR2") else 0),
+                          cluster)
                          for (cluster, each), names in self.free.items() if each == kind and names)
         if not options:
             sys.exit(f"eco_spares: no free spare {kind} is left")
@@ -1191,7 +1229,7 @@ def build(change: Change, arguments) -> int:
             register_inputs[load[1][1]] = net
 
     repeaters = []
-    for net in sorted(loads):
+    for net in sorted(list(loads)):
         if net in source_of:
             source, limit = source_of[net], drive_reach(master_of[net])
         elif net in start.driver and start.driver[net][0] in change.places:
@@ -1210,9 +1248,10 @@ def build(change: Change, arguments) -> int:
             point = (source[0] + fraction * (goal[0] - source[0]), source[1] + fraction * (goal[1] - source[1]))
             instance, cluster = placement.take("BUF", point)
             place = placement.cluster_place[cluster]
-            # A weak driver may hand over to a buffer beside it
+            # A weak driver hands over to the nearest buffer that lies
+            # nearer than its far load, even beyond its own reach
             if placement.distance(place, goal) >= placement.distance(source, goal) and \
-                    (limit >= reach or placement.distance(place, source) > limit):
+                    (limit >= reach or placement.distance(place, source) >= placement.distance(source, goal)):
                 placement.free[(cluster, "BUF")].append(instance)
                 break
             limit = reach
@@ -1224,8 +1263,78 @@ def build(change: Change, arguments) -> int:
                      or placement.distance(place, load[0]) < placement.distance(source, load[0])]
             for load in moved:
                 move(load, output)
+            loads[current] = [load for load in loads.get(current, []) if not any(load is other for other in moved)]
+            loads[current].append([place, ("gate", buffer, 0)])
+            loads[output] = moved
             pending, current, source = moved, output, place
     gates += repeaters
+
+    # Drivers that the routed trials found too weak for their new loads. Each
+    # takes a spare buffer in the cluster nearest it, which takes over every
+    # new load of its net. The buffers come last, so that every earlier
+    # choice of spare cell stays as it was.
+    drivers = {}
+    for item in flops + gates:
+        drivers[f"{item['instance']}/{SPARE_KINDS[item['kind']][2]}"] = item["output"]
+    for net, driver in start.driver.items():
+        drivers.setdefault(f"{driver[0]}/{driver[1]}", net)
+    for line in (arguments.repair.read_text().splitlines() if arguments.repair else []):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] != "buffer" or len(words) != 2 or words[1] not in drivers:
+            sys.exit(f"eco_spares: unread line in {arguments.repair}: {line}")
+        net = drivers[words[1]]
+        instance = words[1].split("/")[0]
+        near = placement.cluster_place[next(item["cluster"] for item in flops + gates if item["instance"] == instance)] \
+            if instance.startswith("spare_") else change.places[instance]
+        pending = loads.get(net, [])
+        if not pending:
+            sys.exit(f"eco_spares: {words[1]} drives no new load")
+        # Where no buffer is left within reach, two inverting cells of one
+        # cluster stand in for it, a NAND2 or NOR2 with both inputs joined
+        # serving as an inverter
+        stages = ["BUF"]
+        instance_name, cluster = placement.take("BUF", near)
+
+        def inverting(c):
+            return [name for kind in ("INV", "NAND2", "NOR2") for name in placement.free.get((c, kind), [])]
+
+        if placement.distance(placement.cluster_place[cluster], near) > reach / 2:
+            pairs = [c for c in placement.cluster_place if len(inverting(c)) >= 2
+                     and placement.distance(placement.cluster_place[c], near) <= reach / 2]
+            placement.free[(cluster, "BUF")].append(instance_name)
+            if not pairs:
+                change.notes.append(f"{words[1]}: no spare buffer or inverter pair within "
+                                    f"{reach / 2 / change.units:.0f} um, so no repair")
+                continue
+            cluster = min(pairs, key=lambda c: (placement.distance(placement.cluster_place[c], near), c))
+            stages = ["INV", "INV"]
+        source_net = net
+        for position, stage in enumerate(stages):
+            if stage == "BUF":
+                chosen = instance_name
+            else:
+                # An x1 cell takes the weak driver, an x2 one the loads
+                names = inverting(cluster)
+                by_drive = sorted(names, key=lambda each: (start.cells[each][0].split("_")[0][-1],
+                                                           not each.split("_")[2].startswith("inv"), each))
+                chosen = by_drive[-1] if position == len(stages) - 1 else by_drive[0]
+                stage = next(kind for kind in ("INV", "NAND2", "NOR2") if chosen in placement.free.get((cluster, kind), []))
+                placement.free[(cluster, stage)].remove(chosen)
+            output = f"{prefix}_net_{next(counter)}"
+            joined = [source_net] * len(SPARE_KINDS[stage][1])
+            buffer = {"kind": stage, "inputs": joined, "output": output, "instance": chosen,
+                      "cluster": cluster, "owner": f"the loads of {words[1]}",
+                      "reach": placement.distance(placement.cluster_place[cluster], near) / change.units}
+            gates.append(buffer)
+            drivers[f"{chosen}/Y"] = output
+            if source_net == net:
+                loads[net] = [[placement.cluster_place[cluster], ("gate", buffer, index)] for index in range(len(joined))]
+            source_net = output
+        for load in pending:
+            move(load, source_net)
+        loads[source_net] = pending
 
     # Edit list
     touched = set()
@@ -1334,6 +1443,7 @@ def main() -> int:
     parser.add_argument("--config", type=Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--reach", type=float, default=18.0, help="longest new wire in um that a spare cell drives")
+    parser.add_argument("--repair", type=Path, help="drivers that take a spare buffer for their new loads")
     arguments = parser.parse_args()
 
     change = Change(arguments)

@@ -14,20 +14,21 @@ from eco_def import DefError
 # ------------------------------------------------------------------------------
 # Grown nets
 # ------------------------------------------------------------------------------
-# The router may cut an old wire where a branch joins it and drops min-area
-# patches that the branch makes needless. The old wiring is therefore written
-# back as it was, followed by those routed wires and vias that it does not
-# already hold.
+# The router may cut an old wire where a branch joins it, drop min-area
+# patches that the branch makes needless, or move a few old wires to make room
+# for the branch. The old wiring is therefore written back as it was, followed
+# by those routed wires and vias that it does not already hold, so that every
+# old load keeps its route. The layout's DRC check judges the result.
 def grown_entry(name, patched_lines, routed_lines):
     connections, parts = eco_def.net_parts("".join(patched_lines))
     old = eco_def.routed_paths(parts)
     routed = eco_def.routed_paths(eco_def.net_parts("".join(routed_lines))[1])
 
     moved = [path for path in eco_def.uncovered(old, routed) if "RECT" not in path]
-    if moved:
-        raise DefError(f"the router moved {len(moved)} old wires of grown net {name}, "
-                       f"first {' '.join(moved[0])}")
     branch = eco_def.uncovered(routed, old)
+    if moved:
+        print(f"eco2_splice: the router moved {len(moved)} old wires of grown net {name}; "
+              f"they stay, beside the {len(branch)} routed wires and vias that they lack")
 
     head = f"    - {name} " + " ".join(f"( {' '.join(words)} )" for words in connections)
     for part in parts:
@@ -47,11 +48,12 @@ def main():
     parser.add_argument("--changed", required=True, help="changed nets from the edit step")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--changed-out", required=True, help="changed nets as spliced")
     args = parser.parse_args()
 
     patched = eco_def.read_lines(args.def_file)
     routed = eco_def.read_lines(args.routed)
-    route, grow = eco_def.read_names(args.changed)[:2]
+    route, grow, removed = eco_def.read_names(args.changed)
 
     # ------------------------------------------------------------------------------
     # Scratch route against the patched DEF
@@ -86,6 +88,7 @@ def main():
     # Splice
     # ------------------------------------------------------------------------------
     spliced = grown = branch_paths = 0
+    fallen = []
     body = []
     for name, lines in nets:
         if name not in routed_nets:
@@ -108,7 +111,12 @@ def main():
         out.writelines(patched[:nets_start + 1])
         out.writelines(body)
         out.writelines(patched[nets_end:])
-    print(f"spliced nets: {spliced}, of which {grown} grown by {branch_paths} wires and vias")
+    with open(args.changed_out, "w") as out:
+        for kind, names in (("route", route + fallen), ("grow", [n for n in grow if n not in fallen]),
+                            ("removed", removed)):
+            out.writelines(f"{kind} {name}\n" for name in names)
+    print(f"spliced nets: {spliced}, of which {grown} grown by {branch_paths} wires and vias "
+          f"and {len(fallen)} grown nets routed in full")
     return 0
 
 

@@ -219,3 +219,13 @@ def number(word):
     if not re.match(r"^-?\d+$", word):
         raise DefError(f"expected a number, read {word}")
     return int(word)
+
+
+def held_paths(paths):
+    """Whether any wire lies on M6 to M9 or any via cuts V5 to V8."""
+    for path in paths:
+        if path[0] in ("M6", "M7", "M8", "M9"):
+            return True
+        if any(word.startswith(("VIA5", "VIA6", "VIA7", "VIA8")) for word in path[1:]):
+            return True
+    return False
