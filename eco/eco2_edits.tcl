@@ -6,13 +6,14 @@
 # Written by scripts/eco_spares.py from build/pnr/final.v, build/eco2/synth/bpe.v
 # and build/pnr/final.def, with the scan chains of build/pnr/scan_chains.txt.
 # Registers: 3 new on spare flip-flops, 1 with a changed input
-# Spare cells used: 34 in 12 clusters (11, 21, 22, 23, 24, 25, 26, 27, 28, 40, 41, 42)
-# Nets whose pins change: 64
+# Spare cells used: 38 in 12 clusters (11, 21, 22, 23, 24, 25, 26, 27, 28, 40, 41, 42)
+# Nets whose pins change: 68
 # u_ring.ring_out_data[2]/D: 40 patterns justified through 1 paths from u_ring.status[267]/QN
 # u_ring.ring_out_data[2]/D: 4 products of start nets tried, the last proved equal to the target
 # u_ring.ring_out_data[2]/D: start input net48283 kept, S | (L & H) with L = !u_ring.status[267]/QN and H = _22142_ & !_22854_
 # spare_c21_buf_0/Y: no spare buffer or inverter pair within 9 um, so no repair
 # u_level2.readback_q$_SDFF_PP0_/QN: no spare buffer or inverter pair within 9 um, so no repair
+# spare_c21_inv_0/Y: no spare buffer or inverter pair within 9 um, so no repair
 
 # New registers on spare flip-flops
 # u_ctrl.readback_uncorrectable: cluster 22, 6.0 um from its cone, chain 2 ahead of u_level2.g_update[1].g_forward[3].result_q[21]$_SDFF_PP0_
@@ -39,7 +40,7 @@ eco_connect {u_ring.status[27]$_DFF_P_} SI eco2_net_22
 
 # Gates of the new and changed cones
 # NOR2 for u_ctrl.readback_uncorrectable: cluster 21, 5.2 um from its nets
-eco_connect {spare_c21_nor2_1} A eco2_net_28
+eco_connect {spare_c21_nor2_1} A eco2_net_36
 eco_connect {spare_c21_nor2_1} B eco2_net_31
 eco_connect {spare_c21_nor2_1} Y eco2_net_4
 # NOR2 for u_ctrl.readback_uncorrectable: cluster 22, 12.6 um from its nets
@@ -107,7 +108,7 @@ eco_connect {spare_c24_buf_0} Y eco2_net_22
 eco_connect {spare_c22_buf_0} A eco2_net_6
 eco_connect {spare_c22_buf_0} Y eco2_net_23
 # BUF for the wire of eco2_net_9: cluster 42, 19.6 um from its nets
-eco_connect {spare_c42_buf_1} A eco2_net_9
+eco_connect {spare_c42_buf_1} A eco2_net_38
 eco_connect {spare_c42_buf_1} Y eco2_net_24
 # BUF for the wire of net10365: cluster 11, 16.6 um from its nets
 eco_connect {spare_c11_buf_1} A net10365
@@ -142,6 +143,20 @@ eco_connect {spare_c21_inv_1} Y eco2_net_33
 # BUF for the loads of spare_c41_buf_1/Y: cluster 41, 0.0 um from its nets
 eco_connect {spare_c41_buf_0} A eco2_net_29
 eco_connect {spare_c41_buf_0} Y eco2_net_34
+# NAND2 for the loads of spare_c22_nand2_1/Y: cluster 22, 0.0 um from its nets
+eco_connect {spare_c22_nand2_0} A eco2_net_28
+eco_connect {spare_c22_nand2_0} B eco2_net_28
+eco_connect {spare_c22_nand2_0} Y eco2_net_35
+# INV for the loads of spare_c22_nand2_1/Y: cluster 22, 0.0 um from its nets
+eco_connect {spare_c22_inv_1} A eco2_net_35
+eco_connect {spare_c22_inv_1} Y eco2_net_36
+# INV for the loads of spare_c23_inv_1/Y: cluster 23, 0.0 um from its nets
+eco_connect {spare_c23_inv_0} A eco2_net_9
+eco_connect {spare_c23_inv_0} Y eco2_net_37
+# NAND2 for the loads of spare_c23_inv_1/Y: cluster 23, 0.0 um from its nets
+eco_connect {spare_c23_nand2_1} A eco2_net_37
+eco_connect {spare_c23_nand2_1} B eco2_net_37
+eco_connect {spare_c23_nand2_1} Y eco2_net_38
 
 # Register inputs moved to the new cones
 eco_connect {u_ring.ring_out_data[2]$_SDFF_PP0_} D eco2_net_21

@@ -20,3 +20,8 @@ buffer spare_c21_nor2_1/Y
 buffer spare_c21_buf_0/Y
 buffer u_level2.readback_q$_SDFF_PP0_/QN
 buffer spare_c41_buf_1/Y
+
+# Round 3, from the sign-off run of the third routed trial
+buffer spare_c21_inv_0/Y
+buffer spare_c22_nand2_1/Y
+buffer spare_c23_inv_1/Y

@@ -1329,8 +1329,8 @@ def build(change: Change, arguments) -> int:
                       "reach": placement.distance(placement.cluster_place[cluster], near) / change.units}
             gates.append(buffer)
             drivers[f"{chosen}/Y"] = output
-            if source_net == net:
-                loads[net] = [[placement.cluster_place[cluster], ("gate", buffer, index)] for index in range(len(joined))]
+            loads[source_net] = [[placement.cluster_place[cluster], ("gate", buffer, index)]
+                                 for index in range(len(joined))]
             source_net = output
         for load in pending:
             move(load, source_net)

@@ -190,7 +190,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 64
+max    = 68
 
 # Release 2.0's margin, its workload power plus 0.1% and its clock network
 # power plus 0.5%
