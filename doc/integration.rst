@@ -257,7 +257,13 @@ c57af60. Release 2.0 keeps the ports, pin shapes, pin order and outline of
 release 1.1, so its abstract and pin order are the same, and its database,
 GDS, netlist, SPEF, timing views and aging report differ. Its set is built
 from a clean checkout of commit ce14698, the signed-off release, and passed
-every check of this section (run record of release 2.0). The target first
+every check of this section (run record of release 2.0). From release 2.1,
+``make handoff`` gathers the set of the metal-only ECO database (BPE design
+specification, section 10.3) and adds ``masks.txt``, the mask layers whose
+shapes differ from release 2.0's GDS (V1 to V4 and M2 to M5), and
+``make handoff-2.0`` the set of release 2.0. The ECO keeps the abstract and pin
+order of release 2.0, and its database, GDS, netlist, SPEF, timing views and
+aging report differ. Release 2.1 is not signed off (its run record). The target first
 needs a sign-off
 run on the same layout, because the stand-alone constraints are checked
 against that run's report. Every file

@@ -1062,6 +1062,28 @@ outline, base layers (every cell and its place, fill included), the clock tree
 release's routed DEF, and bounds the rerouted nets by the nets whose pins
 change.
 
+10.4 Readback-status change (release 2.1)
+-----------------------------------------
+
+From release 2.1, ``READBACK_STATUS[2]`` tells whether a readback's result
+rests on an uncorrectable word (BPE interface specification, section 6.5). The
+level-1 and level-2 pipelines give their readback result the dropped read of
+lane 1, which is set where the pseudo-update's own read of the word was
+uncorrectable and not replaced by forwarding. A level-1 or level-2 readback
+never folds into lane 0, because it issues only beside another bank, so lane
+0's read plays no part. The control unit keeps the bit beside the result's
+backlog and bitmap, on the same gated clock, and the status snapshot takes it
+with ``done``, so a write of ``READBACK_CMD`` hides it until the new result
+arrives. The ring's status copy carries it to bit 2 of the register's read.
+
+Three registers are new and take spare flip-flops (the result bit, its bit of
+the snapshot and of the ring's copy), and the input of one register, bit 2 of
+the ring's outgoing flit, keeps its net of release 2.0 with the new case added
+by a product of two ring-domain nets. The edit list uses 38 spare cells in 12
+clusters, 24 of them buffers or inverting pairs that keep the new wires within
+the slew limit, and changes the pins of 68 nets. No cell of release 2.0 is
+added, removed, moved or resized (run record of the readback-status ECO).
+
 11. Spare cells
 ===============
 
@@ -1198,6 +1220,8 @@ of sections 1 to 9 being the fifth whole sign-off (commit f0423ea, SIGNOFF
 PASS), those of section 10 the ECO's run record and those of section 11 the
 run record of the spare cells, and are kept in the run records, the table of
 runs and the figures that each recorded sign-off writes. The figures of
-sections 6.6, 8 and 9 that name release 2.0 come from its release run (commit
-ce14698) and the recovery run record. Measured timing, power and IR drop rest on the typical-only
+sections 1.1, 5, 6.6, 8, 9 and 11.2 that name release 2.0 come from its release
+run (commit ce14698), the census of release 2.0 and the recovery run record,
+and those of sections 10.3 and 10.4 from the run records of the
+readback-status ECO and of release 2.1. Measured timing, power and IR drop rest on the typical-only
 macro views, so they are estimates too.

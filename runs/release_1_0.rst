@@ -111,3 +111,43 @@ carry no derate, and the chip applies the factors and input margins of the
 integration notes, section 9.3. The clock report's shift-mode slack lines read
 the kit's clock-gate views and are not shift-mode figures. The mutant survivors
 left change no specified behaviour (mutant record).
+
+6. Targets and results
+======================
+
+The targets and the measured results of release 1.0 are given in the following
+table. Every figure comes from this run at commit 5c46ef8,
+which rebuilt the block from a clean checkout. Its layout and sign-off figures
+equal those of the fifth whole sign-off at commit f0423ea. Timing, power
+and IR drop rest on typical-only macro views, so they are estimates. The block is one flat level,
+so no flat timing across a hierarchy applies.
+
+===================================== ================== ==========================
+Target                                Limit              Measured
+===================================== ================== ==========================
+Uniform throughput (events/kcycle)    at least 1,600     1,714
+Bank-disjoint throughput              at least 2,000     2,000
+Latency, acceptance to level 5        at most 11 cycles  10
+Bench, coverage, mutants, gatesim     pass               pass
+Setup slack, both modes, all corners  at least 0         +117.9 ps
+Hold slack, both modes, all corners   at least 0         +7.0 ps
+Clock skew (registers)                at most 80 ps      28.3 ps
+Clock insertion delay (mean, SS)      at most 350 ps     320.7 ps
+Clock skew with macro pins, SS        at most 80 ps      47.3 ps
+Latest clock pin, SS                  at most 350 ps     339.1 ps
+Clock slew, register pins at TT       at most 40 ps      21.5 ps
+Clock slew, whole network, SS and FF  at most 40 ps      30.0 ps
+Clock wire above last buffer below M5 pin access only    0 um beyond pin access
+Static IR drop per rail               at most 2%         0.85%
+Power, workload run                   none               57.2 mW
+SLVT share of cells                   at most 35%        3.0%
+Die area                              at most 21,086 um2 21,085 um2
+Synthesized logic cells               24,561 claimed     24,561
+Placed standard cells                 about 49,000       52,145
+Utilization at the floorplan          50%                50.3% with taps
+Router markers, DRC, LVS              none               none
+Scan chains shifted (routed netlist)  9 of 9             9 of 9
+Control outputs known after reset     all                all
+Derates as the timer applies them     26 of 26           26 of 26
+Sign-off                              SIGNOFF PASS       SIGNOFF PASS
+===================================== ================== ==========================

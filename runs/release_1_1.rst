@@ -138,3 +138,40 @@ integration notes, section 9.3. The detailed router moved the wires of about
 check and the clock report passed on the result, but those nets' parasitics
 differ from release 1.0's. The weak points of the ECO's tests are listed in the
 ECO run record.
+
+6. Targets and results
+======================
+
+The targets and the measured results of release 1.1 are given in the following
+table. Every figure comes from this run.
+
+===================================== ================== ==========================
+Target                                Limit              Measured, release 1.1
+===================================== ================== ==========================
+Uniform throughput (events/kcycle)    at least 1,600     1,714
+Bank-disjoint throughput              at least 2,000     2,000
+Latency, acceptance to level 5        at most 11 cycles  10
+Bench, coverage, mutants, gatesim     pass               pass (patched copy)
+Setup slack, both modes, all corners  at least 0         +114.9 ps
+Hold slack, both modes, all corners   at least 0         +7.0 ps
+Clock skew (registers)                at most 80 ps      28.4 ps
+Clock insertion delay (mean, SS)      at most 350 ps     320.7 ps
+Clock skew with macro pins, SS        at most 80 ps      47.4 ps
+Latest clock pin, SS                  at most 350 ps     339.1 ps
+Clock slew, register pins at TT       at most 40 ps      21.5 ps
+Clock slew, whole network, SS and FF  at most 40 ps      30.0 ps
+Clock wire above last buffer below M5 pin access only    0 um beyond pin access
+Static IR drop per rail               at most 2%         0.85%
+Power, workload run                   none               57.2 mW
+SLVT share of cells                   at most 35%        3.1%
+Die area                              at most 21,086 um2 21,085 um2
+Placed standard cells                 about 49,000       52,211
+Cells of release 1.0 moved            0                  0
+Cells added and removed by the ECO    at most 220, 120   186, 120
+Nets rerouted by the ECO              at most 1,600      1,271
+Router markers, DRC, LVS              none               none
+Scan chains shifted (routed netlist)  9 of 9             9 of 9
+Control outputs known after reset     all                all
+Derates as the timer applies them     26 of 26           26 of 26
+Sign-off, both configurations         SIGNOFF PASS       SIGNOFF PASS
+===================================== ================== ==========================

@@ -139,3 +139,55 @@ The power and timing of paths through the macros rest on their typical-only
 views, so they are estimates, as in release 1.1. Whether the LVT clock tree
 ages or varies more than the uniform derates assume was not judged, since the
 kit gives no data on it.
+
+7. Targets and results
+======================
+
+The targets and the measured results of release 2.0 are given in the following
+table. Every figure comes from this run.
+
+===================================== ================== ==========================
+Target                                Limit              Measured, release 2.0
+===================================== ================== ==========================
+Uniform throughput (events/kcycle)    at least 1,600     1,714
+Bank-disjoint throughput              at least 2,000     2,000
+Latency, acceptance to level 5        at most 11 cycles  10
+Bench, coverage, mutants, gatesim     pass               pass
+Setup slack, both modes, all corners  at least 0         +81.0 ps
+Hold slack, both modes, all corners   at least 0         +9.5 ps
+Clock skew (registers)                at most 80 ps      25.2 ps
+Clock insertion delay (mean, SS)      at most 350 ps     260.1 ps
+Clock skew with macro pins, SS        at most 80 ps      39.4 ps
+Latest clock pin, SS                  at most 350 ps     273.7 ps
+Clock slew, register pins at TT       at most 40 ps      26.4 ps
+Clock slew, whole network, SS and FF  at most 40 ps      37.4 ps
+Clock wire above last buffer below M5 pin access only    0 um beyond pin access
+Static IR drop per rail               at most 2%         0.84%
+Power, workload run                   none               56.61 mW
+SLVT share of cells                   at most 35%        3.3%
+Die area                              at most 21,086 um2 21,085 um2
+Placed standard cells                 about 49,000       44,021
+Router markers, DRC, LVS              none               none
+Scan chains shifted (routed netlist)  9 of 9             9 of 9
+Control outputs known after reset     all                all
+Derates as the timer applies them     26 of 26           26 of 26
+Spare cell check                      5 of 5             5 of 5
+Liberty view check                    0 faults           0 faults
+Sign-off                              SIGNOFF PASS       SIGNOFF PASS
+===================================== ================== ==========================
+
+The aims of release 2.0 against release 1.1 are given in the following table.
+The figures of release 1.1 come from its census and release runs, those of
+release 2.0 from its release run.
+
+===================================== ============== ============== ====================== ========
+Figure                                Release 1.1    Release 2.0    Aim                    Status
+===================================== ============== ============== ====================== ========
+Cells placed beyond synthesis         27,363         18,549         at most 19,154         met
+Standard-cell power, workload (mW)    10.879         10.319         at most 10.335         met
+Clock network power, workload (mW)    3.151          2.354          at most 3.151          met
+Aged setup slack at SS (ps)           +114.9         +81.0          at least +62.5         met
+Latest clock pin at SS (ps)           339.1          273.7          at most 325            met
+Spare cells                           0              576            at least 400           met
+Locked limits, outline, pins          met            met            met                    met
+===================================== ============== ============== ====================== ========

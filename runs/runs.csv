@@ -109,3 +109,10 @@ release_2_0_ce14698,2026-12-21,ce14698,signoff,81.0,0,9.5,,0,44021,6665.9,"relea
 draw_4_threads_59a5929,2026-12-21,59a5929,signoff,81.0,0,9.5,,0,44021,,4-thread layout of the flow commit equal to the 8-thread layouts and the release run (eb9efa327ba6); timing and power groups passed
 tree_rules_line_removed,2026-12-21,b0b86cf,route,,,,,,44021,,"tree stage without the extraction rules, which its clock wire values ended; tree stage onward from the 4-thread placement; routed DEF unchanged (eb9efa327ba6)"
 draw_4_threads_ce14698,2026-12-21,ce14698,signoff,81.0,0,9.5,,0,44021,,4-thread layout of the release commit from a clean checkout equal to the release DEF (eb9efa327ba6); timing group 8 of 8 passed
+eco2_t2_full_reroute,2026-12-21,516f0d8,eco,60.0,0,9.8,,0,44021,,"readback-status ECO, 14 spare cells and 41 nets, every changed net routed again; data slew 191 ps and clock leaf 52 ps in the stage's report"
+eco2_t5_grown_nets,2026-12-21,ba327f2-dirty,eco,60.0,0,6.6,,0,44021,,"nets that only gain pins keep their wires; 24 spare cells and 53 nets; sign-off frozen, LVS and routing pass, electrical 14 pins over (94.9 ps)"
+eco2_t6_proved,2026-12-21,e461ed3,eco,60.0,0,6.6,,0,44021,,"kept inputs proved by the equivalence tool; 26 spare cells and 54 nets; equivalence, RTL, frozen and clocks pass, electrical 10 pins over (113 ps)"
+eco2_t9_registered_copies,2026-12-21,4544e62-dirty,eco,60.0,0,6.6,,0,44021,,"buffered copies of registers count as registered; 25 spare cells and 55 nets; electrical 17 pins over (88.2 ps)"
+eco2_t11_repair_2,2026-12-21,604ae98,eco,60.0,0,6.6,,0,44021,,"repair rounds 1 and 2; 34 spare cells and 64 nets; electrical 8 pins over (80.3 ps)"
+eco2_t12_repair_3,2026-12-21,1ef08a0,eco,60.0,0,6.6,,0,44021,,"repair round 3, kept for release 2.1; 38 spare cells and 68 nets; electrical 8 pins over (76.4 ps)"
+release_2_1,2026-12-21,1ef08a0,signoff,81.0,0,6.2,,0,44021,,"release 2.1 from a clean checkout: bpe SIGNOFF PASS (28), bpe_eco2 SIGNOFF OPEN on electrical (8 pins, worst 76.4 ps); ECO clock report 13 of 14 (41.7 ps clock slew on one leaf); 38 spare cells, 68 nets rerouted, masks V1 to V4 and M2 to M5 changed"

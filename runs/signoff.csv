@@ -31,3 +31,19 @@ bpe_eco1,setup_slack_ns,0.114887
 bpe_eco1,synth_cells,24848
 bpe_eco1,timed_endpoints,29496
 bpe_eco1,wire_length_um,542090
+bpe_eco2,bench_banked_events_per_kcycle,2000
+bpe_eco2,bench_latency_cycles,10
+bpe_eco2,bench_uniform_events_per_kcycle,1714
+bpe_eco2,cell_area_um2,6665.95
+bpe_eco2,core_area_um2,19450.1
+bpe_eco2,die_area_um2,21085.4
+bpe_eco2,excepted_endpoints,1620
+bpe_eco2,exceptions,14
+bpe_eco2,hold_slack_ns,0.006242
+bpe_eco2,max_delays_ns,1.25
+bpe_eco2,period_ns,1.25
+bpe_eco2,power_mw,56.6157
+bpe_eco2,setup_slack_ns,0.081041
+bpe_eco2,synth_cells,24586
+bpe_eco2,timed_endpoints,29508
+bpe_eco2,wire_length_um,550926

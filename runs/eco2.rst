@@ -1,0 +1,265 @@
+.. ==============================================================================
+.. eco2.rst
+.. Readback-status ECO on the routed database of release 2.0
+.. ==============================================================================
+
+======================================
+Readback-status ECO on release 2.0
+======================================
+
+1. Change
+=========
+
+From release 2.1 ``READBACK_STATUS[2]`` (``uncorrectable``) tells the ring that
+a readback's result rests on a level-1 or level-2 word that its check found
+uncorrectable (BPE interface specification, section 6.5). ``eco/eco2_rtl.patch``
+adds the bit to the readback result of levels 1 and 2 (the dropped read of
+lane 1, since a level-1 or level-2 readback never folds into lane 0), a result
+register in the control unit on the clock of the readback result, a bit of the
+status snapshot and of the ring's status copy, and bit 2 of the register's
+read. The bit reads through ``done``, so a write of ``READBACK_CMD`` clears it.
+``eco/eco2_bench.patch`` brings the testbench's scoreboard, the reference
+model and its tests to the rule and adds the cases of the change.
+
+The runs below were made at 4 threads for the stage on the routed database of
+release 2.0 as the build rebuilds it (DEF checksum eb9efa327ba6), from commit
+545862d on. The release run of the change is in the run record of release 2.1.
+
+2. Gate change
+==============
+
+``scripts/eco_spares.py`` compared the 10,121 registers, clock-gate enables,
+macro inputs and output ports of the routed netlist of release 2.0 with those
+of the netlist synthesized from the patched RTL. Three registers are new and
+one changes its input, as given in the following table.
+
+=================================== ============================================ ======================================
+Register                            Function                                     Spare cells
+=================================== ============================================ ======================================
+``u_ctrl.readback_uncorrectable``   Result bit, cleared by the main reset and    ``spare_c22_sdfh_0`` on a leaf of the
+                                    a write of ``READBACK_CMD``                  readback result's gate, 4 gates
+``u_ctrl.sts_data[267]``            Bit of the status snapshot: the result bit   ``spare_c23_sdfh_0`` on a leaf of the
+                                    and ``done``                                 status gate, a NOR2
+``u_ring.status[267]``              Bit of the ring's status copy                ``spare_c24_sdfh_0`` on a leaf of the
+                                                                                 status-copy gate, an inverter
+``u_ring.ring_out_data[2]``         Input kept, and bit 2 of a read of           5 gates
+                                    ``READBACK_STATUS`` added to it
+=================================== ============================================ ======================================
+
+The input of ``ring_out_data[2]`` is its release input S with the new case
+added, S | (L & H), where L is the status copy's bit and H is a product of two
+ring-domain nets of release 2.0 (``_22142_`` and the inverse of ``_22854_``,
+the read of register 0x016). The script found H on patterns justified through
+the new register's path and proved it with the ABC tool's equivalence check,
+after three products that failed the proof. The first edit list took a merge
+term of the ``clk`` domain for H, which random patterns could not tell apart
+because they never met the read decode (design review, V21).
+
+The edit list ``eco/eco2_edits.tcl`` uses 38 spare cells in 12 clusters, and
+102 connections change the pins of 68 nets. Of the cells, 14 are the
+flip-flops and gates of the table above and 24 buffer new wires or weak
+drivers: spare buffers and, where a cluster's buffers were used up, pairs of
+inverting cells. The clusters used are given in the following table. Clusters
+21 to 24 stand in the band next to the control unit and the ring's status copy,
+and the other clusters take single buffers along the ring's wires.
+
+======= ========================================================================
+Cluster Spare cells used
+======= ========================================================================
+11      ``buf_1``
+21      ``buf_0``, ``buf_1``, ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_1``
+22      ``buf_0``, ``buf_1``, ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``sdfh_0``
+23      ``buf_0``, ``buf_1``, ``inv_0``, ``inv_1``, ``nand2_1``, ``nor2_1``, ``sdfh_0``
+24      ``buf_0``, ``buf_1``, ``nand2_1``, ``nor2_1``, ``sdfh_0``
+25      ``buf_1``
+26      ``nor2_1``
+27      ``inv_1``
+28      ``buf_1``
+40      ``nor2_1``
+41      ``buf_0``, ``buf_1``, ``inv_1``
+42      ``buf_1``
+======= ========================================================================
+
+No kind had to come from a farther cluster than its nearest free one. Each
+spare flip-flop was spliced into the nearest chain of its clock domain (chains
+2, 2 and 8), and the chain file of the change lists it there.
+
+3. Trials of the stage
+======================
+
+Each trial was judged by the stage's own checks and timing report and by
+sign-off's checks on its output. The trials are given in the following table
+(slews at SS, sign-off's where it ran, else the stage's report).
+
+===== ========================================================= ====== ===== ================ ==========================================
+Trial Gate change and stage                                     Spares Nets  Worst data slew  Result
+===== ========================================================= ====== ===== ================ ==========================================
+1     First list, with a level-2 fold flip-flop                 19     51    not routed       review: V21 to V23
+2     After review, every changed net routed again               14     41    191 ps (stage)   clock leaf 52 ps, spare gates in 9 clusters
+3     Flip-flops among their clock leaf's sinks, x2 cells,      24     53    155 ps (stage)   a repeater took no load
+      repeaters every 18 um
+4     Repeater fixed                                            24     53    104 ps (stage)   tapped nets rerouted whole
+5     Nets that only gain pins keep their wires (trial 4's      24     53    94.9 ps          frozen, LVS and routing pass
+      list)
+6     Products proved, x1 cells drive within their cluster      26     54    113 ps           equivalence and clocks pass
+7     Weak taps priced, buffers at weak drivers                 26     55    n/a              stage stopped: the router moved old wires
+                                                                                              of a grown net
+8     As 7, such a net routed whole                             26     55    107 ps           grown nets routed whole ran long
+9     Buffered copies of registers count as registered          25     55    88.2 ps          17 pins over
+10    Repair round 1, old wires of grown nets kept              31     61    127 ps           9 pins over: an x1 inverter of a pair
+                                                                                              drove the loads
+11    Repair round 2, the pair's x2 cell drives the loads       34     64    80.3 ps          8 pins over
+12    Repair round 3                                            38     68    76.4 ps          8 pins over, kept
+===== ========================================================= ====== ===== ================ ==========================================
+
+The spare cells are RVT and of drive 1 or 2, and clusters stand 17.3 um apart,
+so every new wire between clusters needs an x2 driver, and a tap on a
+register's output that lies away from the clusters loads a flip-flop of drive 1
+or 2 with a long branch. Trials 2 to 4 showed that a changed net routed again
+with every other net held detours (clock leaf ``clknet_leaf_0__07907_`` went
+from 46 segments on M1 to M4 to 122 up to M5), so from trial 5 a net that only
+gains pins keeps its wires and gets a branch. The repair rounds of trials 10
+to 12 (``eco/eco2_repair.txt``, written by ``scripts/eco_slow_drivers.py``
+from each trial's slew report) give a too-weak driver a spare buffer, or two
+inverting cells, for its new loads. By trial 12 the spare cells of clusters
+21 to 24 were used up. The eight pins left lie on four nets, and for three of
+them the generator found no free buffer or inverting pair within 9 um of the
+driver (notes in the edit list).
+
+
+4. Result of trial 12
+=====================
+
+The stage's own checks passed 10 of 10: 68 changed nets (54 routed in full, 14
+grown by 286 wires and vias), every other of the 45,195 nets and every
+component and DEF section equal to release 2.0's, no violation left by the
+router or in the whole layout, and the new wires and vias on V1 to V4 and M2 to
+M5 only. ``scripts/mask_diff.py`` found the masks of V1, M2, V2, M3, V3, M4, V4
+and M5 changed, and V0, M1 and every layer from V5 up unchanged. Given the GDS
+of releases 2.0 and 1.1, the same script reported the held layers V5, V6, M6
+and M7 changed and failed.
+
+The whole sign-off of the layout, ``signoff run signoff/bpe_eco2.toml`` in the
+work tree at the content of commit 1ef08a0, ended as follows::
+
+    SIGNOFF FAIL bpe_eco2 (not signed off): 28 passed; failed: record; open: electrical
+
+The record check wants a first run with ``--record``, which the release run
+made. Equivalence with the patched netlist, the RTL match, the frozen check
+(15 of 15), crossings, DRC, LVS, routing, gatesim, the bench on the patched
+copy and every goal passed. The worst slack of both modes at each corner,
+before and after the change, is given in the following table (sign-off's
+slack check, ps).
+
+================ ============= ============= ============= =============
+Mode, corner     Setup 2.0     Setup ECO     Hold 2.0      Hold ECO
+================ ============= ============= ============= =============
+func, SS         +81.0         +81.0         +30.3         +30.2
+func, TT         +323.7        +323.9        +18.7         +18.7
+func, FF         +396.0        +396.2        +9.5          +6.2
+shift, SS        +710.6        +700.2        +30.3         +30.2
+shift, TT        +890.2        +883.1        +18.7         +18.7
+shift, FF        +985.3        +980.2        +9.5          +6.2
+================ ============= ============= ============= =============
+
+The worst hold path at FF is now the new scan link from ``spare_c23_sdfh_0`` to
+``u_ctrl.l1_error_node[10]``, at +6.2 ps. The goals of the change are given in
+the following table.
+
+====================== ================ ================
+Figure                 Aim              ECO
+====================== ================ ================
+Cells added            at most 0        0
+Cells removed          at most 0        0
+Cells moved            at most 0        0
+Cells resized          at most 0        0
+Nets rerouted          at most 68       68
+Setup slack            at least 62.5 ps 81.0 ps
+Workload power         at most 56.671   56.616 mW
+Clock network power    at most 2.366    2.355 mW
+====================== ================ ================
+
+The electrical check stays open: 8 pins at SS, on four nets of the change,
+exceed the 70 ps data slew limit by up to 6.4 ps, as given in the following
+table. TT and FF pass, and no clock pin misses its 40 ps limit (clock check,
+16 of 16).
+
+=================================== ========== =================================================
+Pin                                 Slew (ps)  Net
+=================================== ========== =================================================
+``spare_c21_nand2_1/A`` and ``/B``  76.4       x1 inverter of round 1's pair to its x2 NAND2
+``spare_c21_inv_0/Y``               76.4       the same net
+``spare_c21_buf_1/A``               73.5       ``u_level2.readback_q`` (SDFHx1), 9 um branch
+``load_slew39310/A``                73.4       the same net
+``u_level2.readback_q/QN``          73.4       the same net
+``spare_c22_nor2_1/B``              71.3       round 1's buffer to cluster 22
+``spare_c42_buf_1/A``               70.6       repeater of the ring's wire
+=================================== ========== =================================================
+
+The project's scripts passed on the ECO layout: scan shift 9 of 9 chains
+(chains 2 and 8 one flip-flop longer), reset check 6 of 6 on the patched RTL
+and the ECO netlist, spare cells 5 of 5 (538 unused, 38 in use) and SLVT 3.3%.
+Without the edit list, the spare check failed on the same layout (1,092 of
+1,152 spare inputs tied, first untied ``spare_c11_buf_1/A``).
+
+5. Testbench and model
+======================
+
+The patched testbench passed 16 of 16 items of the bench check on the patched
+RTL in 12 runs, and the model's tests passed. Sign-off's coverage check gave
+776 of 776 lines and 238 of 239 branches (the branch left is the counter
+saturation of ``bpe_ctrl.sv`` line 54), and the mutant check 27 of 30 caught
+with one proved equivalent and 20 of 20 control mutants, with the three
+survivors of release 2.0. On the RTL of release 2.0 the patched bench failed
+``ecc`` (``readback of level 1 node 160 gave backlog 2803 bitmap 0a
+uncorrectable 0``) and ``reset_main``, as it must. Twelve mutants of the new
+logic made by hand were run on a scratch copy of an earlier patch, whose
+replacing command cleared the result register itself: ten were caught, and the
+two left were unobservable there (a level-2 fold term forced to 0, which cannot
+fire, and a sticky result bit). They were not run again on the final patch.
+
+The bench covers the cases of the change: clean, corrected and uncorrectable
+words at levels 1 and 2, a readback 1 to 3 groups behind an event on its
+uncorrectable node (forwarded, bit clear) and one group ahead of it (bit set,
+the event fails active), a readback whose own write takes an armed injection,
+a replacing command in both directions, levels 3 to 5 and an invalid level,
+twelve main resets in mid-readback with a readback written on both sides of
+the reset's end, folded readbacks at levels 3 to 5 on updates that failed
+active (bit zero), and a check that a level-1 or level-2 readback never folds
+in. It also closes the three gaps of release 1.1: a corrected error found by a
+scrub reaches the log, a lane-1 readback and a lane-0 event find errors in one
+cycle at both levels with a check from the outputs that the two met, and
+``ecc``'s error positions are set one at a time, so that the simulator and the
+four-state simulator plant the same errors (96 and 92 corrected, 143 and 100
+uncorrectable).
+
+6. Review
+=========
+
+The change was reviewed before the stage ran (design review, section 6, V21 to
+V23). The review found the first edit list's ring input wrong, a replacing
+command that did not clear the bit, and an unreachable fold term, and each is
+fixed and covered.
+
+7. Unchecked or weak
+====================
+
+- The electrical check is open on 8 pins (section 4). The spare cells of
+  clusters 21 to 24 are used up by the change and its buffers. Three changes
+  may close it and were not tried: taps on held-layer nets as grown nets (a
+  grown net keeps its wires above M5), the OA21x2 of each cluster as a
+  non-inverting x2 buffer, and spreading the cones' gates over more clusters to
+  keep buffers free where the taps are.
+- The same-cycle meeting of a readback with a scrub is not tested on its own,
+  a ring reset that leaves the bit as it is is not tested, and whether a
+  replaced readback's result was in flight when the new command arrived is not
+  observable.
+- Readbacks that must take one slot rely on a command crossing of about five
+  ``clk`` cycles, measured, against the stated bound of 8 ``ring_clk`` cycles.
+  If it changes, those checks fail and do not pass silently.
+- The generator's kept-input products are proved by the ABC tool; cones it
+  maps otherwise rest on simulation, and sign-off's equivalence check is the
+  proof of the result.
+- A grown net keeps every 2.0 wire beside the router's, so a wire that the
+  router moved stays as a stub of the same net. The layout DRC, sign-off's DRC
+  and routing checks passed on the result.
