@@ -348,7 +348,7 @@ Item  Failing case                                   Severity Fix or reason for 
 ===== ============================================== ======== ========================================== ====================================
 V21   The first edit list set the changed input of   High     The generator now proves every kept input  Sign-off's equivalence and RTL checks
       ``ring_out_data[2]`` as S & !(L & H) with H a           and product by an equivalence check        on the ECO layout, and the
-      ``clk``-domain merge term. A read of                    before taking it, takes helper nets only   generator's own simulation of the
+      ``clk``-domain merge term. A read of                    before taking it, takes product nets only  generator's own simulation of the
       ``READBACK_STATUS`` returned bit 2 as 0 and             from the register's clock domain, and      edited netlist
       passing flits lost data bit 2 in 185 of 4,096           justifies patterns through the new
       patterns. Random patterns never met the                 register's path. The kept input is now
@@ -360,7 +360,7 @@ V22   A write of ``READBACK_CMD`` with a valid level Medium   The bit reads thro
       level. The ring read 110 while the new                  testbench found the same case.             pending readback shows the bit clear
       readback was pending.
 V23   The level-2 fold term can never fire, since a  Low      The level-2 bit is lane 1's dropped read,  The bench check that a level-1 or
-      level-2 pseudo-update issues only beside               as at level 1. The model refuses a         level-2 readback never folds in, and
+      level-2 pseudo-update issues only beside                as at level 1. The model refuses a         level-2 readback never folds in, and
       another bank, yet it took a spare flip-flop,            level-1 or level-2 pseudo-update on lane   the model's error on such a group
       5 gates and taps on the level-2 forwarding              0's bank.
       path.

@@ -27,7 +27,10 @@ the ECO stage and 8 cores for the sign-off command:
 - ``make handoff``, the hand-off set of the ECO database.
 
 The routed DEF of release 2.0 came out with checksum eb9efa327ba6 again. The
-ECO's figures equal those of trial 12 of the ECO run record.
+ECO's figures equal those of trial 12 of the ECO run record. CI of commit
+59a032d, which adds this record, passed 8 of 8 steps from a fresh clone with
+an empty HOME in 8 minutes, the ECO configuration's lock, design, bench,
+coverage and mutants among them.
 
 2. Sign-off
 ===========
