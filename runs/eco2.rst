@@ -110,6 +110,8 @@ Trial Gate change and stage                                     Spares Nets  Wor
                                                                                               drove the loads
 11    Repair round 2, the pair's x2 cell drives the loads       34     64    80.3 ps          8 pins over
 12    Repair round 3                                            38     68    76.4 ps          8 pins over, kept
+13    After the release run: taps on held-layer nets allowed    24     54    94.8 ps (stage)  branches took V5 to M7, stage check failed
+      as grown nets, no repair rounds
 ===== ========================================================= ====== ===== ================ ==========================================
 
 The spare cells are RVT and of drive 1 or 2, and clusters stand 17.3 um apart,
@@ -245,11 +247,15 @@ fixed and covered.
 ====================
 
 - The electrical check is open on 8 pins (section 4). The spare cells of
-  clusters 21 to 24 are used up by the change and its buffers. Three changes
-  may close it and were not tried: taps on held-layer nets as grown nets (a
-  grown net keeps its wires above M5), the OA21x2 of each cluster as a
-  non-inverting x2 buffer, and spreading the cones' gates over more clusters to
-  keep buffers free where the taps are.
+  clusters 21 to 24 are used up by the change and its buffers. Trial 13, run
+  after the release on a scratch copy of the generator, let taps fall on
+  strong copies of registers whose wires reach M6. The route stage then lifts
+  the router's top layer to the highest wire of a grown net, so branches took
+  V5 to M7 and the stage's layer check failed, and the clock leaf read 66 ps.
+  Such taps need the router held to M5 while the net's upper wires stay. Two
+  changes were not tried: the OA21x2 of each cluster as a non-inverting x2
+  buffer, and spreading the cones' gates over more clusters to keep buffers
+  free where the taps are.
 - The same-cycle meeting of a readback with a scrub is not tested on its own,
   a ring reset that leaves the bit as it is is not tested, and whether a
   replaced readback's result was in flight when the new command arrived is not
