@@ -235,6 +235,99 @@ cycle at both levels with a check from the outputs that the two met, and
 four-state simulator plant the same errors (96 and 92 corrected, 143 and 100
 uncorrectable).
 
+5.1 Hand-made mutants of the final patch
+----------------------------------------
+
+``scripts/eco2_hand_mutants.py`` makes 18 mutants of the new logic of the
+final ``eco/eco2_rtl.patch``, each as text substitutions on a copy of the RTL
+that ``make eco-source`` patched. For each one it runs ``reset_ring``,
+``ecc_log``, ``reset_main`` and ``ecc`` of the patched bench in the four-state
+simulator, in that order, until a run fails, once the unchanged copy has
+passed all four. The script fails when a mutant survives that it does not list
+as unobservable with its reason, and it did so with an added mutant that only
+writes a comment (``--no-op``, exit 1). The mutants were not run in the
+simulator of sign-off's bench check.
+
+On the bench of section 5, 14 of the 18 were caught. Besides the two
+unobservable ones, two survived: the level bits taken into the result outside
+its valid check, and a ring reset that clears the status copy's bit. Two cases
+were added to ``eco/eco2_bench.patch`` for these and for the two meetings that
+section 7 listed as untested:
+
+- ``ecc_log`` runs six readbacks, each after a main reset. The scrub, enabled
+  at interval 2, stays due on level-1 node 0 while saturated bank-disjoint
+  traffic on ports 2 and 3 gives lane 1 no slot. The traffic stops 3 ring
+  cycles after the readback's write, so the readback takes the first free
+  slot and the scrub follows 2 and 4 cycles later with level-1 nodes 0 and 1.
+  Readbacks of level-1 node 0 and of a level-2 node find a corrected and an
+  uncorrectable word, and the result, the bit, and the counters and logs of
+  both levels with the scrub's errors are checked exactly. A level-3 and a
+  level-5 readback take their result in the cycle in which the scrub's
+  uncorrectable read of node 0 or 1 is dropped, and must read zero. Like the
+  readbacks of section 7 that must take one slot, the case relies on the
+  command crossing of about five ``clk`` cycles.
+- ``reset_ring`` reads back an uncorrectable level-1 and level-2 word and then
+  applies three ring resets of 1 to 3 cycles. ``READBACK_STATUS`` must read 5
+  at the first edge after each, from the status copy, and again after a
+  refresh. A second level-1 readback of the word, kept pending by splits on
+  its bank, must read 2 in every ring cycle that shows it pending (6 of 16
+  reads), and 5 once done. At level 2 a write of a bad level must read 1.
+
+The results on the final bench are given in the following table, with the
+first failing run and its first line.
+
+============================= ============================== ============================================================
+Mutant                        Change                         Caught by
+============================= ============================== ============================================================
+``bit_forced_0``              Status bit stuck at 0          ``reset_ring``: readback of level 1 node 529 gave backlog
+                                                             132149 bitmap 44 uncorrectable 0
+``bit_forced_1``              Status bit stuck at 1          ``reset_ring``: READBACK_STATUS shows uncorrectable while
+                                                             pending
+``done_gate_removed``         ``& readback_done`` removed    ``reset_ring``: READBACK_STATUS reads 00000006 while a
+                                                             readback written after ring resets is pending
+``levels_or_to_and``          OR across the levels made AND  ``reset_ring``: as ``bit_forced_0``
+``levels_1_2_swapped``        Level-1 and level-2 bits       ``reset_ring``: as ``bit_forced_0``
+                              swapped
+``or_outside_valid``          Level bits ORed outside the    ``ecc_log``: readback that met a due scrub: readback status
+                              valid check                    101 backlog 5993 bitmap 01, expected the level-3 node 0
+                                                             state
+``command_clear_removed``     Register not cleared by a      ``ecc``: READBACK_STATUS after a replaced readback reads
+                              write of ``READBACK_CMD``      00000005, expected 00000001
+``reset_clear_removed``       Register not cleared by the    Unobservable: the reset also clears ``done``, which sets
+                              main reset                     again only at an edge that loads the register
+``level1_dropped``            Level-1 bit stuck at 0         ``reset_ring``: as ``bit_forced_0``
+``level1_lane_0``             Level-1 bit from lane 0        ``reset_ring``: as ``bit_forced_0``
+``level1_forwarding_ignored`` Level-1 bit from the check     ``ecc``: readback of level 1 node 1857 gave backlog 2445
+                              alone, forwarding ignored      bitmap ff uncorrectable 1
+``level2_dropped``            Level-2 bit stuck at 0         ``reset_ring``: readback of level 2 node 44 gave backlog
+                                                             3120 bitmap 44 uncorrectable 0
+``level2_forwarding_ignored`` Level-2 bit from the check     ``ecc``: readback of level 2 node 44 gave backlog 1751
+                              alone, forwarding ignored      bitmap ff uncorrectable 1
+``level2_fold_select``        Level-2 bit from the lane that Unobservable: a level-2 pseudo-update issues only beside a
+                              the fold select names          lane 0 on another level-2 bank, so the select is 0 whenever
+                                                             the result is valid
+``level2_fold_inverted``      Level-2 bit from the other     ``reset_ring``: as ``level2_dropped``
+                              lane
+``file_levels_set``           Levels 3 to 5 give 1           ``reset_ring``: readback of level 5 node 2 gave backlog
+                                                             67779 bitmap 0f uncorrectable 1
+``ring_read_bit_3``           Ring reads the bit as bit 3    ``reset_ring``: READBACK_STATUS 00000009 after the readback
+                                                             of level 1 node 529
+``ring_reset_clears_copy``    Ring reset clears the copy's   ``reset_ring``: READBACK_STATUS reads 00000001 at the first
+                              bit                            edge after a ring reset of 1 cycles, expected 5
+============================= ============================== ============================================================
+
+On the RTL of release 2.0 the new cases fail, ``ecc_log`` at the
+uncorrectable level-1 readback (``readback that met a due scrub: readback
+status 001 backlog 20102 bitmap 10, expected the level-1 node 0 state``), after
+the corrected one has passed, and ``reset_ring`` at its first readback
+(``readback of level 1 node 529 gave backlog 132149 bitmap 44 uncorrectable
+0``). With both cases, ``make signoff-ci-eco`` passed lock, design, bench (16
+of 16, the twelve runs in 9.2 s of CPU time), coverage (776 of 776
+lines, 238 of 239 branches) and mutants (27 of 30 caught, 20 of 20 control
+mutants, the three survivors of release 2.0), and ended::
+
+    SIGNOFF PARTIAL bpe_eco2 (not signed off): 5 passed; not run: gatesim, size, ...
+
 6. Review
 =========
 
@@ -256,10 +349,9 @@ fixed and covered.
   changes were not tried: the OA21x2 of each cluster as a non-inverting x2
   buffer, and spreading the cones' gates over more clusters to keep buffers
   free where the taps are.
-- The same-cycle meeting of a readback with a scrub is not tested on its own,
-  a ring reset that leaves the bit as it is is not tested, and whether a
-  replaced readback's result was in flight when the new command arrived is not
-  observable.
+- Whether a replaced readback's result was in flight when the new command
+  arrived is not observable. The meeting of a readback with a scrub and a ring
+  reset that keeps the bit are tested by the ECO's bench (section 5.1).
 - Readbacks that must take one slot rely on a command crossing of about five
   ``clk`` cycles, measured, against the stated bound of 8 ``ring_clk`` cycles.
   If it changes, those checks fail and do not pass silently.
