@@ -35,6 +35,7 @@ ECO_FLOW = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -o $(ECO_RESULTS)/1_2_yosys.sdc
 
 ECO_CHANGED := $(ECO_RESULTS)/eco_changed_nets.txt
+ECO_PASSES  := clock grown routed
 ECO_SPLICED := $(ECO_RESULTS)/eco_changed_spliced.txt
 
 .PHONY: eco-layout
@@ -42,6 +43,14 @@ ECO_SPLICED := $(ECO_RESULTS)/eco_changed_spliced.txt
 # ------------------------------------------------------------------------------
 # Edits, scratch route of the changed nets, splice, final report and GDS
 # ------------------------------------------------------------------------------
+# The changed nets are routed in three passes, each beside the wires of the
+# passes before it. The clock leaves go first, so that their branches take the
+# straightest tracks left between the held wires, since each micron of leaf wire
+# costs about a picosecond of clock slew. The other grown nets follow, and the
+# nets routed in full come last: a grown net keeps every old wire that the
+# router moves, which a later pass then sees in place. In one pass, trial 17
+# routed a new net where an old wire of a grown net had been, and the two
+# shorted.
 eco-layout:
 	rm -rf $(ECO_WORK)
 	rm -f $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/bpe_final.odb
@@ -54,14 +63,26 @@ eco-layout:
 	  ECO_START_ODB=$(PNR_DIR)/bpe_final.odb ECO_EDITS=$(abspath $(ECO_EDITS)) \
 	  ECO_CHANGED_NETS=$(ECO_CHANGED) ECO_CHANGED_CELLS=$(ECO_RESULTS)/eco_changed_cells.txt \
 	  ECO_DONT_TOUCH=$(ECO_RESULTS)/eco_dont_touch.txt ECO_PATCHED_DEF=$(ECO_RESULTS)/eco_patched.def
-	python3 $(ECO_SCRIPTS)/eco2_held_nets.py --def $(ECO_RESULTS)/eco_patched.def \
-	  --changed $(ECO_CHANGED) --tech-lef $(ECO_TECH_LEF) --out $(ECO_RESULTS)/eco_scratch.def
-	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route \
-	  ECO_SCRATCH_DEF=$(ECO_RESULTS)/eco_scratch.def ECO_ROUTED_DEF=$(ECO_RESULTS)/eco_scratch_routed.def \
-	  ECO_ROUTE_DRC=$(ECO_REPORTS)/eco2_route_drc.rpt ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)"
-	python3 $(ECO_SCRIPTS)/eco2_splice.py --def $(ECO_RESULTS)/eco_patched.def \
-	  --routed $(ECO_RESULTS)/eco_scratch_routed.def --changed $(ECO_CHANGED) \
-	  --tech-lef $(ECO_TECH_LEF) --out $(ECO_RESULTS)/eco_spliced.def --changed-out $(ECO_SPLICED)
+	python3 $(ECO_SCRIPTS)/eco2_route_passes.py --def $(ECO_RESULTS)/eco_patched.def --changed $(ECO_CHANGED) \
+	  $(foreach pass,$(ECO_PASSES),--$(pass)-out $(ECO_RESULTS)/eco_changed_$(pass).txt)
+	cp $(ECO_RESULTS)/eco_patched.def $(ECO_RESULTS)/eco_spliced.def
+	rm -f $(ECO_SPLICED)
+	set -e; for pass in $(ECO_PASSES); do \
+	  cp $(ECO_RESULTS)/eco_spliced.def $(ECO_RESULTS)/eco_before_$$pass.def; \
+	  touch $(ECO_REPORTS)/eco2_route_$${pass}_drc.rpt; \
+	  if [ ! -s $(ECO_RESULTS)/eco_changed_$$pass.txt ]; then continue; fi; \
+	  python3 $(ECO_SCRIPTS)/eco2_held_nets.py --def $(ECO_RESULTS)/eco_before_$$pass.def \
+	    --changed $(ECO_RESULTS)/eco_changed_$$pass.txt --tech-lef $(ECO_TECH_LEF) \
+	    --out $(ECO_RESULTS)/eco_scratch_$$pass.def; \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route_$$pass \
+	    ECO_SCRATCH_DEF=$(ECO_RESULTS)/eco_scratch_$$pass.def ECO_ROUTED_DEF=$(ECO_RESULTS)/eco_scratch_$${pass}_routed.def \
+	    ECO_ROUTE_DRC=$(ECO_REPORTS)/eco2_route_$${pass}_drc.rpt ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)"; \
+	  python3 $(ECO_SCRIPTS)/eco2_splice.py --def $(ECO_RESULTS)/eco_before_$$pass.def \
+	    --routed $(ECO_RESULTS)/eco_scratch_$${pass}_routed.def --changed $(ECO_RESULTS)/eco_changed_$$pass.txt \
+	    --tech-lef $(ECO_TECH_LEF) --out $(ECO_RESULTS)/eco_spliced.def \
+	    --changed-out $(ECO_RESULTS)/eco_changed_$${pass}_spliced.txt; \
+	  cat $(ECO_RESULTS)/eco_changed_$${pass}_spliced.txt >> $(ECO_SPLICED); \
+	done
 	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_database.tcl RUN_LOG_NAME_STEM=eco2_database \
 	  ECO_SPLICED_DEF=$(ECO_RESULTS)/eco_spliced.def ECO_DONT_TOUCH=$(ECO_RESULTS)/eco_dont_touch.txt \
 	  ECO_LAYOUT_DRC=$(ECO_REPORTS)/eco2_layout_drc.rpt ECO_ANTENNA_REPORT=$(ECO_REPORTS)/eco2_antennas.rpt \
@@ -72,7 +93,7 @@ eco-layout:
 	  ECO_CHANGED_CELLS=$(ECO_RESULTS)/eco_changed_cells.txt
 	cp $(ECO_WORK)/logs/asap7/bpe/base/eco2_timing.log $(ECO_REPORTS)/eco2_timing.txt
 	python3 $(ECO_SCRIPTS)/eco2_check.py --start $(PNR_DIR)/final.def --final $(ECO_RESULTS)/6_final.def \
-	  --changed $(ECO_SPLICED) --route-drc $(ECO_REPORTS)/eco2_route_drc.rpt \
+	  --changed $(ECO_SPLICED) $(foreach pass,$(ECO_PASSES),--route-drc $(ECO_REPORTS)/eco2_route_$(pass)_drc.rpt) \
 	  --layout-drc $(ECO_REPORTS)/eco2_layout_drc.rpt --antenna-count $(ECO_RESULTS)/eco_antenna_nets.txt \
 	  --tech-lef $(ECO_TECH_LEF) --report $(ECO_REPORTS)/eco2_checks.txt
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_PNR_DIR)/bpe_final.odb
