@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF of the start release")
     parser.add_argument("--final", required=True, help="DEF of the ECO database")
     parser.add_argument("--changed", required=True, help="changed nets from the edit step")
-    parser.add_argument("--route-drc", required=True, help="DRC report of the scratch route")
+    parser.add_argument("--route-drc", required=True, action="append", help="DRC report of a scratch route")
     parser.add_argument("--layout-drc", required=True, help="DRC report of the whole ECO layout")
     parser.add_argument("--antenna-count", required=True, help="antenna violations of the ECO layout")
     parser.add_argument("--tech-lef", required=True)
@@ -84,7 +84,7 @@ def main():
         return [tuple(path) for path in eco_def.routed_paths(eco_def.net_parts("".join(entries[name]))[1])]
 
     branches = {}
-    old_paths = 0
+    old_paths = kept_paths = total = 0
     faults = []
     for name in grow:
         if name not in start_nets or name not in final_nets:
@@ -96,15 +96,18 @@ def main():
             faults.append(f"{name} does not only gain pins")
         start_paths = paths(start_nets, name)
         final_paths = paths(final_nets, name)
-        lost = [path for path in start_paths if path not in set(final_paths)]
+        held = [path for path in start_paths if eco_def.held_paths([path])]
+        lost = [path for path in held if path not in set(final_paths)]
         if lost:
-            faults.append(f"{name} lost {len(lost)} of its 2.0 wires and vias, first {' '.join(lost[0])}")
-        old_paths += len(start_paths)
+            faults.append(f"{name} lost {len(lost)} of its 2.0 wires and vias from V5 up, first {' '.join(lost[0])}")
+        old_paths += len(held)
+        kept_paths += sum(path in set(final_paths) for path in start_paths)
+        total += len(start_paths)
         branches[name] = [path for path in final_paths if path not in set(start_paths)]
     result("grown nets", not faults,
-           f"{len(grow) - len(faults)} of {len(grow)} grown nets hold all {old_paths} of their 2.0 wires "
-           f"and vias, with {sum(len(added) for added in branches.values())} added"
-           + (f"; {faults[0]}" if faults else ""))
+           f"{len(grow) - len(faults)} of {len(grow)} grown nets only gain pins and hold all {old_paths} of their "
+           f"2.0 wires and vias from V5 up; {kept_paths} of their {total} 2.0 wires and vias stay, "
+           f"{sum(len(added) for added in branches.values())} are added" + (f"; {faults[0]}" if faults else ""))
 
     # ------------------------------------------------------------------------------
     # Cells and the rest of the DEF
@@ -123,8 +126,9 @@ def main():
     # ------------------------------------------------------------------------------
     # Router and layout rules
     # ------------------------------------------------------------------------------
-    route_drc = drc_count(args.route_drc)
-    result("router drc", route_drc == 0, f"{route_drc} violations left by the router")
+    route_drc = sum(drc_count(path) for path in args.route_drc)
+    result("router drc", route_drc == 0, f"{route_drc} violations left by the router in "
+           f"{len(args.route_drc)} scratch routes")
 
     layout_drc = drc_count(args.layout_drc)
     result("layout drc", layout_drc == 0, f"{layout_drc} violations in the whole ECO layout")

@@ -110,6 +110,19 @@ def special_entry(name, text, widths, rules, vias):
     return [line + "\n" for line in lines]
 
 
+def grown_below_held(name, connections, parts, paths):
+    """Entry of a grown net with the given wiring in place of its own."""
+    head = f"    - {name} " + " ".join(f"( {' '.join(words)} )" for words in connections)
+    for part in parts:
+        if part[0] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+            head += f" + {' '.join(part)}"
+    lines = [head + "\n"]
+    for index, path in enumerate(paths):
+        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + " ".join(path) + "\n")
+    lines[-1] = lines[-1].rstrip("\n") + " ;\n"
+    return lines
+
+
 # ------------------------------------------------------------------------------
 # Scratch DEF
 # ------------------------------------------------------------------------------
@@ -136,9 +149,21 @@ def main():
     # them and routes only the branches to its new pins. As special wiring of
     # its own name the whole net would be marked special, and the router
     # leaves such a net open.
+    # A grown net whose old wires reach M6 or above keeps there only its wires
+    # on M1 to M5 (eco_def.below_held), so that the detailed router, held to
+    # M5, keeps them and does not route the net anew; its upper wires stay in
+    # the patched DEF, which the splice writes back.
+    via_rects = eco_def.lef_via_rects(args.tech_lef)
+    via_rects.update(eco_def.def_via_rects(lines))
     kept, held = [], []
+    lowered = []
     for name, body in nets:
         if name in grow:
+            connections, parts = eco_def.net_parts("".join(body))
+            paths = eco_def.routed_paths(parts)
+            if eco_def.held_paths(paths):
+                lowered.append(name)
+                body = grown_below_held(name, connections, parts, eco_def.below_held(paths, vias, via_rects))
             kept.append(body)
         elif name in changed:
             if eco_def.routed_paths(eco_def.net_parts("".join(body))[1]):
@@ -162,7 +187,8 @@ def main():
             out.writelines(body)
         out.writelines(lines[nets_end:])
     print(f"held as special nets: {held_count}; left to route: {len(kept)}, "
-          f"of which {len(grow)} grow from their old wires")
+          f"of which {len(grow)} grow from their old wires, {len(lowered)} of them with their wires "
+          f"from V5 up left out: {' '.join(lowered)}")
     return 0
 
 

@@ -14,11 +14,13 @@ from eco_def import DefError
 # ------------------------------------------------------------------------------
 # Grown nets
 # ------------------------------------------------------------------------------
-# The router may cut an old wire where a branch joins it, drop min-area
-# patches that the branch makes needless, or move a few old wires to make room
-# for the branch. The old wiring is therefore written back as it was, followed
-# by those routed wires and vias that it does not already hold, so that every
-# old load keeps its route. The layout's DRC check judges the result.
+# The router keeps most old wires of a grown net and adds the branches to its
+# new pins, but may cut an old wire where a branch joins it or move a few to
+# make room. Its wiring of the net is taken as it stands: an old wire written
+# back beside the one that the router moved broke the cut spacing of V4 in
+# trial 17. A net with wires from V5 up lost them in the scratch route, which
+# left the router to join its lower wires again, so every old wire of such a
+# net is written back, followed by the routed wires and vias that it lacks.
 def grown_entry(name, patched_lines, routed_lines):
     connections, parts = eco_def.net_parts("".join(patched_lines))
     old = eco_def.routed_paths(parts)
@@ -26,16 +28,17 @@ def grown_entry(name, patched_lines, routed_lines):
 
     moved = [path for path in eco_def.uncovered(old, routed) if "RECT" not in path]
     branch = eco_def.uncovered(routed, old)
+    held = eco_def.held_paths(old)
     if moved:
-        print(f"eco2_splice: the router moved {len(moved)} old wires of grown net {name}; "
-              f"they stay, beside the {len(branch)} routed wires and vias that they lack")
+        print(f"eco2_splice: the router moved {len(moved)} old wires of grown net {name}"
+              + ("; they stay, since the net reaches V5" if held else ""))
 
     head = f"    - {name} " + " ".join(f"( {' '.join(words)} )" for words in connections)
     for part in parts:
         if part[0] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
             head += f" + {' '.join(part)}"
     lines = [head + "\n"]
-    for index, path in enumerate(old + branch):
+    for index, path in enumerate(old + branch if held else routed):
         lines.append(("      + ROUTED " if index == 0 else "      NEW ") + " ".join(path) + "\n")
     lines[-1] = lines[-1].rstrip("\n") + " ;\n"
     return lines, len(branch)
