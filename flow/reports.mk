@@ -37,7 +37,7 @@ clock-report:
 	mkdir -p $(REPORT_DIR)
 	python3 scripts/clock_report.py --def $(REPORT_DEF) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) \
 	  $(if $(REPORT_SPEF_DIR),--spef slow=$(REPORT_SPEF_DIR)/bpe_SS.spef --spef fast=$(REPORT_SPEF_DIR)/bpe_FF.spef) \
-	  --report $(REPORT_DIR)/clock_report.txt \
+	  --report $(REPORT_DIR)/clock_report.txt --net-slews $(REPORT_DIR)/clock_net_slews.txt \
 	  --openroad $(OPENROAD) --threads $(REPORT_THREADS)
 
 check-utilization:

@@ -308,6 +308,7 @@ def main():
     parser.add_argument("--report", required=True, help="report file to write")
     parser.add_argument("--wires-only", action="store_true", help="clock wires alone, without the timing runs")
     parser.add_argument("--low-nets", help="file to list the trunk nets with wire below the trunk layers")
+    parser.add_argument("--net-slews", help="file to list the worst clock slew on the pins of each clock net")
     parser.add_argument("--clocks", nargs="+", default=list(CLOCK_PORTS))
     parser.add_argument("--pin-access-um", type=float, default=PIN_ACCESS_UM)
     parser.add_argument("--platform", default=str(layout.PLATFORM_DIR))
@@ -381,6 +382,14 @@ def main():
             if not match:
                 raise layout.LayoutError("the clock-network slew could not be read")
             slew = (float(match.group(1)), match.group(2))
+            if args.net_slews:
+                rows = [line.split() for line in blocks.get(("net_slew",), [])]
+                if not rows or any(len(row) != 2 or not re.match(r"^\d+\.\d+$", row[0]) for row in rows):
+                    raise layout.LayoutError("the clock slew of each net could not be read")
+                header = (f"# Worst clock slew in ps on the pins of each clock net of {args.def_file},\n"
+                          f"# written by scripts/clock_report.py\n")
+                Path(args.net_slews).write_text(header + "".join(f"{net} {value}\n" for value, net in
+                                                                 sorted(rows, key=lambda row: row[1])))
             checker.report("clock-network slew", slew[0] <= CLOCK_SLEW_PS,
                            f"{slew[0]:.1f} ps at {slew[1]} (limit {CLOCK_SLEW_PS:.0f})")
         except (layout.LayoutError, OSError) as error:

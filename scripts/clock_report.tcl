@@ -60,6 +60,7 @@ foreach clock $::env(REPORT_CLOCKS) {
 # set_max_transition -clock_path on propagated clocks, so the slew is read here.
 set worst_slew 0.0
 set worst_pin  ""
+set net_slew [dict create]
 foreach pin [get_pins -of_objects [get_cells *]] {
   if {[get_property $pin is_clock]} {
     set slew [get_property $pin slew_max]
@@ -67,8 +68,18 @@ foreach pin [get_pins -of_objects [get_cells *]] {
       set worst_slew $slew
       set worst_pin  [get_full_name $pin]
     }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $net_slew $net] || $slew > [dict get $net_slew $net]} {
+      dict set net_slew $net $slew
+    }
   }
 }
 puts "begin clock_slew"
 puts [format "%.2f %s" $worst_slew $worst_pin]
+puts "end"
+
+puts "begin net_slew"
+dict for {net slew} $net_slew {
+  puts [format "%.2f %s" $slew $net]
+}
 puts "end"
