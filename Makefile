@@ -22,7 +22,7 @@ STAMPS             := build/stamps
 
 .PHONY: all netlist layout routed placed-netlist place-checks equiv-placed \
         equiv-final model-test early signoff-ci ci signoff picture views handoff \
-        handoff-2.0 eco-source eco-netlist eco-edits eco eco-views signoff-ci-eco eco-masks
+        handoff-2.0 eco-source eco-netlist eco-edits eco eco-views signoff-ci-eco eco-masks eco-clock-slews
 
 all: layout
 
@@ -95,14 +95,16 @@ eco-netlist: eco-source
 # The gate change is derived again from both netlists and the routed layout,
 # and must equal the committed edit list, which the ECO stage applies.
 ECO_MAP = python3 scripts/eco_spares.py build/pnr/final.v build/eco2/synth/bpe.v \
-            --def build/pnr/final.def --chains build/pnr/scan_chains.txt --prefix eco2 --repair eco/eco2_repair.txt
+            --def build/pnr/final.def --chains build/pnr/scan_chains.txt --prefix eco2 --repair eco/eco2_repair.txt \
+            --clock-slews eco/eco2_clock_slews.txt
 
 eco-edits: routed eco-netlist
 	mkdir -p build/eco2
 	$(ECO_MAP) --out build/eco2/eco2_edits.tcl --chains-out build/eco2/scan_chains.txt --config $(ECO_SIGNOFF_CONFIG)
 	diff -u eco/eco2_edits.tcl build/eco2/eco2_edits.tcl
 
-ECO_INPUTS := build/pnr/final.def build/pnr/bpe_final.odb eco/eco2_edits.tcl eco/eco2_repair.txt $(wildcard flow/eco/*.tcl flow/eco/*.py) \
+ECO_INPUTS := build/pnr/final.def build/pnr/bpe_final.odb eco/eco2_edits.tcl eco/eco2_repair.txt \
+              eco/eco2_clock_slews.txt $(wildcard flow/eco/*.tcl flow/eco/*.py) \
               tools/eco.mk $(LAYOUT_INPUTS)
 
 eco: eco-edits
@@ -111,6 +113,14 @@ eco: eco-edits
 
 eco-views: eco
 	$(MAKE) --no-print-directory view-files $(ECO_VIEWS)
+
+# The clock slew of each clock net of release 2.0, which the gate change reads
+# to choose the clock leaves of its spare flip-flops, as the clock report of
+# release 2.0 gives it
+eco-clock-slews: views
+	$(MAKE) --no-print-directory clock-report REPORT_DEF=build/pnr/final.def REPORT_SPEF_DIR=build/views \
+	  REPORT_DIR=build/reports
+	diff -u eco/eco2_clock_slews.txt build/reports/clock_net_slews.txt
 
 # Layers whose shapes differ between the GDS of release 2.0 and of the ECO
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -183,6 +193,7 @@ signoff: routed views eco eco-views eco-masks
 	  $(MAKE) --no-print-directory $$target VERIFY_NETLIST=build/pnr/final.v REPORT_DEF=build/pnr/final.def \
 	    REPORT_SPEF_DIR=build/views || status=1; \
 	done; \
+	diff -u eco/eco2_clock_slews.txt build/reports/clock_net_slews.txt || status=1; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for target in $(PROJECT_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target $(ECO_SCRIPT_ARGS) || status=1; \

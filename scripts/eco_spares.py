@@ -37,6 +37,8 @@ MASK = eco_cones.MASK
 HELD_LAYERS = {"M6", "M7", "M8", "M9"}
 HELD_VIA = re.compile(r"^VIA([5-9])([6-9])")
 EXHAUSTIVE_LEAVES = 20
+CLOCK_SLEW_PER_UM = 1.5
+CLOCK_SLEW_AIM = 38.0
 ABC = os.environ.get("ABC", "yosys-abc")
 
 # Spare kinds of every cluster: kind, instance suffixes, inputs, output
@@ -51,6 +53,19 @@ SPARE_KINDS = {
     "SDFH":  (["sdfh_0"], ["CLK", "D", "SE", "SI"], "QN"),
 }
 SPARE_NAME = re.compile(r"^spare_c(\d+)_(\w+)$")
+
+# Spare kinds that serve as non-inverting buffers, with the input pins that
+# take the signal; the other inputs stay on the cluster's tie
+BUFFER_KINDS = {"BUF": ["A"], "OA21": ["A1", "B"]}
+
+
+def buffer_inputs(kind: str, net: str) -> list[str]:
+    return [net if pin in BUFFER_KINDS[kind] else "tie" for pin in SPARE_KINDS[kind][1]]
+
+
+def load_entries(item, place) -> list:
+    """One load entry for each input of a spare cell that takes a signal."""
+    return [[place, ("gate", item, index)] for index, net in enumerate(item["inputs"]) if net != "tie"]
 TIE = "tie"
 
 
@@ -637,9 +652,10 @@ class Change:
             period = 1 << index
             pattern = ((1 << period) - 1) << period
             span = 2 * period
-            repeated = 0
-            for offset in range(0, size, span):
-                repeated |= pattern << offset
+            repeated, width = pattern, span
+            while width < size:
+                repeated |= repeated << width
+                width *= 2
             table[leaf] = repeated
         mask = (1 << size) - 1
 
@@ -700,9 +716,11 @@ class Change:
         return not (size and size.group(1) and int(size.group(1)) >= 2)
 
     def tap_cost(self, net: str) -> float:
-        """A weak driver's net costs a little, so that a strong copy of the
-        same function or its complement wins a tie."""
-        return 0.3 if self.weak(net) else 0.0
+        """A weak driver's net costs more than an inverter, so that a strong
+        copy of its complement wins even where it takes one: a tap of an x1
+        inverter's output, 10 um from the nearest spare buffer, read 84 ps in
+        a routed trial."""
+        return 1.1 if self.weak(net) else 0.0
 
     def rank(self, net: str):
         """Nets with no wire on a held layer first, then nets off the
@@ -947,6 +965,39 @@ class Placement:
         names.remove(name)
         return name, cluster
 
+    def has_buffer(self, near, loads, short, toward=None) -> bool:
+        try:
+            return self.take_buffer(near, loads, short, toward, dry_run=True)
+        except SystemExit:
+            return False
+
+    def take_buffer(self, near: tuple[int, int], loads: list, short: float,
+                    toward=None, dry_run=False) -> tuple[str, int, str]:
+        """The nearest free non-inverting spare: a BUFx2, or an OA21x2 whose
+        A1 and B take the signal while A2 stays on the cluster's tie
+        (Y = (A1 | 0) & B). In one cluster the buffers go first. The OA21x2
+        drove a 17 um wire at 80 ps in a routed trial, so it serves only loads
+        within its own cluster."""
+        def usable(cluster, kind):
+            if toward and self.distance(self.cluster_place[cluster], toward[0]) >= \
+                    self.distance(toward[1], toward[0]) - short:
+                return False
+            return kind == "BUF" or (loads and all(self.distance(self.cluster_place[cluster], place) <= short
+                                                   for place in loads))
+
+        options = sorted((self.distance(self.cluster_place[cluster], near), kind != "BUF", cluster, kind)
+                         for (cluster, kind), names in self.free.items()
+                         if kind in BUFFER_KINDS and names and usable(cluster, kind))
+        if not options:
+            sys.exit("eco_spares: no free spare buffer is left")
+        _, _, cluster, kind = options[0]
+        if dry_run:
+            return True
+        names = self.free[(cluster, kind)]
+        name = max(names, key=lambda each: (self.change.start.cells[each][0].split("_")[0][-1], each))
+        names.remove(name)
+        return name, cluster, kind
+
     def tree_leaves(self, root: str, sink_pin: str) -> list[str]:
         """Nets below a root net, through buffers and inverters only, that
         reach a flip-flop or clock gate pin of the given name."""
@@ -1134,9 +1185,49 @@ def build(change: Change, arguments) -> int:
     # cone, because the clock slew limit leaves the least room. The gates of a
     # register's cone fill the clusters nearest the cone and its flip-flop, so
     # that they share wires within a cluster.
+    # Clock leaves that a routed trial found at the clock slew limit take no
+    # spare flip-flop ('avoid' lines of the repair list).
+    repair_lines = arguments.repair.read_text().splitlines() if arguments.repair else []
+    avoided_leaves = set()
+    for line in repair_lines:
+        words = line.split("#")[0].split()
+        if words and words[0] == "avoid":
+            if len(words) != 2 or not any(words[1] in flop["leaves"] for flop in flops):
+                sys.exit(f"eco_spares: unread line in {arguments.repair}: {line}")
+            avoided_leaves.add(words[1])
     for flop in flops:
-        leaf = placement.nearest_net(flop["leaves"], position[id(flop)], f"leaf of {flop['root']}")
-        flop["instance"], flop["cluster"] = placement.take("SDFH", placement.net_centre(leaf))
+        flop["leaves"] = [leaf for leaf in flop["leaves"] if leaf not in avoided_leaves]
+    # Each micron of new wire on a clock leaf added 0.7 to 1.5 ps of clock
+    # slew in the routed trials, against a limit of 40 ps. A spare flip-flop
+    # joins the leaf and takes the spare whose slew, the start layout's plus
+    # 1.5 ps for each micron from the spare to the leaf's nearest cell, stays
+    # within 38 ps, nearest its register's cone.
+    slews = {}
+    for line in arguments.clock_slews.read_text().splitlines():
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 2 or not re.match(r"^\d+\.\d+$", words[1]):
+            sys.exit(f"eco_spares: unread line in {arguments.clock_slews}: {line}")
+        slews[words[0]] = float(words[1])
+    for flop in flops:
+        options = []
+        for leaf in flop["leaves"]:
+            if leaf in change.held:
+                continue
+            if leaf not in slews:
+                sys.exit(f"eco_spares: no clock slew of {leaf} in {arguments.clock_slews}")
+            for (cluster, kind), names in placement.free.items():
+                for name in names if kind == "SDFH" else []:
+                    place = change.places[name]
+                    slew = slews[leaf] + CLOCK_SLEW_PER_UM * placement.net_reach(leaf, place) / change.units
+                    cone = placement.distance(place, position[id(flop)]) / change.units
+                    options.append((slew > CLOCK_SLEW_AIM, cone if slew <= CLOCK_SLEW_AIM else slew,
+                                    leaf, cluster, name, slew))
+        if not options:
+            sys.exit(f"eco_spares: no spare flip-flop for a leaf of {flop['root']}")
+        _, _, flop["clock"], flop["cluster"], flop["instance"], flop["clock_slew"] = min(options)
+        placement.free[(flop["cluster"], "SDFH")].remove(flop["instance"])
         flop["reach"] = placement.distance(placement.cluster_place[flop["cluster"]], position[id(flop)]) / change.units
     for _ in range(20):
         for item in gates:
@@ -1162,7 +1253,6 @@ def build(change: Change, arguments) -> int:
         register = flop["register"]
         root, root_net, domain = flop["root"], flop["root_net"], flop["domain"]
         place = change.places[flop["instance"]]
-        flop["clock"] = placement.nearest_net(flop["leaves"], place, f"leaf of {root}")
         flop["scan_enable"] = placement.nearest_net(placement.tree_leaves("scan_en", "SE"), place, "scan_en leaf")
         chain_clock = "ring_clk" if domain == "ring_clk" else "clk"
         links = []
@@ -1173,10 +1263,14 @@ def build(change: Change, arguments) -> int:
             si_net = start.cells[name][1]["SI"]
             if si_net in change.held:
                 continue
-            links.append((si_net in change.avoid, placement.distance(change.places[name], place), index, name, si_net))
+            # Ahead of a flip-flop on its own clock leaf, the spare meets the
+            # clock arrival for which that link's hold was closed
+            other_leaf = start.cells[name][1].get("CLK") != flop["clock"]
+            links.append((si_net in change.avoid, other_leaf, placement.distance(change.places[name], place),
+                          index, name, si_net))
         if not links:
             sys.exit(f"eco_spares: no scan chain link for {register}")
-        _, _, index, after, si_net = min(links)
+        _, _, _, index, after, si_net = min(links)
         chain, clock, order, _ = chain_rows[index]
         flop["chain"] = (chain, order, after, si_net)
         chain_rows.insert(index, (chain, clock, order, flop["instance"]))
@@ -1246,25 +1340,33 @@ def build(change: Change, arguments) -> int:
             goal = max(far, key=lambda load: placement.distance(source, load[0]))[0]
             fraction = min(1.0, 0.8 * limit / placement.distance(source, goal))
             point = (source[0] + fraction * (goal[0] - source[0]), source[1] + fraction * (goal[1] - source[1]))
-            instance, cluster = placement.take("BUF", point)
+            # A repeater of a strong driver must lie nearer the far load than
+            # the wire's source; a weak driver hands over within its cluster
+            toward = (goal, source) if limit >= reach else None
+            options = placement.take_buffer(point, [load[0] for load in far], reach / 6, toward) \
+                if placement.has_buffer(point, [load[0] for load in far], reach / 6, toward) else None
+            if options is None:
+                break
+            instance, cluster, kind = options
             place = placement.cluster_place[cluster]
             # A weak driver hands over to the nearest buffer that lies
             # nearer than its far load, even beyond its own reach
             if placement.distance(place, goal) >= placement.distance(source, goal) and \
                     (limit >= reach or placement.distance(place, source) >= placement.distance(source, goal)):
-                placement.free[(cluster, "BUF")].append(instance)
+                placement.free[(cluster, kind)].append(instance)
                 break
             limit = reach
             output = f"{prefix}_net_{next(counter)}"
-            buffer = {"kind": "BUF", "inputs": [current], "output": output, "instance": instance, "cluster": cluster,
-                      "owner": f"the wire of {net}", "reach": placement.distance(place, point) / change.units}
+            buffer = {"kind": kind, "inputs": buffer_inputs(kind, current), "output": output, "instance": instance,
+                      "cluster": cluster, "owner": f"the wire of {net}",
+                      "reach": placement.distance(place, point) / change.units}
             repeaters.append(buffer)
             moved = [load for load in pending if any(load is other for other in far)
                      or placement.distance(place, load[0]) < placement.distance(source, load[0])]
             for load in moved:
                 move(load, output)
             loads[current] = [load for load in loads.get(current, []) if not any(load is other for other in moved)]
-            loads[current].append([place, ("gate", buffer, 0)])
+            loads[current] += load_entries(buffer, place)
             loads[output] = moved
             pending, current, source = moved, output, place
     gates += repeaters
@@ -1278,9 +1380,9 @@ def build(change: Change, arguments) -> int:
         drivers[f"{item['instance']}/{SPARE_KINDS[item['kind']][2]}"] = item["output"]
     for net, driver in start.driver.items():
         drivers.setdefault(f"{driver[0]}/{driver[1]}", net)
-    for line in (arguments.repair.read_text().splitlines() if arguments.repair else []):
+    for line in repair_lines:
         words = line.split("#")[0].split()
-        if not words:
+        if not words or words[0] == "avoid":
             continue
         if words[0] != "buffer" or len(words) != 2 or words[1] not in drivers:
             sys.exit(f"eco_spares: unread line in {arguments.repair}: {line}")
@@ -1294,8 +1396,8 @@ def build(change: Change, arguments) -> int:
         # Where no buffer is left within reach, two inverting cells of one
         # cluster stand in for it, a NAND2 or NOR2 with both inputs joined
         # serving as an inverter
-        stages = ["BUF"]
-        instance_name, cluster = placement.take("BUF", near)
+        instance_name, cluster, buffer_kind = placement.take_buffer(near, [load[0] for load in pending], reach / 6)
+        stages = [buffer_kind]
 
         def inverting(c):
             return [name for kind in ("INV", "NAND2", "NOR2") for name in placement.free.get((c, kind), [])]
@@ -1303,7 +1405,7 @@ def build(change: Change, arguments) -> int:
         if placement.distance(placement.cluster_place[cluster], near) > reach / 2:
             pairs = [c for c in placement.cluster_place if len(inverting(c)) >= 2
                      and placement.distance(placement.cluster_place[c], near) <= reach / 2]
-            placement.free[(cluster, "BUF")].append(instance_name)
+            placement.free[(cluster, buffer_kind)].append(instance_name)
             if not pairs:
                 change.notes.append(f"{words[1]}: no spare buffer or inverter pair within "
                                     f"{reach / 2 / change.units:.0f} um, so no repair")
@@ -1312,25 +1414,34 @@ def build(change: Change, arguments) -> int:
             stages = ["INV", "INV"]
         source_net = net
         for position, stage in enumerate(stages):
-            if stage == "BUF":
+            if stage in BUFFER_KINDS:
                 chosen = instance_name
+                joined = buffer_inputs(stage, source_net)
             else:
-                # An x1 cell takes the weak driver, an x2 one the loads
+                # An x1 inverter takes the weak driver, and an x2 cell the
+                # loads, an inverter before a NAND2 or NOR2 with joined inputs
                 names = inverting(cluster)
-                by_drive = sorted(names, key=lambda each: (start.cells[each][0].split("_")[0][-1],
-                                                           not each.split("_")[2].startswith("inv"), each))
-                chosen = by_drive[-1] if position == len(stages) - 1 else by_drive[0]
+
+                def drive(each):
+                    return start.cells[each][0].split("_")[0][-1]
+
+                def inverter(each):
+                    return each.split("_")[2].startswith("inv")
+
+                if position == len(stages) - 1:
+                    chosen = max(names, key=lambda each: (drive(each), inverter(each), each))
+                else:
+                    chosen = min(names, key=lambda each: (drive(each), not inverter(each), each))
                 stage = next(kind for kind in ("INV", "NAND2", "NOR2") if chosen in placement.free.get((cluster, kind), []))
                 placement.free[(cluster, stage)].remove(chosen)
+                joined = [source_net] * len(SPARE_KINDS[stage][1])
             output = f"{prefix}_net_{next(counter)}"
-            joined = [source_net] * len(SPARE_KINDS[stage][1])
             buffer = {"kind": stage, "inputs": joined, "output": output, "instance": chosen,
                       "cluster": cluster, "owner": f"the loads of {words[1]}",
                       "reach": placement.distance(placement.cluster_place[cluster], near) / change.units}
             gates.append(buffer)
             drivers[f"{chosen}/Y"] = output
-            loads[source_net] = [[placement.cluster_place[cluster], ("gate", buffer, index)]
-                                 for index in range(len(joined))]
+            loads[source_net] = load_entries(buffer, placement.cluster_place[cluster])
             source_net = output
         for load in pending:
             move(load, source_net)
@@ -1338,11 +1449,13 @@ def build(change: Change, arguments) -> int:
 
     # Edit list
     touched = set()
+    losing = set()
 
     def connect(instance, pin, net):
         old = start.cells[instance][1].get(pin) if instance in start.cells else None
         if old:
             touched.add(old)
+            losing.add(old)
         touched.add(net)
         edits.append(f"eco_connect {{{instance}}} {pin} {net}")
 
@@ -1355,6 +1468,7 @@ def build(change: Change, arguments) -> int:
         instance = flop["instance"]
         chain, order, after, si_net = flop["chain"]
         edits.append(f"# {flop['register']}: cluster {flop['cluster']}, {flop['reach']:.1f} um from its cone, "
+                     f"clock leaf {flop['clock']} at {flop['clock_slew']:.1f} ps estimated, "
                      f"chain {chain} ahead of {after}")
         connect(instance, "D", flop["d"])
         connect(instance, "CLK", flop["clock"])
@@ -1383,9 +1497,12 @@ def build(change: Change, arguments) -> int:
     if edited:
         sys.exit(f"eco_spares: the edited netlist differs from the target at {len(edited)} endpoints, "
                  f"first {edited[0]}")
-    held = sorted(net for net in touched if net in change.held)
+    # A net that loses a pin or changes its driver is routed in full, which a
+    # wire on a held layer forbids; one that only gains pins keeps its wires.
+    held = sorted(net for net in losing | {item["output"] for item in flops + gates} if net in change.held)
     if held:
-        sys.exit(f"eco_spares: nets with wires on a held layer would change: {' '.join(held)}")
+        sys.exit(f"eco_spares: nets with wires on a held layer would be routed in full: {' '.join(held)}")
+    tapped_held = sorted(net for net in touched if net in change.held)
     used = [item["instance"] for item in flops + gates]
     clusters = {}
     for item in flops + gates:
@@ -1395,6 +1512,8 @@ def build(change: Change, arguments) -> int:
     summary = [f"# Registers: {len(flops)} new on spare flip-flops, {len(change.changed)} with a changed input",
                f"# Spare cells used: {len(used)} in {len(clusters)} clusters ({', '.join(str(c) for c in sorted(clusters))})",
                f"# Nets whose pins change: {len(touched)}"]
+    if tapped_held:
+        summary.append(f"# Nets that gain pins beside their wires on held layers: {' '.join(tapped_held)}")
     summary += [f"# {note}" for note in change.notes]
     arguments.out.write_text("\n".join(lines[:7] + summary + [""] + edits) + "\n")
     print(f"eco_spares: {len(flops)} new registers, {len(change.changed)} changed, {len(used)} spare cells "
@@ -1444,6 +1563,8 @@ def main() -> int:
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--reach", type=float, default=18.0, help="longest new wire in um that a spare cell drives")
     parser.add_argument("--repair", type=Path, help="drivers that take a spare buffer for their new loads")
+    parser.add_argument("--clock-slews", type=Path, required=True,
+                        help="worst clock slew on the pins of each clock net of the start layout")
     arguments = parser.parse_args()
 
     change = Change(arguments)
