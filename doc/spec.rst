@@ -1030,31 +1030,52 @@ product of release nets, which the script looks for on patterns that are
 justified through the new register's path. Random patterns alone rarely
 meet a wide decode such as a register address.
 
-Each spare flip-flop stands among the sinks of the leaf net of its clock that
-lies nearest its cone, takes that leaf for its clock, the nearest ``scan_en``
-leaf for its scan enable, and the nearest link of a chain of its clock domain
-for its scan input (section 11.4). The gates go to the clusters nearest their
-drivers and loads, the x2 cells first. A new wire longer than a spare cell can
-drive within the slew limit (18 um from an x2 cell, 9 um from an x1 cell) is
-split by spare buffers in the clusters along its way, and a release net whose
-new loads lie beyond its driver's reach reaches them through such buffers too.
+Each spare flip-flop joins a leaf net of its clock, and each micron of new
+wire on a leaf added 0.7 to 1.5 ps of clock slew in the routed trials, against
+the limit of 40 ps. The script therefore reads the worst clock slew of every
+clock net of the release, as the release's clock report writes it
+(``eco/eco2_clock_slews.txt``), adds 1.5 ps for each micron from a free spare
+flip-flop to the leaf's nearest cell, and takes, among the pairs that stay
+within 38 ps, the one nearest the register's cone. The flip-flop takes the
+nearest ``scan_en`` leaf for its scan enable and the nearest link of a chain of
+its clock domain for its scan input (section 11.4). The gates go to the
+clusters nearest their drivers and loads, the x2 cells first. A new wire
+longer than a spare cell can drive within the slew limit (18 um from an x2
+cell, 3 um from an x1 cell) is split by spare buffers in the clusters along
+its way, each nearer the far load than the wire's source, and a release net
+whose new loads lie beyond its driver's reach reaches them through such
+buffers too. A weak driver hands over to a buffer of its own cluster. The
+buffers are the two BUFx2 of each cluster and its OA21x2 with A1 and B joined
+and A2 left on the tie net, which serves only loads within its cluster, since
+it drove a 17 um wire at 80 ps. Drivers that a routed trial found too slow
+take a buffer for their new loads (``eco/eco2_repair.txt``, written by
+``scripts/eco_slow_drivers.py``), or, where no buffer is left within 9 um, a
+pair of inverting cells of one cluster, an x1 inverter ahead of an x2 cell.
 The script simulates the edited netlist of the release beside the reference on
 4,096 patterns and stops if an endpoint differs. Simulation is no proof, so
 sign-off's equivalence check proves the result.
 
 The stage applies the edit list to the routed database of the release and
-routes in a scratch session in which every net that the change leaves alone is
+routes in scratch sessions in which every net that the change leaves alone is
 held as special wiring, so that its wires and vias stay exactly as in the
 release. A changed net that only gains pins (a tapped net, a clock leaf that
 gains a spare flip-flop, a ``scan_en`` leaf) keeps its wires and vias and gets
-only the branches to its new pins. A net that loses a pin, and every new net,
-is routed again on M2 to M5, and the stage refuses such a net if it had a wire
-on a held layer. The changed nets' wiring is then spliced into the release's
-DEF. The stage checks that every other net, every component and every other
-DEF section equal the release's, that every grown net still holds its wiring
-of the release, that the router left no violation, and which layers the new
-wires use. ``scripts/mask_diff.py`` lists the mask layers whose shapes differ
-between the GDS of the release and of the change.
+the branches to its new pins. A net that loses a pin, and every new net, is
+routed again on M2 to M5, and the stage refuses such a net if it had a wire on
+a held layer. The changed nets are routed in three passes, each beside the
+wiring of the passes before it: the clock leaves first, so that their branches
+take the straightest tracks left between the held wires, then the other grown
+nets, then the nets routed in full. The router may move an old wire of a grown
+net to make room for a branch, and its wiring of the net is taken as it
+stands. A grown net with wires from V5 up enters the scratch route without
+them, the M5 enclosure of each V5 via standing in as a patch, and is written
+back with every old wire and the routed wires that it lacks. The changed nets'
+wiring is then spliced into the release's DEF. The stage checks that every
+other net, every component and every other DEF section equal the release's,
+that every grown net still holds its wiring of the release from V5 up, that
+the router left no violation, and which layers the new wires use.
+``scripts/mask_diff.py`` lists the mask layers whose shapes differ between the
+GDS of the release and of the change.
 
 The sign-off configuration of the change freezes ports, pin shapes, pin order,
 outline, base layers (every cell and its place, fill included), the clock tree
@@ -1071,10 +1092,13 @@ level-1 and level-2 pipelines give their readback result the dropped read of
 lane 1, which is set where the pseudo-update's own read of the word was
 uncorrectable and not replaced by forwarding. A level-1 or level-2 readback
 never folds into lane 0, because it issues only beside another bank, so lane
-0's read plays no part. The control unit keeps the bit beside the result's
-backlog and bitmap, on the same gated clock, and the status snapshot takes it
-with ``done``, so a write of ``READBACK_CMD`` hides it until the new result
-arrives. The ring's status copy carries it to bit 2 of the register's read.
+0's read plays no part. The control unit loads the bit when it loads the
+result's backlog and bitmap, with the enable of their clock gate but on the
+free-running clock. The gated clock has three leaves, which read 30 to 35 ps
+of clock slew in release 2.0, and a spare flip-flop on any of them would have
+put it over 40 ps, as the first routed trials showed. The status snapshot
+takes the bit with ``done``, so a write of ``READBACK_CMD`` hides it until the
+new result arrives. The ring's status copy carries it to bit 2 of the register's read.
 
 Three registers are new and take spare flip-flops (the result bit, its bit of
 the snapshot and of the ring's copy), and the input of one register, bit 2 of

@@ -32,30 +32,23 @@ diff -ruN a/rtl/bpe_ctrl.sv b/rtl/bpe_ctrl.sv
        end
      end
    end
-@@ -346,13 +350,17 @@
-     .gated_clk   (readback_result_clk)
-   );
- 
-+  // A write with a valid level does not clock the result, so the status bit
-+  // reads through done, which the write clears.
-   always_ff @(posedge readback_result_clk) begin
-     if (rst | write_readback) begin
--      readback_backlog <= '0;
--      readback_bitmap  <= '0;
--    end else begin
--      readback_backlog <= result_backlog;
--      readback_bitmap  <= result_bitmap;
-+      readback_backlog       <= '0;
-+      readback_bitmap        <= '0;
-+      readback_uncorrectable <= 1'b0;
-+    end else begin
-+      readback_backlog       <= result_backlog;
-+      readback_bitmap        <= result_bitmap;
-+      readback_uncorrectable <= result_uncorrectable;
+@@ -356,6 +360,15 @@
      end
    end
  
-@@ -669,6 +677,7 @@
++  // The status bit loads with the result but on the free-running clock, so
++  // that its spare flip-flop can join a clock leaf with slew to spare; the
++  // gated clock's three leaves have none. A write with a valid level does
++  // not load it, so it reads through done, which the write clears.
++  always_ff @(posedge clk) begin
++    if (readback_capture | rst)
++      readback_uncorrectable <= !(rst | write_readback) & result_uncorrectable;
++  end
++
+   // Target node as a queue id prefix
+   logic [QID_W-1:0] readback_qid;
+ 
+@@ -669,6 +682,7 @@
      status_live.readback_pending       = readback_waiting | (readback_in_flight & !readback_discard);
      status_live.readback_backlog       = readback_backlog;
      status_live.readback_bitmap        = readback_bitmap;

@@ -23,7 +23,7 @@ TESTS  = ["reset_ring", "ecc_log", "reset_main", "ecc"]
 
 STATUS_BIT = "status_live.readback_uncorrectable = readback_uncorrectable & readback_done;"
 RESULT_OR  = "result_uncorrectable = result_uncorrectable | readback[level].uncorrectable;"
-CLEAR      = "readback_uncorrectable <= 1'b0;"
+LOAD       = "readback_uncorrectable <= !(rst | write_readback) & result_uncorrectable;"
 LEVEL1_BIT = "assign readback.uncorrectable = dropped_q[0][1];"
 LEVEL2_BIT = "readback.uncorrectable = dropped_q[0][1];"
 RING_READ  = "read_value[2:0] = {status.readback_uncorrectable, status.readback_pending, status.readback_done};"
@@ -42,9 +42,10 @@ MUTANTS = [
     ("or_outside_valid", [("bpe_ctrl.sv", RESULT_OR, "result_uncorrectable = result_uncorrectable;"),
                           ("bpe_ctrl.sv", "readback_result = readback_result | readback[level].valid;",
                            "readback_result = readback_result | readback[level].valid;\n      " + RESULT_OR)], None),
-    ("command_clear_removed", [("bpe_ctrl.sv", CLEAR,
-                                "readback_uncorrectable <= rst ? 1'b0 : result_uncorrectable;")], None),
-    ("reset_clear_removed", [("bpe_ctrl.sv", CLEAR, "readback_uncorrectable <= rst ? readback_uncorrectable : 1'b0;")],
+    ("command_clear_removed", [("bpe_ctrl.sv", LOAD, "readback_uncorrectable <= !rst & result_uncorrectable;")],
+     None),
+    ("reset_clear_removed", [("bpe_ctrl.sv", LOAD, "readback_uncorrectable <= rst ? readback_uncorrectable "
+                                                    ": !write_readback & result_uncorrectable;")],
      "The main reset also clears done, and done sets again only at an edge that loads the register, so the "
      "value that the reset left is never read."),
     ("level1_dropped", [("bpe_level1.sv", LEVEL1_BIT, "assign readback.uncorrectable = 1'b0;")], None),
