@@ -135,8 +135,8 @@ reason = "abort flag, held while the command acknowledge is up"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ctrl.sts_data", "spare_c23_sdfh_0"]
-reason = "status snapshot, held while the status request is up; spare_c23_sdfh_0 holds its new bit, READBACK_STATUS[2]"
+from   = ["u_ctrl.sts_data", "spare_c11_sdfh_0"]
+reason = "status snapshot, held while the status request is up; spare_c11_sdfh_0 holds its new bit, READBACK_STATUS[2]"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -168,8 +168,9 @@ reason = """A metal-only change on the routed and signed-off database of release
 The cells, their places and the fill are those of release 2.0, and only M1 to
 M5 and the vias up to V4 may change, so the masks of V5 to V8 and M6 to M9 and
 the clock trunks on M5 to M7 stay as they are. The spare flip-flops under except
-join the clock tree, each on the leaf net nearest to it (eco/eco2_edits.tcl)."""
-except = ["spare_c22_sdfh_0", "spare_c23_sdfh_0", "spare_c24_sdfh_0"]
+join the clock tree, each on a leaf net with clock slew to spare near it
+(eco/eco2_edits.tcl)."""
+except = ["spare_c10_sdfh_0", "spare_c11_sdfh_0", "spare_c23_sdfh_0"]
 
 # Budgets of the change
 [[goal]]
@@ -190,7 +191,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 68
+max    = 63
 
 # Release 2.0's margin, its workload power plus 0.1% and its clock network
 # power plus 0.5%
