@@ -373,3 +373,38 @@ clock domain, the status crossing built as in release 2.0 and listed, and the
 new scan links' hold met by at least 18.1 ps (estimate on placement
 parasitics). It did not run an equivalence check, a gate-level simulation, the
 scan shift of the edited netlist, the ECO route or sign-off.
+
+6.1 Second and third reviews of release 2.1
+-------------------------------------------
+
+The result bit's move to the free-running clock and the gate change of trial
+20 were reviewed by a reviewer who had no part in them, and a third review
+read a form of the result bit that takes level 2's flag by ``readback_level``
+(run record of the readback-status ECO, trials 23 to 27). The second review
+compared the moved register with the gated form as a shadow register over the
+twelve runs of the patched bench (no difference after reset), worked the cases
+and meetings of section 6.5, traced the three spare flip-flops' clock, scan
+enable and chain nets, and compared the new cones with the patched RTL over
+every value of their register inputs. Its eqcheck run of the edited netlist
+ended inconclusive after 9 minutes and counts as no result. The third review
+kept the old form as a shadow signal through the patched bench and a stress
+bench of 2.4 million cycles, with no mismatch. The cases found are given in the
+following table.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix or reason for none                     Covered by
+===== ============================================== ======== ========================================== ====================================
+V24   The reset term of the result bit's enable and  Low      None needed: the reset also clears         The hand-made mutant
+      clear cannot be seen at the ports, since the            ``done``, which sets again only at an      ``reset_clear_removed``, listed as
+      bit reads through ``done``                              edge that loads the register               unobservable with this reason
+V25   The spare flip-flop's output reached its scan  Low      None in release 2.1. The gate change of    Trial 22's sign-off slew and hold
+      successor, 1 um away, through buffers of two            trial 22 differs, and its wires pass the   checks; listed in the run record
+      clusters, about 40 um of wire                           slew and hold checks
+V26   Three spare cells (two inverters and a buffer) Low      None in release 2.1; listed as a cost to   Spare check of the ECO layout (at
+      take the level-1 dropped read where one buffer          later changes                              least 400 unused within reach)
+      would serve
+V27   Taking level 2's flag by ``readback_level``    Medium   Not adopted. Had it been, the bench would  The third review's shadow check
+      holds only because one readback is in flight            need a check that the level of a taken     (2.4 million cycles, no mismatch)
+      and a command drops the offer in the cycle              result equals ``readback_level``, and
+      after it, logic far from the line                       the comment the converse of its claim
+===== ============================================== ======== ========================================== ====================================

@@ -15,15 +15,16 @@ a readback's result rests on a level-1 or level-2 word that its check found
 uncorrectable (BPE interface specification, section 6.5). ``eco/eco2_rtl.patch``
 adds the bit to the readback result of levels 1 and 2 (the dropped read of
 lane 1, since a level-1 or level-2 readback never folds into lane 0), a result
-register in the control unit on the clock of the readback result, a bit of the
-status snapshot and of the ring's status copy, and bit 2 of the register's
-read. The bit reads through ``done``, so a write of ``READBACK_CMD`` clears it.
+register in the control unit that loads with the readback result's enable on
+the free-running clock, a bit of the status snapshot and of the ring's status
+copy, and bit 2 of the register's read. The bit reads through ``done``, so a write of ``READBACK_CMD`` clears it.
 ``eco/eco2_bench.patch`` brings the testbench's scoreboard, the reference
 model and its tests to the rule and adds the cases of the change.
 
 The runs below were made at 4 threads for the stage on the routed database of
-release 2.0 as the build rebuilds it (DEF checksum eb9efa327ba6), from commit
-545862d on. The release run of the change is in the run record of release 2.1.
+release 2.0 as the build rebuilds it (DEF checksum eb9efa327ba6), trials 1 to
+13 from commit 545862d on and trials 14 to 27 from commit c850962 on. The
+release run of the change is in the run record of release 2.1.
 
 2. Gate change
 ==============
@@ -36,11 +37,11 @@ one changes its input, as given in the following table.
 =================================== ============================================ ======================================
 Register                            Function                                     Spare cells
 =================================== ============================================ ======================================
-``u_ctrl.readback_uncorrectable``   Result bit, cleared by the main reset and    ``spare_c22_sdfh_0`` on a leaf of the
-                                    a write of ``READBACK_CMD``                  readback result's gate, 4 gates
-``u_ctrl.sts_data[267]``            Bit of the status snapshot: the result bit   ``spare_c23_sdfh_0`` on a leaf of the
+``u_ctrl.readback_uncorrectable``   Result bit, cleared by the main reset and    ``spare_c10_sdfh_0`` on
+                                    a write of ``READBACK_CMD``                  ``clknet_leaf_124_clk``, 5 gates
+``u_ctrl.sts_data[267]``            Bit of the status snapshot: the result bit   ``spare_c11_sdfh_0`` on a leaf of the
                                     and ``done``                                 status gate, a NOR2
-``u_ring.status[267]``              Bit of the ring's status copy                ``spare_c24_sdfh_0`` on a leaf of the
+``u_ring.status[267]``              Bit of the ring's status copy                ``spare_c23_sdfh_0`` on a leaf of the
                                                                                  status-copy gate, an inverter
 ``u_ring.ring_out_data[2]``         Input kept, and bit 2 of a read of           5 gates
                                     ``READBACK_STATUS`` added to it
@@ -55,34 +56,38 @@ after three products that failed the proof. The first edit list took a merge
 term of the ``clk`` domain for H, which random patterns could not tell apart
 because they never met the read decode (design review, V21).
 
-The edit list ``eco/eco2_edits.tcl`` uses 38 spare cells in 12 clusters, and
-102 connections change the pins of 68 nets. Of the cells, 14 are the
-flip-flops and gates of the table above and 24 buffer new wires or weak
-drivers: spare buffers and, where a cluster's buffers were used up, pairs of
-inverting cells. The clusters used are given in the following table. Clusters
-21 to 24 stand in the band next to the control unit and the ring's status copy,
-and the other clusters take single buffers along the ring's wires.
+The edit list ``eco/eco2_edits.tcl`` uses 33 spare cells in 10 clusters, and
+92 connections change the pins of 63 nets. Of the cells, 15 are the
+flip-flops and gates of the table above and 18 buffer new wires or weak
+drivers: spare buffers, OA21x2 cells with joined inputs for loads within their
+cluster and, where a cluster's buffers were used up, pairs of inverting cells.
+The clusters used are given in the following table. Clusters 21 and 22 stand
+next to the level pipelines' readback registers, clusters 10, 11 and 23 next
+to the control unit and the ring's status copy, and the other clusters take
+single cells along the ring's wires.
 
 ======= ========================================================================
 Cluster Spare cells used
 ======= ========================================================================
-11      ``buf_1``
-21      ``buf_0``, ``buf_1``, ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_1``
-22      ``buf_0``, ``buf_1``, ``inv_0``, ``inv_1``, ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``sdfh_0``
-23      ``buf_0``, ``buf_1``, ``inv_0``, ``inv_1``, ``nand2_1``, ``nor2_1``, ``sdfh_0``
-24      ``buf_0``, ``buf_1``, ``nand2_1``, ``nor2_1``, ``sdfh_0``
+10      ``ao21_0``, ``buf_0``, ``buf_1``, ``nor2_0``, ``nor2_1``, ``sdfh_0``
+11      ``buf_1``, ``inv_1``, ``nor2_1``, ``sdfh_0``
+21      ``buf_0``, ``buf_1``, ``inv_0``, ``inv_1``, ``nor2_1``, ``oa21_0``
+22      ``buf_0``, ``buf_1``, ``nor2_0``, ``nor2_1``, ``oa21_0``
+23      ``buf_0``, ``buf_1``, ``inv_1``, ``nand2_1``, ``sdfh_0``
+24      ``buf_0``, ``buf_1``, ``nor2_1``
 25      ``buf_1``
 26      ``nor2_1``
 27      ``inv_1``
 28      ``buf_1``
-40      ``nor2_1``
-41      ``buf_0``, ``buf_1``, ``inv_1``
-42      ``buf_1``
 ======= ========================================================================
 
 No kind had to come from a farther cluster than its nearest free one. Each
-spare flip-flop was spliced into the nearest chain of its clock domain (chains
-2, 2 and 8), and the chain file of the change lists it there.
+spare flip-flop joins the clock leaf whose slew, release 2.0's plus 1.5 ps for
+each micron to the spare, the script estimates within 38 ps
+(``clknet_leaf_124_clk`` at 34.3 ps, ``clknet_leaf_3__07903_`` at 35.1 ps and
+``clknet_leaf_3__07902_`` at 32.9 ps), and is spliced into chain 1, 1 and 8
+ahead of a flip-flop on its own leaf. The chain file of the change lists it
+there.
 
 3. Trials of the stage
 ======================
@@ -112,6 +117,30 @@ Trial Gate change and stage                                     Spares Nets  Wor
 12    Repair round 3                                            38     68    76.4 ps          8 pins over, kept
 13    After the release run: taps on held-layer nets allowed    24     54    94.8 ps (stage)  branches took V5 to M7, stage check failed
       as grown nets, no repair rounds
+14    OA21x2 as in-cluster buffer, x2 cell of a pair on the     26     54    80.4 ps          result flip-flop 22 um from its cone, leaf
+      loads, held-layer taps with their upper wires left out              (8 pins)         45.8 ps by the clock report
+      of the scratch route, result flip-flop off leaf 0
+15    As 14 with the result flip-flop back on leaf 0            27     55    80.2 ps (stage)  leaf 0 43.4 ps with an 11.6 um branch
+17    Three routing passes, clock leaves first                  27     57    not signed off   held-layer tap: old V4 via beside the
+                                                                                              router's broke cut spacing; taking the
+                                                                                              router's wiring left its M6 wire floating
+18    Held-layer taps withdrawn, the router's wiring of grown   28     58    76.0 ps          leaf 0 40.5 ps with an 8.8 um branch, ring
+      nets taken                                                          (5 pins)         leaf 28.6 ps
+19    Result bit on the free-running clock, flip-flops on the   35     67    111 ps (stage)   flip-flops 30 um from their cones, every
+      nearest leaf                                                                         clock pin at most 37.4 ps
+20    Leaves chosen from release 2.0's clock slews              30     60    137 ps (stage)   weak outputs handed to far buffers, hold
+                                                                                              -5.8 ps
+21    Weak drivers hand over within their cluster               31     61    84.1 ps (stage)  tap of an x1 inverter; hold -6.7 ps on a
+                                                                                              scan link across two leaves
+22    Weak taps cost more than an inverter, scan splice ahead   33     63    73.8 ps          slack, hold and clock slew pass, kept
+      of a flip-flop on the spare's own leaf                              (3 pins)
+23    Level-1 and level-2 results taken by ``readback_level``   39     73    91.3 ps (stage)  no repair lines yet
+24    Level 2 alone by ``readback_level``                       36     71    97.6 ps (stage)  spare outputs handed to far buffers
+25    As 24, weak wires first, one repair line more             38     72    112 ps           inverting pair of two x1 cells
+26    As 22, weak wires first                                   33     63    71.5 ps          level-2 readback net again
+                                                                          (4 pins)
+27    As 25, pairs need an x2 cell                              38     72    82.1 ps (stage)  a strong inverter's tap left without a
+                                                                                              buffer, not signed off
 ===== ========================================================= ====== ===== ================ ==========================================
 
 The spare cells are RVT and of drive 1 or 2, and clusters stand 17.3 um apart,
@@ -123,11 +152,37 @@ from 46 segments on M1 to M4 to 122 up to M5), so from trial 5 a net that only
 gains pins keeps its wires and gets a branch. The repair rounds of trials 10
 to 12 (``eco/eco2_repair.txt``, written by ``scripts/eco_slow_drivers.py``
 from each trial's slew report) give a too-weak driver a spare buffer, or two
-inverting cells, for its new loads. By trial 12 the spare cells of clusters
-21 to 24 were used up. The eight pins left lie on four nets, and for three of
-them the generator found no free buffer or inverting pair within 9 um of the
-driver (notes in the edit list).
+inverting cells, for its new loads. Release 2.1 was first recorded on trial 12,
+with 8 pins over the data slew limit and one clock leaf at 41.7 ps.
 
+Trials 14 to 27 followed. The clock report, run on release 2.0, gave the
+result gate's three leaves 30.2, 34.6 and 33.0 ps, and each micron of branch
+added 0.7 to 1.5 ps. A branch from the nearest spare flip-flop to any of them
+ran 8.8 um or more between the held wires, even when the clock leaves were
+routed in a pass of their own (trial 18, 40.5 ps). From trial 19 the result bit
+therefore loads on the free-running clock with the gate's enable (design
+specification, section 10.4), which left the script a choice among 570
+leaves. Trials 17 and 18 showed that an old wire written back beside one that
+the router moved can break the rules (a V4 cut 48 nm from the router's), so the
+router's wiring of a grown net is now taken as it stands, and taps on nets
+with wires from V5 up were withdrawn: with their upper wires left out of the
+scratch route, the router joined their lower pieces again on M4 and M5 (25 um
+of new wire on ``net39300``), and taking its wiring left the upper wire
+floating. Trials 20 and 21 exposed two faults of the script, since fixed: a
+filter that kept repeaters of strong drivers away from their own cluster also
+sent the flip-flops' outputs to buffers 15 um off, and a spare spliced into a
+chain after a flip-flop on an earlier clock leaf missed hold at FF by 6.7 ps.
+
+In trial 22 the only pins left over the limit are those of ``_06330_``, the
+output of ``u_level2.readback_q`` (SDFHx1). Its one load of release 2.0 is a
+BUFx6f beside it, whose output runs on M6, and the nearest spare cell lies
+8.3 um from its pin, so no buffer can take the branch closer. Trials 23 to 27
+tried taking level 2's result by ``readback_level`` instead of its valid, which
+a second review found to give the same bit in every reachable state, and which
+needs no tap on ``_06330_``. Its cone takes 5 more cells and moved the
+flip-flops among the clusters, and its fourth trial still left a strong
+inverter's tap 17 um long without a buffer. Three of the hand-made mutants of
+that form also survived the bench. Trial 22 was kept.
 
 4. Result of trial 12
 =====================
@@ -246,7 +301,10 @@ simulator, in that order, until a run fails, once the unchanged copy has
 passed all four. The script fails when a mutant survives that it does not list
 as unobservable with its reason, and it did so with an added mutant that only
 writes a comment (``--no-op``, exit 1). The mutants were not run in the
-simulator of sign-off's bench check.
+simulator of sign-off's bench check. After the result bit moved to the
+free-running clock (trial 19), the two mutants of its clear were rewritten for
+the new load, and the script ran again on the final patch with the outcome of
+the following table: 16 of 18 caught and the same two unobservable.
 
 On the bench of section 5, 14 of the 18 were caught. Besides the two
 unobservable ones, two survived: the level bits taken into the result outside
@@ -334,21 +392,31 @@ mutants, the three survivors of release 2.0), and ended::
 The change was reviewed before the stage ran (design review, section 6, V21 to
 V23). The review found the first edit list's ring input wrong, a replacing
 command that did not clear the bit, and an unreachable fold term, and each is
-fixed and covered.
+fixed and covered. The result bit's move to the free-running clock and the
+edit list of trial 20 were reviewed again, and a third review read the form of
+trials 23 to 27 (design review, section 6.1, V24 to V27). Neither found an
+error. The final edit list, of trial 22, was not reviewed as a whole; it
+differs from trial 20's in its taps and buffers, and sign-off's equivalence
+check proves it.
 
 7. Unchecked or weak
 ====================
 
-- The electrical check is open on 8 pins (section 4). The spare cells of
-  clusters 21 to 24 are used up by the change and its buffers. Trial 13, run
-  after the release on a scratch copy of the generator, let taps fall on
-  strong copies of registers whose wires reach M6. The route stage then lifts
-  the router's top layer to the highest wire of a grown net, so branches took
-  V5 to M7 and the stage's layer check failed, and the clock leaf read 66 ps.
-  Such taps need the router held to M5 while the net's upper wires stay. Two
-  changes were not tried: the OA21x2 of each cluster as a non-inverting x2
-  buffer, and spreading the cones' gates over more clusters to keep buffers
-  free where the taps are.
+- The electrical check is open on the 3 pins of ``_06330_`` (section 4). The
+  level-2 readback register is of drive 1 and its only release 2.0 load is a
+  BUFx6f beside it whose output runs on M6, so the tap's branch runs 8.3 um or
+  more to the nearest spare cell. Taking level 2's flag by ``readback_level``
+  removes the tap (trials 23 to 27) and was found equivalent by review, but its
+  cone did not close in the trials that time allowed, and three hand-made
+  mutants of that form survived the bench.
+- A tap on a net with wires from V5 up cannot be routed so far: with the
+  upper wires in the scratch route the router joins the new pin to them (trial
+  13), and without them it joins the net's lower pieces again (trials 14 to
+  17). The generator now taps such a net only where no other has the function.
+- The spare flip-flops' clock slews were estimated at 33 to 35 ps; the clock
+  report's figure of the release run is in section 4. The estimate takes 1.5 ps
+  a micron to the leaf's nearest cell, the worst of the trials, and is not a
+  proof.
 - Whether a replaced readback's result was in flight when the new command
   arrived is not observable. The meeting of a readback with a scrub and a ring
   reset that keeps the bit are tested by the ECO's bench (section 5.1).
@@ -358,6 +426,6 @@ fixed and covered.
 - The generator's kept-input products are proved by the ABC tool; cones it
   maps otherwise rest on simulation, and sign-off's equivalence check is the
   proof of the result.
-- A grown net keeps every 2.0 wire beside the router's, so a wire that the
-  router moved stays as a stub of the same net. The layout DRC, sign-off's DRC
-  and routing checks passed on the result.
+- A grown net takes the router's wiring, which may move a few of its old
+  wires below M6. The stage's check holds only its wires from V5 up, and the
+  layout DRC, sign-off's DRC, LVS and routing checks judge the rest.
