@@ -1103,10 +1103,11 @@ new result arrives. The ring's status copy carries it to bit 2 of the register's
 Three registers are new and take spare flip-flops (the result bit, its bit of
 the snapshot and of the ring's copy), and the input of one register, bit 2 of
 the ring's outgoing flit, keeps its net of release 2.0 with the new case added
-by a product of two ring-domain nets. The edit list uses 38 spare cells in 12
-clusters, 24 of them buffers or inverting pairs that keep the new wires within
-the slew limit, and changes the pins of 68 nets. No cell of release 2.0 is
-added, removed, moved or resized (run record of the readback-status ECO).
+by a product of two ring-domain nets. The edit list uses 33 spare cells in 10
+clusters, 18 of them buffers or inverting pairs that keep the new wires within
+the slew limit, and changes the pins of 63 nets. No cell of release 2.0 is
+added, removed, moved or resized (run record of the readback-status ECO, trial
+22 and the release run of commit db665e6).
 
 11. Spare cells
 ===============

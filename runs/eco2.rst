@@ -184,44 +184,43 @@ flip-flops among the clusters, and its fourth trial still left a strong
 inverter's tap 17 um long without a buffer. Three of the hand-made mutants of
 that form also survived the bench. Trial 22 was kept.
 
-4. Result of trial 12
+4. Result of trial 22
 =====================
 
-The stage's own checks passed 10 of 10: 68 changed nets (54 routed in full, 14
-grown by 286 wires and vias), every other of the 45,195 nets and every
-component and DEF section equal to release 2.0's, no violation left by the
-router or in the whole layout, and the new wires and vias on V1 to V4 and M2 to
-M5 only. ``scripts/mask_diff.py`` found the masks of V1, M2, V2, M3, V3, M4, V4
-and M5 changed, and V0, M1 and every layer from V5 up unchanged. Given the GDS
-of releases 2.0 and 1.1, the same script reported the held layers V5, V6, M6
+The release run of commit db665e6 rebuilt trial 22's ECO database byte for
+byte (DEF checksum aa815df49f07). The stage's own checks passed 10 of 10: 63
+changed nets (47 routed in full, 16 grown, 33 of them new), every other of the
+45,195 nets and every component and DEF section equal to release 2.0's, the 16
+grown nets keeping 588 of their 598 wires and vias of release 2.0 and gaining
+281, no violation left by the router in its three passes or in the whole
+layout, and the new wires and vias on V1 to V4 and M2 to M5 only.
+``scripts/mask_diff.py`` found the masks of V1, M2, V2, M3, V3, M4, V4 and M5
+changed, and V0, M1 and every layer from V5 up unchanged. Given the GDS of
+releases 2.0 and 1.1, the same script had reported the held layers V5, V6, M6
 and M7 changed and failed.
 
-The whole sign-off of the layout, ``signoff run signoff/bpe_eco2.toml`` in the
-work tree at the content of commit 1ef08a0, ended as follows::
+The sign-off command on the ECO layout ended as follows in the release run::
 
-    SIGNOFF FAIL bpe_eco2 (not signed off): 28 passed; failed: record; open: electrical
+    SIGNOFF OPEN bpe_eco2 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
 
-The record check wants a first run with ``--record``, which the release run
-made. Equivalence with the patched netlist, the RTL match, the frozen check
-(15 of 15), crossings, DRC, LVS, routing, gatesim, the bench on the patched
-copy and every goal passed. The worst slack of both modes at each corner,
-before and after the change, is given in the following table (sign-off's
-slack check, ps).
+Equivalence with the patched netlist, the RTL match, the frozen check,
+crossings, DRC, LVS, routing, clocks, gatesim, the bench on the patched copy
+and every goal passed. The worst slack of both modes at each corner, before
+and after the change, is given in the following table (sign-off's slack
+check, ps).
 
 ================ ============= ============= ============= =============
 Mode, corner     Setup 2.0     Setup ECO     Hold 2.0      Hold ECO
 ================ ============= ============= ============= =============
-func, SS         +81.0         +81.0         +30.3         +30.2
-func, TT         +323.7        +323.9        +18.7         +18.7
-func, FF         +396.0        +396.2        +9.5          +6.2
-shift, SS        +710.6        +700.2        +30.3         +30.2
-shift, TT        +890.2        +883.1        +18.7         +18.7
-shift, FF        +985.3        +980.2        +9.5          +6.2
+func, SS         +81.0         +81.0         +30.3         +30.3
+func, TT         +323.7        +324.3        +18.7         +18.5
+func, FF         +396.0        +395.8        +9.5          +9.5
+shift, SS        +710.6        +703.7        +30.3         +30.3
+shift, TT        +890.2        +885.5        +18.7         +18.5
+shift, FF        +985.3        +981.8        +9.5          +9.5
 ================ ============= ============= ============= =============
 
-The worst hold path at FF is now the new scan link from ``spare_c23_sdfh_0`` to
-``u_ctrl.l1_error_node[10]``, at +6.2 ps. The goals of the change are given in
-the following table.
+The goals of the change are given in the following table.
 
 ====================== ================ ================
 Figure                 Aim              ECO
@@ -230,34 +229,22 @@ Cells added            at most 0        0
 Cells removed          at most 0        0
 Cells moved            at most 0        0
 Cells resized          at most 0        0
-Nets rerouted          at most 68       68
+Nets rerouted          at most 63       63
 Setup slack            at least 62.5 ps 81.0 ps
-Workload power         at most 56.671   56.616 mW
+Workload power         at most 56.671   56.617 mW
 Clock network power    at most 2.366    2.355 mW
 ====================== ================ ================
 
-The electrical check stays open: 8 pins at SS, on four nets of the change,
-exceed the 70 ps data slew limit by up to 6.4 ps, as given in the following
-table. TT and FF pass, and no clock pin misses its 40 ps limit (clock check,
-16 of 16).
+The electrical check stays open on the three pins of ``_06330_``, the output
+of ``u_level2.readback_q`` (SDFHx1), at SS::
 
-=================================== ========== =================================================
-Pin                                 Slew (ps)  Net
-=================================== ========== =================================================
-``spare_c21_nand2_1/A`` and ``/B``  76.4       x1 inverter of round 1's pair to its x2 NAND2
-``spare_c21_inv_0/Y``               76.4       the same net
-``spare_c21_buf_1/A``               73.5       ``u_level2.readback_q`` (SDFHx1), 9 um branch
-``load_slew39310/A``                73.4       the same net
-``u_level2.readback_q/QN``          73.4       the same net
-``spare_c22_nor2_1/B``              71.3       round 1's buffer to cluster 22
-``spare_c42_buf_1/A``               70.6       repeater of the ring's wire
-=================================== ========== =================================================
+    fail slew/func/SS: 3 pins over; worst spare_c21_buf_0/A 0.07377 ns (at most 0.07), load_slew39310/A 0.07373 ns (at most 0.07)
 
-The project's scripts passed on the ECO layout: scan shift 9 of 9 chains
-(chains 2 and 8 one flip-flop longer), reset check 6 of 6 on the patched RTL
-and the ECO netlist, spare cells 5 of 5 (538 unused, 38 in use) and SLVT 3.3%.
-Without the edit list, the spare check failed on the same layout (1,092 of
-1,152 spare inputs tied, first untied ``spare_c11_buf_1/A``).
+TT and FF pass. The project's scripts passed on the ECO layout: scan shift 9 of
+9 chains (chains 1 and 8 one flip-flop longer), reset check 6 of 6 on the
+patched RTL and the ECO netlist, derates 26 of 26, SLVT 3.3%, spare cells 5 of
+5 (543 unused, 33 in use) and the clock report 14 of 14, whose worst
+clock-network slew is release 2.0's, 37.4 ps on the ring's status copy.
 
 5. Testbench and model
 ======================

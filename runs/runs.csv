@@ -116,3 +116,13 @@ eco2_t9_registered_copies,2026-12-21,4544e62-dirty,eco,60.0,0,6.6,,0,44021,,"buf
 eco2_t11_repair_2,2026-12-21,604ae98,eco,60.0,0,6.6,,0,44021,,"repair rounds 1 and 2; 34 spare cells and 64 nets; electrical 8 pins over (80.3 ps)"
 eco2_t12_repair_3,2026-12-21,1ef08a0,eco,60.0,0,6.6,,0,44021,,"repair round 3, kept for release 2.1; 38 spare cells and 68 nets; electrical 8 pins over (76.4 ps)"
 release_2_1,2026-12-21,1ef08a0,signoff,81.0,0,6.2,,0,44021,,"release 2.1 from a clean checkout: bpe SIGNOFF PASS (28), bpe_eco2 SIGNOFF OPEN on electrical (8 pins, worst 76.4 ps); ECO clock report 13 of 14 (41.7 ps clock slew on one leaf); 38 spare cells, 68 nets rerouted, masks V1 to V4 and M2 to M5 changed"
+eco2_t14_oa21_buffers,2026-12-21,c850962-dirty,eco,60.0,0,6.7,,0,44021,,"OA21x2 as buffer, x2 cell of a pair on the loads, held-layer taps, result flip-flop off leaf 0; 26 spare cells and 54 nets; electrical 8 pins over (80.4 ps); leaf 2 of the result gate 45.8 ps by the clock report"
+eco2_t15_leaf_0,2026-12-21,c850962-dirty,eco,60.0,0,6.7,,0,44021,,"as 14 with the result flip-flop on leaf 0; 27 spare cells and 55 nets; worst data slew 80.2 ps (stage); leaf 0 43.4 ps"
+eco2_t18_three_passes,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"three routing passes, router's wiring of grown nets, no held-layer taps; 28 spare cells and 58 nets; electrical 5 pins over (76.0 ps); leaf 0 40.5 ps"
+eco2_t19_free_clock,2026-12-21,e5f5c5f-dirty,eco,60.0,0,6.6,,0,44021,,"result bit on the free-running clock; 35 spare cells and 67 nets; worst data slew 111 ps (stage); clock slew at most 37.4 ps"
+eco2_t20_clock_slews,2026-12-21,e5f5c5f-dirty,eco,60.0,0,-5.8,,0,44021,,"leaves chosen from release 2.0's clock slews; 30 spare cells and 60 nets; worst data slew 137 ps (stage), weak outputs handed to far buffers"
+eco2_t21_weak_in_cluster,2026-12-21,e5f5c5f-dirty,eco,60.0,0,-5.9,,0,44021,,"weak drivers hand over within their cluster; 31 spare cells and 61 nets; worst data slew 84.1 ps (stage); sign-off hold -6.7 ps on a scan link across two leaves"
+eco2_t22_strong_taps,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"weak taps cost more than an inverter, scan splice on the spare's own leaf; 33 spare cells and 63 nets; electrical 3 pins over (73.8 ps), slack and clock slew pass; kept"
+eco2_t24_level2_select,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"level 2 taken by readback_level; 36 spare cells and 71 nets; worst data slew 97.6 ps (stage)"
+eco2_t26_weak_first,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"as 22 with weak wires first; 33 spare cells and 63 nets; electrical 4 pins over (71.5 ps)"
+eco2_t27_level2_pairs,2026-12-21,941cca7-dirty,eco,60.0,0,9.8,,0,44021,,"as 24 with repairs and x2 pairs; 38 spare cells and 72 nets; worst data slew 82.1 ps (stage)"

@@ -39,11 +39,11 @@ bpe_eco2,core_area_um2,19450.1
 bpe_eco2,die_area_um2,21085.4
 bpe_eco2,excepted_endpoints,1620
 bpe_eco2,exceptions,14
-bpe_eco2,hold_slack_ns,0.006242
+bpe_eco2,hold_slack_ns,0.009519
 bpe_eco2,max_delays_ns,1.25
 bpe_eco2,period_ns,1.25
-bpe_eco2,power_mw,56.6157
-bpe_eco2,setup_slack_ns,0.081041
-bpe_eco2,synth_cells,24586
+bpe_eco2,power_mw,56.6167
+bpe_eco2,setup_slack_ns,0.081037
+bpe_eco2,synth_cells,24736
 bpe_eco2,timed_endpoints,29508
-bpe_eco2,wire_length_um,550926
+bpe_eco2,wire_length_um,550788
