@@ -118,27 +118,27 @@ Trial Gate change and stage                                     Spares Nets  Wor
 13    After the release run: taps on held-layer nets allowed    24     54    94.8 ps (stage)  branches took V5 to M7, stage check failed
       as grown nets, no repair rounds
 14    OA21x2 as in-cluster buffer, x2 cell of a pair on the     26     54    80.4 ps          result flip-flop 22 um from its cone, leaf
-      loads, held-layer taps with their upper wires left out              (8 pins)         45.8 ps by the clock report
+      loads, held-layer taps with their upper wires left out                 (8 pins)         45.8 ps by the clock report
       of the scratch route, result flip-flop off leaf 0
 15    As 14 with the result flip-flop back on leaf 0            27     55    80.2 ps (stage)  leaf 0 43.4 ps with an 11.6 um branch
 17    Three routing passes, clock leaves first                  27     57    not signed off   held-layer tap: old V4 via beside the
                                                                                               router's broke cut spacing; taking the
                                                                                               router's wiring left its M6 wire floating
 18    Held-layer taps withdrawn, the router's wiring of grown   28     58    76.0 ps          leaf 0 40.5 ps with an 8.8 um branch, ring
-      nets taken                                                          (5 pins)         leaf 28.6 ps
+      nets taken                                                             (5 pins)         leaf 28.6 ps
 19    Result bit on the free-running clock, flip-flops on the   35     67    111 ps (stage)   flip-flops 30 um from their cones, every
-      nearest leaf                                                                         clock pin at most 37.4 ps
+      nearest leaf                                                                            clock pin at most 37.4 ps
 20    Leaves chosen from release 2.0's clock slews              30     60    137 ps (stage)   weak outputs handed to far buffers, hold
                                                                                               -5.8 ps
 21    Weak drivers hand over within their cluster               31     61    84.1 ps (stage)  tap of an x1 inverter; hold -6.7 ps on a
                                                                                               scan link across two leaves
 22    Weak taps cost more than an inverter, scan splice ahead   33     63    73.8 ps          slack, hold and clock slew pass, kept
-      of a flip-flop on the spare's own leaf                              (3 pins)
+      of a flip-flop on the spare's own leaf                                 (3 pins)
 23    Level-1 and level-2 results taken by ``readback_level``   39     73    91.3 ps (stage)  no repair lines yet
 24    Level 2 alone by ``readback_level``                       36     71    97.6 ps (stage)  spare outputs handed to far buffers
 25    As 24, weak wires first, one repair line more             38     72    112 ps           inverting pair of two x1 cells
 26    As 22, weak wires first                                   33     63    71.5 ps          level-2 readback net again
-                                                                          (4 pins)
+                                                                             (4 pins)
 27    As 25, pairs need an x2 cell                              38     72    82.1 ps (stage)  a strong inverter's tap left without a
                                                                                               buffer, not signed off
 ===== ========================================================= ====== ===== ================ ==========================================
