@@ -385,7 +385,7 @@ compared the moved register with the gated form as a shadow register over the
 twelve runs of the patched bench (no difference after reset), worked the cases
 and meetings of section 6.5, traced the three spare flip-flops' clock, scan
 enable and chain nets, and compared the new cones with the patched RTL over
-every value of their register inputs. Its eqcheck run of the edited netlist
+every value of their register inputs. Its equivalence-checker run on the edited netlist
 ended inconclusive after 9 minutes and counts as no result. The third review
 kept the old form as a shadow signal through the patched bench and a stress
 bench of 2.4 million cycles, with no mismatch. The cases found are given in the
