@@ -93,6 +93,20 @@ def read_layout(path: Path):
     return places, held, int(units.group(1)) if units else 1000
 
 
+def read_branch_lines(path, held: set) -> set:
+    """Nets named by 'branch' lines of the repair list. Such a net has wires
+    on a held layer, and the stage routes its new pins as a branch from its
+    driver's pin, beside its old wiring held as it stands."""
+    nets = set()
+    for line in (path.read_text().splitlines() if path else []):
+        words = line.split("#")[0].split()
+        if words and words[0] == "branch":
+            if len(words) != 2 or words[1] not in held:
+                sys.exit(f"eco_spares: unread line in {path}: {line}")
+            nets.add(words[1])
+    return nets
+
+
 def read_chains(path: Path) -> list[tuple[int, str, int, str]]:
     rows = []
     for line in path.read_text().splitlines()[1:]:
@@ -375,6 +389,9 @@ class Change:
         self.start = Netlist(arguments.start, functions, directions)
         self.target = Netlist(arguments.target, functions, directions)
         self.places, self.held, self.units = read_layout(arguments.def_path)
+        # Nets with wires on a held layer that may take a tap as a branch from
+        # their driver's pin ('branch' lines of the repair list)
+        self.branch = read_branch_lines(arguments.repair, self.held)
         self.chains = read_chains(arguments.chains)
         self.notes: list[str] = []
         self.prover = Prover(self.compiled, arguments.out.parent / f"{arguments.out.stem}_proofs")
@@ -725,8 +742,8 @@ class Change:
     def rank(self, net: str):
         """Nets with no wire on a held layer first, then nets off the
         SRAM-read and forwarding paths, registered nets, and strong drivers."""
-        return (net in self.held, net in self.avoid and not self.registered(net), not self.registered(net),
-                self.weak(net), net)
+        return (net in self.held and net not in self.branch, net in self.avoid and not self.registered(net),
+                not self.registered(net), self.weak(net), net)
 
     def pick(self, nets: list[str]) -> str:
         return min(nets, key=self.rank)
@@ -1020,9 +1037,10 @@ class Placement:
         return leaves
 
     def net_reach(self, net: str, place: tuple[int, int]) -> float:
-        """Distance from a place to the nearest cell on a net."""
+        """Distance from a place to the nearest cell on a net, or to its
+        driver for a net whose taps branch from the driver's pin."""
         start = self.change.start
-        cells = [name for name, _ in self.loads.get(net, [])]
+        cells = [] if net in self.change.branch else [name for name, _ in self.loads.get(net, [])]
         if net in start.driver:
             cells.append(start.driver[net][0])
         return min((self.distance(self.change.places[name], place) for name in cells
@@ -1382,7 +1400,7 @@ def build(change: Change, arguments) -> int:
         drivers.setdefault(f"{driver[0]}/{driver[1]}", net)
     for line in repair_lines:
         words = line.split("#")[0].split()
-        if not words or words[0] == "avoid":
+        if not words or words[0] in ("avoid", "branch"):
             continue
         if words[0] != "buffer" or len(words) != 2 or words[1] not in drivers:
             sys.exit(f"eco_spares: unread line in {arguments.repair}: {line}")
@@ -1514,6 +1532,9 @@ def build(change: Change, arguments) -> int:
                f"# Nets whose pins change: {len(touched)}"]
     if tapped_held:
         summary.append(f"# Nets that gain pins beside their wires on held layers: {' '.join(tapped_held)}")
+    unused_branch = sorted(change.branch - touched)
+    if unused_branch:
+        summary.append(f"# Branch nets of the repair list that take no tap: {' '.join(unused_branch)}")
     summary += [f"# {note}" for note in change.notes]
     arguments.out.write_text("\n".join(lines[:7] + summary + [""] + edits) + "\n")
     print(f"eco_spares: {len(flops)} new registers, {len(change.changed)} changed, {len(used)} spare cells "

@@ -17,14 +17,31 @@ CHANGE_LAYERS = {"M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"}
 
 
 def drc_count(path):
-    """Violations in a router DRC report; an empty file has none."""
+    """Violations in a router DRC report, an empty file having none, and of
+    them those between a branch net and its own held wiring alone. A net
+    with wires from V5 up is routed as a branch from its driver's pin, with
+    its old wiring held as special wiring of the net NAME__held, so the old
+    via on the driver's pin reads as a short with the pin and as an M1
+    shape under its minimum area. Both are one net in the spliced layout,
+    whose own DRC judges them."""
     if not Path(path).is_file():
         raise DefError(f"missing DRC report {path}")
     text = Path(path).read_text()
     count = len(re.findall(r"^violation type", text, re.MULTILINE))
     if text.strip() and count == 0:
         raise DefError(f"unread DRC report {path}")
-    return count
+    sources = re.findall(r"^\s*srcs:(.*)$", text, re.MULTILINE)
+    if len(sources) != count:
+        raise DefError(f"unread DRC report {path}: {count} violations, {len(sources)} source lines")
+    split = 0
+    for line in sources:
+        nets = {word[len("net:"):] for word in line.split() if word.startswith("net:")}
+        if len(nets) != len(line.split()):
+            continue
+        twins = {name[:-len("__held")] for name in nets if name.endswith("__held")}
+        if len(twins) == 1 and nets <= twins | {name + "__held" for name in twins}:
+            split += 1
+    return count, split
 
 
 def outside_nets(lines):
@@ -126,11 +143,14 @@ def main():
     # ------------------------------------------------------------------------------
     # Router and layout rules
     # ------------------------------------------------------------------------------
-    route_drc = sum(drc_count(path) for path in args.route_drc)
+    counts = [drc_count(path) for path in args.route_drc]
+    route_drc = sum(count - split for count, split in counts)
+    split = sum(split for count, split in counts)
     result("router drc", route_drc == 0, f"{route_drc} violations left by the router in "
-           f"{len(args.route_drc)} scratch routes")
+           f"{len(args.route_drc)} scratch routes"
+           + (f", besides {split} between a branch net and its own held wiring" if split else ""))
 
-    layout_drc = drc_count(args.layout_drc)
+    layout_drc = drc_count(args.layout_drc)[0]
     result("layout drc", layout_drc == 0, f"{layout_drc} violations in the whole ECO layout")
 
     antenna = int(Path(args.antenna_count).read_text().split()[0])

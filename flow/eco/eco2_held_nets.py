@@ -110,17 +110,24 @@ def special_entry(name, text, widths, rules, vias):
     return [line + "\n" for line in lines]
 
 
-def grown_below_held(name, connections, parts, paths):
-    """Entry of a grown net with the given wiring in place of its own."""
-    head = f"    - {name} " + " ".join(f"( {' '.join(words)} )" for words in connections)
+def branch_entries(name, connections, parts, start_pins, masters, outputs, widths, rules, vias):
+    """A grown net with wires from V5 up, as two entries. The regular net
+    holds only its driver's pin and the new pins, without wires, so that the
+    router routes the new pins as a branch from the driver. Every old wire and
+    old load pin stays as special wiring of a net of another name, which the
+    router keeps its spacing from and cannot move."""
+    old = [words for words in connections if words in start_pins]
+    new = [words for words in connections if words not in start_pins]
+    drivers = [words for words in old if words[0] != "PIN" and words[1] in outputs.get(masters.get(words[0]), ())]
+    if len(drivers) != 1 or not new:
+        raise DefError(f"held-layer net {name} has {len(drivers)} driver pins and {len(new)} new pins")
+    head = f"    - {name} " + " ".join(f"( {' '.join(words)} )" for words in drivers + new)
     for part in parts:
         if part[0] not in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
             head += f" + {' '.join(part)}"
-    lines = [head + "\n"]
-    for index, path in enumerate(paths):
-        lines.append(("      + ROUTED " if index == 0 else "      NEW ") + " ".join(path) + "\n")
-    lines[-1] = lines[-1].rstrip("\n") + " ;\n"
-    return lines
+    held_text = (f"- {name}__held " + " ".join(f"( {' '.join(words)} )" for words in old if words not in drivers)
+                 + "".join(f" + {' '.join(part)}" for part in parts) + " ;")
+    return [head + " ;\n"], special_entry(f"{name}__held", held_text, widths, rules, vias)
 
 
 # ------------------------------------------------------------------------------
@@ -131,6 +138,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="patched DEF")
     parser.add_argument("--changed", required=True, help="changed nets from the edit step")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--start", required=True, help="DEF of the start release")
+    parser.add_argument("--cell-lef", required=True, action="append", help="LEF of the cells, for pin directions")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -149,21 +158,36 @@ def main():
     # them and routes only the branches to its new pins. As special wiring of
     # its own name the whole net would be marked special, and the router
     # leaves such a net open.
-    # A grown net whose old wires reach M6 or above keeps there only its wires
-    # on M1 to M5 (eco_def.below_held), so that the detailed router, held to
-    # M5, keeps them and does not route the net anew; its upper wires stay in
-    # the patched DEF, which the splice writes back.
-    via_rects = eco_def.lef_via_rects(args.tech_lef)
-    via_rects.update(eco_def.def_via_rects(lines))
+    # A grown net whose old wires reach M6 or above cannot stay one net in
+    # the scratch route. With only its wires on M1 to M5, the router joined
+    # its lower pieces again on M4 and M5 (trials 14 to 17), and with its
+    # upper wires it joined the new pins to them from V5 up (trial 13). Its
+    # new pins are therefore routed as a branch from its driver's pin, beside
+    # its old wiring held as special wiring (branch_entries), and the splice
+    # writes the old wiring back with the branch.
+    start_lines = eco_def.read_lines(args.start)
+    start_pins = {}
+    held_grow = set()
+    for name, body in eco_def.net_entries(start_lines)[2]:
+        if name in grow:
+            connections, parts = eco_def.net_parts("".join(body))
+            start_pins[name] = connections
+            if eco_def.held_paths(eco_def.routed_paths(parts)):
+                held_grow.add(name)
+    masters = eco_def.component_masters(lines) if held_grow else {}
+    outputs = eco_def.lef_output_pins(args.cell_lef) if held_grow else {}
     kept, held = [], []
     lowered = []
     for name, body in nets:
         if name in grow:
             connections, parts = eco_def.net_parts("".join(body))
-            paths = eco_def.routed_paths(parts)
-            if eco_def.held_paths(paths):
+            if name in held_grow:
                 lowered.append(name)
-                body = grown_below_held(name, connections, parts, eco_def.below_held(paths, vias, via_rects))
+                body, held_part = branch_entries(name, connections, parts, start_pins[name], masters, outputs,
+                                                 widths, rules, vias)
+                held += held_part
+            elif name not in start_pins:
+                raise DefError(f"grown net {name} is not in the start DEF")
             kept.append(body)
         elif name in changed:
             if eco_def.routed_paths(eco_def.net_parts("".join(body))[1]):
@@ -175,7 +199,7 @@ def main():
     if missing:
         raise DefError(f"changed nets missing from the patched DEF: {', '.join(sorted(missing))}")
 
-    held_count = len(nets) - len(kept)
+    held_count = len(nets) - len(kept) + len(lowered)
     with open(args.out, "w") as out:
         out.writelines(lines[:special_start])
         out.write(f"SPECIALNETS {special_count + held_count} ;\n")
@@ -187,8 +211,8 @@ def main():
             out.writelines(body)
         out.writelines(lines[nets_end:])
     print(f"held as special nets: {held_count}; left to route: {len(kept)}, "
-          f"of which {len(grow)} grow from their old wires, {len(lowered)} of them with their wires "
-          f"from V5 up left out: {' '.join(lowered)}")
+          f"of which {len(grow)} grow from their old wires, {len(lowered)} of them with wires from V5 up "
+          f"as a branch from the driver beside their old wiring: {' '.join(lowered)}")
     return 0
 
 

@@ -18,20 +18,19 @@ from eco_def import DefError
 # new pins, but may cut an old wire where a branch joins it or move a few to
 # make room. Its wiring of the net is taken as it stands: an old wire written
 # back beside the one that the router moved broke the cut spacing of V4 in
-# trial 17. A net with wires from V5 up lost them in the scratch route, which
-# left the router to join its lower wires again, so every old wire of such a
-# net is written back, followed by the routed wires and vias that it lacks.
+# trial 17. A net with wires from V5 up was routed as a branch from its
+# driver's pin beside its old wiring, which the router held as another net's,
+# so every old wire of such a net is written back, followed by the branch.
 def grown_entry(name, patched_lines, routed_lines):
     connections, parts = eco_def.net_parts("".join(patched_lines))
     old = eco_def.routed_paths(parts)
     routed = eco_def.routed_paths(eco_def.net_parts("".join(routed_lines))[1])
 
-    moved = [path for path in eco_def.uncovered(old, routed) if "RECT" not in path]
     branch = eco_def.uncovered(routed, old)
     held = eco_def.held_paths(old)
-    if moved:
-        print(f"eco2_splice: the router moved {len(moved)} old wires of grown net {name}"
-              + ("; they stay, since the net reaches V5" if held else ""))
+    moved = [path for path in eco_def.uncovered(old, routed) if "RECT" not in path]
+    if moved and not held:
+        print(f"eco2_splice: the router moved {len(moved)} old wires of grown net {name}")
 
     head = f"    - {name} " + " ".join(f"( {' '.join(words)} )" for words in connections)
     for part in parts:
@@ -73,6 +72,9 @@ def main():
             raise DefError(f"the scratch route changed the {name} section")
 
     routed_nets = dict(eco_def.net_entries(routed)[2])
+    special_start, special_end = eco_def.section(routed, "SPECIALNETS")
+    branch_held = {name[:-len("__held")]: body for name, body in eco_def.entries(routed, special_start, special_end)
+                   if name.endswith("__held")}
     nets_start, nets_end, nets = eco_def.net_entries(patched)
     if set(routed_nets) != set(route) | set(grow):
         raise DefError("the scratch route holds other nets than the changed ones")
@@ -99,6 +101,9 @@ def main():
             continue
         before = eco_def.net_parts("".join(lines))[0]
         after = eco_def.net_parts("".join(routed_nets[name]))[0]
+        if name in branch_held:
+            # The branch's pins and the held wiring's pins make up the net
+            after += eco_def.net_parts("".join(branch_held.pop(name)))[0]
         if sorted(before) != sorted(after):
             raise DefError(f"net {name} has other pins in the scratch route")
         if name in grow:
@@ -109,6 +114,9 @@ def main():
             lines = routed_nets[name]
         body += lines
         spliced += 1
+
+    if branch_held:
+        raise DefError(f"held wiring of net {sorted(branch_held)[0]}, which the scratch route does not hold")
 
     with open(args.out, "w") as out:
         out.writelines(patched[:nets_start + 1])

@@ -231,73 +231,36 @@ def held_paths(paths):
     return False
 
 
-def lef_via_rects(path):
-    """Rectangles of each fixed via of a LEF on each of its layers, in DEF units."""
-    rects = {}
-    name = layer = None
-    for line in Path(path).read_text().splitlines():
-        words = line.split("#")[0].replace(";", " ").split()
-        if not words:
-            continue
-        if words[0] == "VIA" and len(words) > 1 and name is None:
-            name, layer = words[1], None
-            rects[name] = {}
-        elif name is not None and words[0] == "END" and len(words) > 1 and words[1] == name:
-            name = None
-        elif name is not None and words[0] == "LAYER":
-            layer = words[1]
-        elif name is not None and words[0] == "RECT" and layer is not None:
-            rects[name].setdefault(layer, []).append(tuple(round(float(word) * 1000) for word in words[1:5]))
-    return rects
-
-
-def def_via_rects(lines):
-    """Rectangles of each via of the DEF's VIAS section that is given by RECTs."""
-    rects = {}
-    try:
-        start, end = section(lines, "VIAS")
-    except DefError:
-        return rects
-    for name, body in entries(lines, start, end):
-        words = " ".join(body).replace("(", " ").replace(")", " ").split()
-        found = {}
-        for index, word in enumerate(words):
-            if word == "RECT" and words[index - 1] == "+":
-                found.setdefault(words[index + 1], []).append(tuple(number(value) for value in words[index + 2:index + 6]))
-        if found:
-            rects[name] = found
-    return rects
-
-
-HELD_METALS = ("M6", "M7", "M8", "M9")
-
-
-def below_held(paths, via_layers, via_rects):
-    """A net's wiring without its wires on M6 to M9 and its vias from V5 up.
-    A via from M5 to M6 leaves its M5 enclosure as a patch, so the routers
-    still see the M5 shape that joins the net's wires there. Each path must
-    be a single wire, via or patch."""
-    kept = []
+def lef_output_pins(paths):
+    """Output pins of each macro of the given LEF files."""
+    outputs = {}
     for path in paths:
-        words = [word for word in path if word not in ("(", ")")]
-        vias = [word for word in path[1:] if word in via_layers]
-        if path[0] in HELD_METALS and not vias:
-            continue
-        if not vias:
-            kept.append(path)
-            continue
-        if len(vias) != 1 or path[-1] != vias[0] or path.count("(") != 1:
-            raise DefError(f"a wiring path with a via that is not alone: {' '.join(path)}")
-        via = vias[0]
-        layers = [layer for layer in via_layers[via] if layer.startswith("M")]
-        if not any(layer in HELD_METALS for layer in layers):
-            kept.append(path)
-            continue
-        if "M5" not in layers:
-            continue
-        shapes = via_rects.get(via, {}).get("M5", [])
-        if len(shapes) != 1:
-            raise DefError(f"via {via} has {len(shapes)} rectangles on M5, not one")
-        x1, y1, x2, y2 = shapes[0]
-        kept.append(["M5", "(", path[2], path[3], ")", "RECT", "(", str(x1), str(y1), str(x2), str(y2), ")"])
-    return kept
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split("#")[0].replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) > 1:
+                macro, pin = words[1], None
+                outputs.setdefault(macro, set())
+            elif macro is not None and words[0] == "PIN" and len(words) > 1:
+                pin = words[1]
+            elif macro is not None and pin is not None and words[0] == "DIRECTION" and len(words) > 1:
+                if words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return outputs
+
+
+def component_masters(lines):
+    """Master of each component of the DEF."""
+    start, end = section(lines, "COMPONENTS")
+    masters = {}
+    for name, body in entries(lines, start, end):
+        words = body[0].split()
+        masters[words[1]] = words[2]
+    return masters
