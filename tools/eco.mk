@@ -14,6 +14,7 @@ ECO_EDITS    ?= eco/$(ECO_NAME)_edits.tcl
 ECO_THREADS  ?= 4
 ECO_SCRIPTS  := $(PNR_ROOT)/flow/eco
 ECO_TECH_LEF := $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef
+ECO_CELL_LEFS := $(wildcard $(PLATFORM_LEFS)/asap7sc7p5t_*.lef)
 
 # laypnr's detailed router mends antennas with metal bridges alone, so that
 # the change adds no diode.
@@ -73,6 +74,7 @@ eco-layout:
 	  if [ ! -s $(ECO_RESULTS)/eco_changed_$$pass.txt ]; then continue; fi; \
 	  python3 $(ECO_SCRIPTS)/eco2_held_nets.py --def $(ECO_RESULTS)/eco_before_$$pass.def \
 	    --changed $(ECO_RESULTS)/eco_changed_$$pass.txt --tech-lef $(ECO_TECH_LEF) \
+	    --start $(PNR_DIR)/final.def $(foreach lef,$(ECO_CELL_LEFS),--cell-lef $(lef)) \
 	    --out $(ECO_RESULTS)/eco_scratch_$$pass.def; \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route_$$pass \
 	    ECO_SCRATCH_DEF=$(ECO_RESULTS)/eco_scratch_$$pass.def ECO_ROUTED_DEF=$(ECO_RESULTS)/eco_scratch_$${pass}_routed.def \
