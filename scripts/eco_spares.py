@@ -1521,6 +1521,9 @@ def build(change: Change, arguments) -> int:
     if held:
         sys.exit(f"eco_spares: nets with wires on a held layer would be routed in full: {' '.join(held)}")
     tapped_held = sorted(net for net in touched if net in change.held)
+    unlisted = [net for net in tapped_held if net not in change.branch]
+    if unlisted:
+        sys.exit(f"eco_spares: nets with wires on a held layer are tapped without a branch line: {' '.join(unlisted)}")
     used = [item["instance"] for item in flops + gates]
     clusters = {}
     for item in flops + gates:

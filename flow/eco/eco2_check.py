@@ -18,25 +18,24 @@ CHANGE_LAYERS = {"M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"}
 
 def drc_count(path):
     """Violations in a router DRC report, an empty file having none, and of
-    them those between a branch net and its own held wiring alone. A net
-    with wires from V5 up is routed as a branch from its driver's pin, with
-    its old wiring held as special wiring of the net NAME__held, so the old
-    via on the driver's pin reads as a short with the pin and as an M1
-    shape under its minimum area. Both are one net in the spliced layout,
-    whose own DRC judges them."""
+    them the shorts and minimum-area faults on M1 between a branch net and
+    its own held wiring alone. A net with wires from V5 up is routed as a
+    branch from its driver's pin, with its old wiring held as special wiring
+    of the net NAME__held, so the old via on the driver's pin reads as a
+    short with the pin and as an M1 shape under its minimum area. Both are
+    one net in the spliced layout, whose own DRC judges them."""
     if not Path(path).is_file():
         raise DefError(f"missing DRC report {path}")
     text = Path(path).read_text()
+    markers = re.findall(r"^violation type: *(.*?)\s*\n\s*srcs:(.*)\n\s*bbox = .* on Layer (\S+)\s*$",
+                         text, re.MULTILINE)
     count = len(re.findall(r"^violation type", text, re.MULTILINE))
-    if text.strip() and count == 0:
-        raise DefError(f"unread DRC report {path}")
-    sources = re.findall(r"^\s*srcs:(.*)$", text, re.MULTILINE)
-    if len(sources) != count:
-        raise DefError(f"unread DRC report {path}: {count} violations, {len(sources)} source lines")
+    if (text.strip() and count == 0) or len(markers) != count:
+        raise DefError(f"unread DRC report {path}: {count} violations, {len(markers)} read whole")
     split = 0
-    for line in sources:
-        nets = {word[len("net:"):] for word in line.split() if word.startswith("net:")}
-        if len(nets) != len(line.split()):
+    for kind, sources, layer in markers:
+        nets = {word[len("net:"):] for word in sources.split() if word.startswith("net:")}
+        if len(nets) != len(sources.split()) or kind not in ("Short", "Min Area") or layer != "M1":
             continue
         twins = {name[:-len("__held")] for name in nets if name.endswith("__held")}
         if len(twins) == 1 and nets <= twins | {name + "__held" for name in twins}:
