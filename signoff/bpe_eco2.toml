@@ -191,7 +191,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 63
+max    = 61
 
 # Release 2.0's margin, its workload power plus 0.1% and its clock network
 # power plus 0.5%
