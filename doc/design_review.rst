@@ -408,3 +408,47 @@ V27   Taking level 2's flag by ``readback_level``    Medium   Not adopted. Had i
       and a command drops the offer in the cycle              result equals ``readback_level``, and
       after it, logic far from the line                       the comment the converse of its claim
 ===== ============================================== ======== ========================================== ====================================
+
+6.2 Fourth review of release 2.1
+--------------------------------
+
+The final gate change (run record of the readback-status ECO, trial 28) and
+the stage's routing of a tap on a net with wires from V5 up were reviewed as a
+whole by a reviewer who had no part in them. The review applied the edit list
+to the routed netlist of release 2.0 and proved the four changed register
+inputs equal to those of the reference netlist by a SAT miter of their cones
+(registers matched by name), which failed, as it must, on a mutant with one
+input moved. It evaluated each tapped net of release 2.0 over its own support,
+traced the three spare flip-flops' clocks, scan enables and chain splices and
+walked all 9 chains of the chain file, and traced the branch of ``net39300``
+shape by shape in the routed trial. It repeated the whole-layout DRC on the
+spliced DEF and on two copies with an added V1 via beside the old one on the
+driver's pin. The cases and one-cycle meetings were worked on paper against
+the RTL, and nothing was simulated. The cases found are given in the following
+table.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix or reason for none                     Covered by
+===== ============================================== ======== ========================================== ====================================
+V28   None in the gate change. The taps, clocks,     None     None needed                                Sign-off's equivalence and RTL checks
+      scan enables and splices of trial 28 are                                                           on the ECO layout
+      right, and V26 no longer holds: the level-1
+      dropped read takes one OA21x2
+V29   The stage check set apart every router marker  Low      Only shorts and minimum-area faults on M1  The stage check on DRC reports with a
+      between a branch net and its twin. A branch             are set apart; a cut spacing or any other  cut spacing, an M2 short and another
+      via 12 nm from the old V1 cut would have                marker between the two now fails it        net's short against the twin (each
+      passed the router's count, though the                                                              counted), and the whole-layout DRC,
+      whole-layout DRC flagged it                                                                        which flagged both perturbed copies
+V30   The whole-layout check counts markers only,    Low      None in release 2.1: an open fails         Sign-off's LVS and routing checks;
+      and a branch that stops short of its pin would          sign-off's LVS and routing checks, which   listed in the run record
+      pass the stage's ten checks                             passed on trial 28
+V31   The stage routes every tapped held-layer net   Low      The generator now stops when it taps such  The generator run with the branch
+      from its driver, but the generator measured             a net without a branch line                line removed and held nets ranked
+      reach from the driver only for nets on a                                                           first, which stopped
+      branch line
+V32   The specification, run record, pending list,   Low      Brought to trial 28 and its release run    Release record of release 2.1
+      README and V25 and V26 still described trial 22
+===== ============================================== ======== ========================================== ====================================
+
+The review did not run the equivalence check of the whole edited netlist, any
+simulation, timing, LVS, sign-off's DRC, the mask comparison or the generator.

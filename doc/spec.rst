@@ -1019,8 +1019,9 @@ the release and the reference netlist. Registers that only the reference has
 take spare flip-flops. A register whose next state differs keeps its own cell
 and takes a new input cone. Each net of a new cone is taken from the release
 where a net of the release computes the same function in the same clock
-domain, and registered nets and nets off the SRAM-read and forwarding paths are
-preferred. Every other gate of the reference is rebuilt from the kinds of the
+domain. Registered nets and nets off the SRAM-read and forwarding paths are
+preferred, and a net with wires from V5 up is taken only where no other net has
+the function or where the repair list names it. Every other gate of the reference is rebuilt from the kinds of the
 spare clusters (section 11.1) by a small technology mapping that covers its
 function and its complement with NAND, NOR, AND-OR, OR-AND, XOR and inverters,
 an AND being an AND-OR whose third input stays on the tie net. Where a changed
@@ -1051,6 +1052,8 @@ it drove a 17 um wire at 80 ps. Drivers that a routed trial found too slow
 take a buffer for their new loads (``eco/eco2_repair.txt``, written by
 ``scripts/eco_slow_drivers.py``), or, where no buffer is left within 9 um, a
 pair of inverting cells of one cluster, an x1 inverter ahead of an x2 cell.
+The repair list also names clock leaves that take no spare flip-flop and nets
+with wires from V5 up that may be tapped.
 The script simulates the edited netlist of the release beside the reference on
 4,096 patterns and stops if an endpoint differs. Simulation is no proof, so
 sign-off's equivalence check proves the result.
@@ -1061,19 +1064,24 @@ held as special wiring, so that its wires and vias stay exactly as in the
 release. A changed net that only gains pins (a tapped net, a clock leaf that
 gains a spare flip-flop, a ``scan_en`` leaf) keeps its wires and vias and gets
 the branches to its new pins. A net that loses a pin, and every new net, is
-routed again on M2 to M5, and the stage refuses such a net if it had a wire on
-a held layer. The changed nets are routed in three passes, each beside the
+routed again on M2 to M5, and the generator refuses such a net if it had a wire
+on a held layer. The changed nets are routed in three passes, each beside the
 wiring of the passes before it: the clock leaves first, so that their branches
 take the straightest tracks left between the held wires, then the other grown
 nets, then the nets routed in full. The router may move an old wire of a grown
 net to make room for a branch, and its wiring of the net is taken as it
-stands. A grown net with wires from V5 up enters the scratch route without
-them, the M5 enclosure of each V5 via standing in as a patch, and is written
-back with every old wire and the routed wires that it lacks. The changed nets'
-wiring is then spliced into the release's DEF. The stage checks that every
+stands. A grown net with wires from V5 up cannot be routed so, because the
+router joins new pins to its upper wires, or, with those left out, joins its
+lower pieces again. Its new pins are routed as a branch from its driver's pin,
+while its old wiring and other pins stand as special wiring of a twin net,
+which the router keeps a different net's spacing from. The net is written
+back with every old wire and the branch. The changed nets' wiring is then
+spliced into the release's DEF. The stage checks that every
 other net, every component and every other DEF section equal the release's,
 that every grown net still holds its wiring of the release from V5 up, that
-the router left no violation, and which layers the new wires use.
+the router left no violation, and which layers the new wires use. Markers
+between a branch net and its own twin are set apart, since the two are one net
+in the spliced layout, whose DRC must find no violation.
 ``scripts/mask_diff.py`` lists the mask layers whose shapes differ between the
 GDS of the release and of the change.
 
@@ -1103,11 +1111,13 @@ new result arrives. The ring's status copy carries it to bit 2 of the register's
 Three registers are new and take spare flip-flops (the result bit, its bit of
 the snapshot and of the ring's copy), and the input of one register, bit 2 of
 the ring's outgoing flit, keeps its net of release 2.0 with the new case added
-by a product of two ring-domain nets. The edit list uses 33 spare cells in 10
-clusters, 18 of them buffers or inverting pairs that keep the new wires within
-the slew limit, and changes the pins of 63 nets. No cell of release 2.0 is
-added, removed, moved or resized (run record of the readback-status ECO, trial
-22 and the release run of commit db665e6).
+by a product of two ring-domain nets. Level 2's valid is taken from the
+BUFx6f that buffers its readback register in release 2.0, a net with one wire
+on M6, since the register itself is of drive 1 and lies 8.3 um from the
+nearest spare cell. The edit list uses 31 spare cells in 10 clusters, 15 of
+them buffers that keep the new wires within the slew limit, and changes the
+pins of 61 nets. No cell of release 2.0 is added, removed, moved or resized
+(run record of the readback-status ECO, trial 28).
 
 11. Spare cells
 ===============

@@ -23,8 +23,9 @@ model and its tests to the rule and adds the cases of the change.
 
 The runs below were made at 4 threads for the stage on the routed database of
 release 2.0 as the build rebuilds it (DEF checksum eb9efa327ba6), trials 1 to
-13 from commit 545862d on and trials 14 to 27 from commit c850962 on. The
-release run of the change is in the run record of release 2.1.
+13 from commit 545862d on, trials 14 to 27 from commit c850962 on and trial 28
+from commit 3abc980. The release run of the change is in the run record of
+release 2.1.
 
 2. Gate change
 ==============
@@ -56,12 +57,14 @@ after three products that failed the proof. The first edit list took a merge
 term of the ``clk`` domain for H, which random patterns could not tell apart
 because they never met the read decode (design review, V21).
 
-The edit list ``eco/eco2_edits.tcl`` uses 33 spare cells in 10 clusters, and
-92 connections change the pins of 63 nets. Of the cells, 15 are the
-flip-flops and gates of the table above and 18 buffer new wires or weak
-drivers: spare buffers, OA21x2 cells with joined inputs for loads within their
-cluster and, where a cluster's buffers were used up, pairs of inverting cells.
-The clusters used are given in the following table. Clusters 21 and 22 stand
+The edit list ``eco/eco2_edits.tcl`` uses 31 spare cells in 10 clusters, and
+88 connections change the pins of 61 nets. Of the cells, 16 are the
+flip-flops and gates of the table above and 15 buffer new wires or weak
+drivers: spare buffers, and OA21x2 cells with joined inputs for loads within
+their cluster. Level 2's valid is taken from ``net39300``, the output of the
+BUFx6f that buffers ``u_level2.readback_q`` in release 2.0, in place of the
+register's own output of drive 1 (section 3). The clusters used are given in
+the following table. Clusters 21 and 22 stand
 next to the level pipelines' readback registers, clusters 10, 11 and 23 next
 to the control unit and the ring's status copy, and the other clusters take
 single cells along the ring's wires.
@@ -71,7 +74,7 @@ Cluster Spare cells used
 ======= ========================================================================
 10      ``ao21_0``, ``buf_0``, ``buf_1``, ``nor2_0``, ``nor2_1``, ``sdfh_0``
 11      ``buf_1``, ``inv_1``, ``nor2_1``, ``sdfh_0``
-21      ``buf_0``, ``buf_1``, ``inv_0``, ``inv_1``, ``nor2_1``, ``oa21_0``
+21      ``buf_0``, ``buf_1``, ``nor2_1``, ``oa21_0``
 22      ``buf_0``, ``buf_1``, ``nor2_0``, ``nor2_1``, ``oa21_0``
 23      ``buf_0``, ``buf_1``, ``inv_1``, ``nand2_1``, ``sdfh_0``
 24      ``buf_0``, ``buf_1``, ``nor2_1``
@@ -141,6 +144,8 @@ Trial Gate change and stage                                     Spares Nets  Wor
                                                                              (4 pins)
 27    As 25, pairs need an x2 cell                              38     72    82.1 ps (stage)  a strong inverter's tap left without a
                                                                                               buffer, not signed off
+28    As 22, level 2's valid from the BUFx6f copy, routed as a  31     61    69.8 ps          every check passes, kept
+      branch from its driver's pin
 ===== ========================================================= ====== ===== ================ ==========================================
 
 The spare cells are RVT and of drive 1 or 2, and clusters stand 17.3 um apart,
@@ -182,7 +187,30 @@ a second review found to give the same bit in every reachable state, and which
 needs no tap on ``_06330_``. Its cone takes 5 more cells and moved the
 flip-flops among the clusters, and its fourth trial still left a strong
 inverter's tap 17 um long without a buffer. Three of the hand-made mutants of
-that form also survived the bench. Trial 22 was kept.
+that form also survived the bench.
+
+Trial 28 keeps the form of trial 22 and takes level 2's valid from
+``net39300``, the BUFx6f's output, whose one wire on M6 had barred it as a tap.
+The stage now routes the new pins of such a net as a branch from its driver's
+pin. The scratch route holds the net's driver and new pins alone, and its old
+wiring and other pins stand as special wiring of a twin net,
+``net39300__held``, so the router keeps a different net's spacing from every
+old wire and cannot move one. The splice writes the old wiring back whole,
+followed by the branch. The router left two markers, both on the old V1 via
+that stands on the BUFx6f's output pin: a short between the pin and the twin,
+and the via's M1 enclosure under the minimum area, since the twin owns it
+without the pin. In the spliced layout both are one net, and the layout's own
+DRC found no violation. The stage check therefore sets apart shorts and
+minimum-area faults on M1 whose only sources are a branch net and its twin.
+Given a report with a cut spacing or an M2 short between the two, a short
+between the twin and another net, or a marker that names no source, it failed.
+The branch runs 9.5 um on M2 to M5 from the BUFx6f to ``spare_c21_nor2_1``.
+The buffer that trial 22 hung on ``_06330_`` is no longer needed, and the
+level-1 dropped read takes an OA21x2 in place of an inverting pair, so the list
+uses two spare cells fewer. The nets routed in full took other tracks, and the
+worst data slew is now on ``eco2_net_26``, the status copy's output buffer
+driving 31 um to cluster 24 and the scan input of ``u_ring.status[213]``, at
+69.8 ps against 70 ps. Trial 28 was kept.
 
 4. Result of trial 22
 =====================
@@ -382,24 +410,26 @@ command that did not clear the bit, and an unreachable fold term, and each is
 fixed and covered. The result bit's move to the free-running clock and the
 edit list of trial 20 were reviewed again, and a third review read the form of
 trials 23 to 27 (design review, section 6.1, V24 to V27). Neither found an
-error. The final edit list, of trial 22, was not reviewed as a whole; it
-differs from trial 20's in its taps and buffers, and sign-off's equivalence
-check proves it.
+error. A fourth review read the final edit list, of trial 28, as a whole with
+the stage's branch routing (design review, section 6.2, V28 to V32). It found
+no error in the gate change, and its findings on the stage's checks are
+fixed or listed in section 7.
 
 7. Unchecked or weak
 ====================
 
-- The electrical check is open on the 3 pins of ``_06330_`` (section 4). The
-  level-2 readback register is of drive 1 and its only release 2.0 load is a
-  BUFx6f beside it whose output runs on M6, so the tap's branch runs 8.3 um or
-  more to the nearest spare cell. Taking level 2's flag by ``readback_level``
-  removes the tap (trials 23 to 27) and was found equivalent by review, but its
-  cone did not close in the trials that time allowed, and three hand-made
-  mutants of that form survived the bench.
-- A tap on a net with wires from V5 up cannot be routed so far: with the
-  upper wires in the scratch route the router joins the new pin to them (trial
-  13), and without them it joins the net's lower pieces again (trials 14 to
-  17). The generator now taps such a net only where no other has the function.
+- The worst data slew of the ECO layout at SS is 69.8 ps against 70 ps, on
+  ``eco2_net_26`` (section 3). The stage rebuilds the layout exactly, so the
+  margin holds for this edit list, but any other change to the routed nets
+  can take it over the limit.
+- A net with wires from V5 up takes its new pins as a branch from its
+  driver's pin, never from a point along its wires, so a tap far from the
+  driver gets a long branch. The stage check sets apart the router's shorts
+  and minimum-area faults on M1 between such a net and its twin, so only the
+  spliced layout's DRC and sign-off's DRC judge those shapes.
+- The stage's whole-layout check counts rule markers, not opens, so a branch
+  that stopped short of its pin would pass the stage and fail sign-off's LVS
+  and routing checks (design review, V30).
 - The spare flip-flops' clock slews were estimated at 33 to 35 ps; the clock
   report's figure of the release run is in section 4. The estimate takes 1.5 ps
   a micron to the leaf's nearest cell, the worst of the trials, and is not a

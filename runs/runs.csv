@@ -126,3 +126,4 @@ eco2_t22_strong_taps,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"weak tap
 eco2_t24_level2_select,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"level 2 taken by readback_level; 36 spare cells and 71 nets; worst data slew 97.6 ps (stage)"
 eco2_t26_weak_first,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"as 22 with weak wires first; 33 spare cells and 63 nets; electrical 4 pins over (71.5 ps)"
 eco2_t27_level2_pairs,2026-12-21,941cca7-dirty,eco,60.0,0,9.8,,0,44021,,"as 24 with repairs and x2 pairs; 38 spare cells and 72 nets; worst data slew 82.1 ps (stage)"
+eco2_t28_branch_tap,2026-12-21,3abc980-dirty,eco,60.0,0,9.8,,0,44021,,"as 22 with level 2's valid from the BUFx6f copy net39300, routed as a branch from its driver; 31 spare cells and 61 nets; sign-off passed 29 checks (record not applicable to a trial), worst data slew 69.8 ps at SS; kept"
