@@ -204,6 +204,9 @@ DRC found no violation. The stage check therefore sets apart shorts and
 minimum-area faults on M1 whose only sources are a branch net and its twin.
 Given a report with a cut spacing or an M2 short between the two, a short
 between the twin and another net, or a marker that names no source, it failed.
+The stage's held-layer test case without its last edit (``tests/cases``), in
+which ``net43969`` gains a pin beside its M6 wire, routed the same way with
+every check passing and the same two markers on its driver's pin.
 The branch runs 9.5 um on M2 to M5 from the BUFx6f to ``spare_c21_nor2_1``.
 The buffer that trial 22 hung on ``_06330_`` is no longer needed, and the
 level-1 dropped read takes an OA21x2 in place of an inverting pair, so the list
