@@ -447,7 +447,7 @@ V31   The stage routes every tapped held-layer net   Low      The generator now 
       reach from the driver only for nets on a                                                           first, which stopped
       branch line
 V32   The specification, run record, pending list,   Low      Brought to trial 28 and its release run    Release record of release 2.1
-      README and V25 and V26 still described trial 22
+      README, V25 and V26 still described trial 22
 ===== ============================================== ======== ========================================== ====================================
 
 The review did not run the equivalence check of the whole edited netlist, any

@@ -263,10 +263,11 @@ specification, section 10.3) and adds ``masks.txt``, the mask layers whose
 shapes differ from release 2.0's GDS (V1 to V4 and M2 to M5), and
 ``make handoff-2.0`` the set of release 2.0. The ECO keeps the abstract and pin
 order of release 2.0, and its database, GDS, netlist, SPEF, timing views and
-aging report differ. Release 2.1 is not signed off (its run record). The target first
-needs a sign-off
-run on the same layout, because the stand-alone constraints are checked
-against that run's report. Every file
+aging report differ. Its set is built from a clean checkout of commit
+789ac3e, the signed-off release 2.1, and passed every check of this section
+(run record of release 2.1). The target first needs a sign-off run on the same
+layout, because the stand-alone constraints are checked against that run's
+report. Every file
 is made from the routed database, the routed DEF or the block's own
 constraints, and a step is done again only when the content of its inputs
 changes. The target fails when a step or a check fails. ``bpe_handoff.sha256``

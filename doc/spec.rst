@@ -1117,7 +1117,8 @@ on M6, since the register itself is of drive 1 and lies 8.3 um from the
 nearest spare cell. The edit list uses 31 spare cells in 10 clusters, 15 of
 them buffers that keep the new wires within the slew limit, and changes the
 pins of 61 nets. No cell of release 2.0 is added, removed, moved or resized
-(run record of the readback-status ECO, trial 28).
+(run record of the readback-status ECO, trial 28, and the release run of
+commit 789ac3e).
 
 11. Spare cells
 ===============

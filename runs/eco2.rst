@@ -215,15 +215,16 @@ worst data slew is now on ``eco2_net_26``, the status copy's output buffer
 driving 31 um to cluster 24 and the scan input of ``u_ring.status[213]``, at
 69.8 ps against 70 ps. Trial 28 was kept.
 
-4. Result of trial 22
+4. Result of trial 28
 =====================
 
-The release run of commit db665e6 rebuilt trial 22's ECO database byte for
-byte (DEF checksum aa815df49f07). The stage's own checks passed 10 of 10: 63
-changed nets (47 routed in full, 16 grown, 33 of them new), every other of the
+The release run of commit 789ac3e rebuilt trial 28's ECO database byte for
+byte (DEF checksum a78bd79e1877). The stage's own checks passed 10 of 10: 61
+changed nets (45 routed in full, 16 grown, 31 of them new), every other of the
 45,195 nets and every component and DEF section equal to release 2.0's, the 16
-grown nets keeping 588 of their 598 wires and vias of release 2.0 and gaining
-281, no violation left by the router in its three passes or in the whole
+grown nets keeping 660 of their 669 wires and vias of release 2.0, all 3 from
+V5 up among them, and gaining 290, no violation left by the router in its
+three passes but the 2 markers of ``net39300`` and its twin, none in the whole
 layout, and the new wires and vias on V1 to V4 and M2 to M5 only.
 ``scripts/mask_diff.py`` found the masks of V1, M2, V2, M3, V3, M4, V4 and M5
 changed, and V0, M1 and every layer from V5 up unchanged. Given the GDS of
@@ -232,50 +233,24 @@ and M7 changed and failed.
 
 The sign-off command on the ECO layout ended as follows in the release run::
 
-    SIGNOFF OPEN bpe_eco2 (not signed off): 28 passed; open: electrical; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bpe_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Equivalence with the patched netlist, the RTL match, the frozen check,
-crossings, DRC, LVS, routing, clocks, gatesim, the bench on the patched copy
-and every goal passed. The worst slack of both modes at each corner, before
-and after the change, is given in the following table (sign-off's slack
-check, ps).
+The worst slack of both modes at each corner, the goals and the project's
+scripts on both layouts are given in the run record of release 2.1. Setup
+slack at SS is +81.0 ps and hold slack at FF +9.5 ps, as in release 2.0, and
+61 nets were rerouted against at most 61. The worst data slew at SS is
+69.8 ps on ``spare_c24_buf_0/A``::
 
-================ ============= ============= ============= =============
-Mode, corner     Setup 2.0     Setup ECO     Hold 2.0      Hold ECO
-================ ============= ============= ============= =============
-func, SS         +81.0         +81.0         +30.3         +30.3
-func, TT         +323.7        +324.3        +18.7         +18.5
-func, FF         +396.0        +395.8        +9.5          +9.5
-shift, SS        +710.6        +703.7        +30.3         +30.3
-shift, TT        +890.2        +885.5        +18.7         +18.5
-shift, FF        +985.3        +981.8        +9.5          +9.5
-================ ============= ============= ============= =============
+    slew/func/SS 0 pins over; worst spare_c24_buf_0/A 0.0698 ns (at most 0.07)
 
-The goals of the change are given in the following table.
+The project's scripts passed on the ECO layout: scan shift 9 of 9 chains
+(chains 1 and 8 one flip-flop longer), reset check 6 of 6 on the patched RTL
+and the ECO netlist, derates 26 of 26, SLVT 3.3%, spare cells 5 of 5 (545
+unused, 31 in use) and the clock report 14 of 14, whose worst clock-network
+slew is release 2.0's, 37.4 ps on the ring's status copy.
 
-====================== ================ ================
-Figure                 Aim              ECO
-====================== ================ ================
-Cells added            at most 0        0
-Cells removed          at most 0        0
-Cells moved            at most 0        0
-Cells resized          at most 0        0
-Nets rerouted          at most 63       63
-Setup slack            at least 62.5 ps 81.0 ps
-Workload power         at most 56.671   56.617 mW
-Clock network power    at most 2.366    2.355 mW
-====================== ================ ================
-
-The electrical check stays open on the three pins of ``_06330_``, the output
-of ``u_level2.readback_q`` (SDFHx1), at SS::
-
-    fail slew/func/SS: 3 pins over; worst spare_c21_buf_0/A 0.07377 ns (at most 0.07), load_slew39310/A 0.07373 ns (at most 0.07)
-
-TT and FF pass. The project's scripts passed on the ECO layout: scan shift 9 of
-9 chains (chains 1 and 8 one flip-flop longer), reset check 6 of 6 on the
-patched RTL and the ECO netlist, derates 26 of 26, SLVT 3.3%, spare cells 5 of
-5 (543 unused, 33 in use) and the clock report 14 of 14, whose worst
-clock-network slew is release 2.0's, 37.4 ps on the ring's status copy.
+The release run of commit db665e6, on trial 22's list, had ended SIGNOFF OPEN
+on the 3 pins of ``_06330_`` at 73.8 ps, with every other check passing.
 
 5. Testbench and model
 ======================

@@ -126,4 +126,6 @@ eco2_t22_strong_taps,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"weak tap
 eco2_t24_level2_select,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"level 2 taken by readback_level; 36 spare cells and 71 nets; worst data slew 97.6 ps (stage)"
 eco2_t26_weak_first,2026-12-21,e5f5c5f-dirty,eco,60.0,0,9.8,,0,44021,,"as 22 with weak wires first; 33 spare cells and 63 nets; electrical 4 pins over (71.5 ps)"
 eco2_t27_level2_pairs,2026-12-21,941cca7-dirty,eco,60.0,0,9.8,,0,44021,,"as 24 with repairs and x2 pairs; 38 spare cells and 72 nets; worst data slew 82.1 ps (stage)"
-eco2_t28_branch_tap,2026-12-21,3abc980-dirty,eco,60.0,0,9.8,,0,44021,,"as 22 with level 2's valid from the BUFx6f copy net39300, routed as a branch from its driver; 31 spare cells and 61 nets; sign-off passed 29 checks (record not applicable to a trial), worst data slew 69.8 ps at SS; kept"
+eco2_t28_branch_tap,2026-12-21,3abc980-dirty,eco,60.0,0,9.8,,0,44021,,"as 22 with level 2's valid from the BUFx6f copy net39300, routed as a branch from its driver; 31 spare cells and 61 nets; sign-off passed 29 checks (the record check fails on any trial configuration, which has no recorded row), worst data slew 69.8 ps at SS; kept"
+release_2_1_789ac3e,2026-12-21,789ac3e,signoff,81.0,0,9.5,,0,44021,,"release 2.1 from a clean checkout: bpe SIGNOFF PASS (28), bpe_eco2 SIGNOFF PASS (29), --release SIGNOFF PASS (30); every project script passes on both layouts; 31 spare cells, 61 nets rerouted, masks V1 to V4 and M2 to M5; worst data slew 69.8 ps; ECO DEF a78bd79e1877"
+release_2_1_db665e6,2026-12-21,db665e6,signoff,81.0,0,9.5,,0,44021,,"release 2.1 from a clean checkout on trial 22: bpe SIGNOFF PASS (28), bpe_eco2 SIGNOFF OPEN on electrical (3 pins, 73.8 ps), --release FAIL on electrical; ECO DEF aa815df49f07 (row added at the 789ac3e record)"

@@ -43,7 +43,7 @@ bpe_eco2,hold_slack_ns,0.009519
 bpe_eco2,max_delays_ns,1.25
 bpe_eco2,period_ns,1.25
 bpe_eco2,power_mw,56.6167
-bpe_eco2,setup_slack_ns,0.081037
+bpe_eco2,setup_slack_ns,0.081036
 bpe_eco2,synth_cells,24736
 bpe_eco2,timed_endpoints,29508
-bpe_eco2,wire_length_um,550788
+bpe_eco2,wire_length_um,550783
