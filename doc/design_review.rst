@@ -132,10 +132,16 @@ T2    Every pair splits on one level-1 bank, and a   Medium   An urgent pseudo-u
       limit, because one cycle of low ready leaves            empty slot in the next cycle.
       the newer half of each split on lane 1's bank.
 
-T3    A ring reset clears the held command while     Medium   The held command address and data have no  ``+test=reset_ring``, also run at
-      the main domain still samples it (seen at               reset.                                     ``clk`` periods of 4.5, 5 and 8 ns
-      ``clk`` periods of 4.5 ns and above), so a                                                         (first testbench run record)
-      wrong register is written.
+T3    A ring reset clears the held command while the Medium   The held command address and data have no  ``+test=reset_ring`` at the rated
+      main domain still samples it (seen at ``clk``           reset. The crossing still needs the main   clocks, also run at ``clk`` periods
+      periods of 4.5 ns and above), so a wrong                side to drop its acknowledge within one    of 4.5, 5 and 8 ns, below that ratio
+      register is written.                                    ``ring_clk`` cycle, so ``clk`` must run at (first testbench run record)
+                                                              four or more times the ``ring_clk``
+                                                              frequency at every ring reset and for one
+                                                              ``ring_clk`` cycle after it (BPE
+                                                              integration notes, section 3). With a
+                                                              slower ``clk`` a write that follows a
+                                                              one-edge ring reset can be lost.
 
 T4    The scan_en buffers built after the power      Medium   The stitching script connects new cells to The placed-design checks in CI
       grid have no supply connection.                         the supplies.

@@ -55,8 +55,11 @@ Pin          Source                             Functional        Shift
 ``ring_clk`` Ring clock, shared by the engines  100 MHz           100 MHz
 ============ ================================== ================= ========
 
-The two clocks are asynchronous inside the block, which assumes no phase or
-ratio between them. Where the chip derives the ring clock from the source of
+The two clocks are asynchronous inside the block, which assumes no phase
+between them. In functional operation ``clk`` runs at four or more times the
+frequency of ``ring_clk`` whenever it runs, and it runs at every ring reset and
+for one ``ring_clk`` cycle after it. The figures in ``ring_clk`` cycles rely on
+this. Where the chip derives the ring clock from the source of
 ``clk``, it still delivers ``ring_clk`` itself at the block's pin, because the
 ring ports are timed only against ``ring_clk``. Register commands complete only
 while ``clk`` runs.
@@ -154,7 +157,8 @@ specification, section 5.2):
   again.
 
 A node readback is started by a write of ``READBACK_CMD``. The master then
-reads ``READBACK_STATUS`` until ``done`` is 1 and only then reads
+reads ``READBACK_STATUS``, from two laps (32 ``ring_clk`` cycles) after the
+accepted write, until ``done`` is 1, and only then reads
 ``READBACK_BACKLOG`` and ``READBACK_BITMAP``.
 
 5.4 Status copies
@@ -194,7 +198,8 @@ must also keep the following rules:
 --------------
 
 ``ring_rst_n`` is synchronous to ``ring_clk`` and is timed like the ring ports.
-Holding it low for one ``ring_clk`` edge is enough, while ``ring_clk`` runs. A
+Holding it low for one ``ring_clk`` edge is enough, while ``ring_clk`` runs and
+``clk`` runs as section 3 requires. A
 ring reset alone changes nothing on the event links, the update bus or the
 main-domain registers. Flits presented while it is low are dropped and not passed on, so a
 reset shared by the 16 engines loses every flit on the ring. The ring master

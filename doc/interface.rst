@@ -223,7 +223,8 @@ presented at that edge is dropped. The status copy is kept, so reads of
 main-domain registers stay correct across a ring reset, the first read after it
 included. Before the first copy
 after power-up, at most 24 ``ring_clk`` cycles, those reads are undefined. A flit presented at the first edge after ``ring_rst_n`` rises
-is handled.
+is handled, provided that ``clk`` runs as the BPE integration notes, section 3,
+require.
 
 5.3 Commands and status copies
 ------------------------------
@@ -231,7 +232,8 @@ is handled.
 Registers marked *main* in the register map are held in the main clock domain.
 A write to one of them is accepted only while no earlier command is in flight
 (``CMD_STATUS.busy`` is zero). It then crosses to the main domain as a command
-and takes effect there within 8 ``ring_clk`` cycles. Reads of every register are
+and takes effect there within 8 ``ring_clk`` cycles, and ``CMD_STATUS.busy``
+clears within 8 ``ring_clk`` cycles of the accepted write while ``clk`` runs. Reads of every register are
 answered in the same pass from a copy in the ring domain, which the main domain
 refreshes as one snapshot, so registers read from one copy agree with each
 other. A value that changes in the main domain is seen by ring reads within
@@ -241,12 +243,15 @@ A command that reaches the main domain while it is in reset is reported as
 aborted and has no effect. A command applied just before the reset reports
 success, and the reset then clears its effect. A command in flight when the ring domain resets either
 completes or is aborted, and the ring can issue the next command within 24
-``ring_clk`` cycles of the end of its reset.
+``ring_clk`` cycles of the end of its reset. The figures of this section in
+``ring_clk`` cycles hold while ``clk`` runs as the BPE integration notes,
+section 3, require.
 
 5.4 Register map
 ----------------
 
-The registers are listed in the following table. Counters are 16 bits wide,
+The registers are listed in the following table. Bits outside the listed
+fields read as zero. Counters are 16 bits wide,
 saturate at 65,535 and are cleared by the main reset. The error logs are also
 cleared by the main reset, and from release 1.1 on they hold an uncorrectable
 error until then (section 6.2).
@@ -261,7 +266,7 @@ Address Name Access Domain Reset  Fields
 0x012        ``INJECT_CTRL``      RW     main 0          [0] armed, [1] level (0 for level 1, 1 for level 2)
 0x013        ``INJECT_MASK_LO``   RW     main 0          [31:0] codeword bits 31:0 to invert
 0x014        ``INJECT_MASK_HI``   RW     main 0          [10:0] codeword bits 42:32 to invert
-0x015        ``READBACK_CMD``     RW     main 0          [2:0] level 1 to 5, [26:16] node id; a write starts a readback
+0x015        ``READBACK_CMD``     RW     main 0          [2:0] level 1 to 5, [26:16] node id, read back as written. A write starts a readback
 0x016        ``READBACK_STATUS``  R      main 0          [0] done, [1] pending, [2] uncorrectable (from release 2.1)
 0x017        ``READBACK_BACKLOG`` R      main 0          [27:0] backlog
 0x018        ``READBACK_BITMAP``  R      main 0          [7:0] bitmap
@@ -438,12 +443,13 @@ With ``SCRUB_CTRL.enable`` set, a scrub pseudo-update of the next node falls due
 below 2 acts as 2. Scrub walks level-1
 nodes 0 to 2,047 and then level-2 nodes 0 to 255, and ``SCRUB_PASSES`` counts
 each completed walk. After a main reset the walk starts again at level-1 node
-0. The first scrub falls due when scrub is enabled. A scrub
-reads, corrects and rewrites its node's word.
+0. The first scrub falls due when scrub is enabled. Clearing the enable keeps the
+walk's place. A scrub reads, corrects and rewrites its node's word.
 
 The scrub rate follows from the free lane-1 slots. With uniformly random queue
-ids on both links every cycle and an interval of 1, about 0.26 scrubs issue per
-cycle, so a walk of the 2,304 words takes about 8,800 cycles (11 us). At an
+ids on both links every cycle and an interval of 1, about one scrub issues in
+each split, 0.14 per cycle, so a walk of the 2,304 words takes about 16,000
+cycles (20 us). At an
 interval of 64 the rate is about 0.015 per cycle. These rates are estimates
 from the slot count of the BPE design specification, section 3.2, and no run
 has measured them.
@@ -460,7 +466,9 @@ A main reset clears every node, the update bus, the counters and logs, and the
 main-domain registers to their reset values, and aborts any command in flight.
 After ``rst_n`` rises, the main domain leaves reset within three edges, writes a
 zero codeword to every SRAM word in 128 cycles, and then raises ready. The first
-event presented after ready rises is accepted at that edge.
+event presented after ready rises is accepted at that edge. Pseudo-updates
+requested during the clear issue once it has ended, in the cycle before ready
+rises at the earliest.
 
 The engine cannot rebuild the backlogs, so the queue manager must be reset with
 it. The reset also sends no bus update for the nodes that it clears, so the
@@ -475,7 +483,9 @@ with the engine sees updates of changed nodes alone. The ring keeps passing flit
 
 ``ring_rst_n`` acts at ``ring_clk`` edges on every ring-domain register, as in
 section 5.2. A ring reset alone changes nothing on the event links, the update
-bus or the main-domain registers.
+bus or the main-domain registers. The main domain needs neither ``ring_clk``
+nor a ring reset, and while the ring is idle its registers keep their reset
+values.
 
 8. Scan
 =======

@@ -246,8 +246,11 @@ for one
 (estimate, counted over a random sequence of uniform groups). A scrub pass over
 the 2,304 level-1 and level-2 nodes therefore takes about
 2,304 x (interval + 4.5) cycles at the uniform load. At an interval of 1,000
-cycles that is 2.3 million cycles (2.9 ms). At an interval of 0 a scrub issues
-about every 3.8 cycles (estimate), and a pass takes about 8,800 cycles. At 2.0
+cycles that is 2.3 million cycles (2.9 ms). An interval below 2 acts as 2, and
+a scrub takes only one slot of each pair, so at the lowest intervals about one
+scrub issues in each split, 344 / 2,392 = 0.14 per cycle (estimate), and a pass
+takes about 16,000 cycles (20 us), near the 15,000 of the formula at an
+interval of 2. At 2.0
 events per cycle no slot is free and scrub stops.
 
 3.3 Latency
