@@ -11,6 +11,7 @@ ECO_RESULTS  := $(ECO_WORK)/results/asap7/bpe/base
 ECO_REPORTS  := $(ECO_PNR_DIR)/reports
 ECO_START    := $(PNR_RESULTS)
 ECO_EDITS    ?= eco/$(ECO_NAME)_edits.tcl
+ECO_START_DIR ?= $(PNR_DIR)
 ECO_THREADS  ?= 4
 ECO_SCRIPTS  := $(PNR_ROOT)/flow/eco
 ECO_TECH_LEF := $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef
@@ -61,7 +62,7 @@ eco-layout:
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_edit.tcl RUN_LOG_NAME_STEM=eco2_edit \
-	  ECO_START_ODB=$(PNR_DIR)/bpe_final.odb ECO_EDITS=$(abspath $(ECO_EDITS)) \
+	  ECO_START_ODB=$(ECO_START_DIR)/bpe_final.odb ECO_EDITS=$(abspath $(ECO_EDITS)) \
 	  ECO_CHANGED_NETS=$(ECO_CHANGED) ECO_CHANGED_CELLS=$(ECO_RESULTS)/eco_changed_cells.txt \
 	  ECO_DONT_TOUCH=$(ECO_RESULTS)/eco_dont_touch.txt ECO_PATCHED_DEF=$(ECO_RESULTS)/eco_patched.def
 	python3 $(ECO_SCRIPTS)/eco2_route_passes.py --def $(ECO_RESULTS)/eco_patched.def --changed $(ECO_CHANGED) \
@@ -74,7 +75,7 @@ eco-layout:
 	  if [ ! -s $(ECO_RESULTS)/eco_changed_$$pass.txt ]; then continue; fi; \
 	  python3 $(ECO_SCRIPTS)/eco2_held_nets.py --def $(ECO_RESULTS)/eco_before_$$pass.def \
 	    --changed $(ECO_RESULTS)/eco_changed_$$pass.txt --tech-lef $(ECO_TECH_LEF) \
-	    --start $(PNR_DIR)/final.def $(foreach lef,$(ECO_CELL_LEFS),--cell-lef $(lef)) \
+	    --start $(ECO_START_DIR)/final.def $(foreach lef,$(ECO_CELL_LEFS),--cell-lef $(lef)) \
 	    --out $(ECO_RESULTS)/eco_scratch_$$pass.def; \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_route.tcl RUN_LOG_NAME_STEM=eco2_route_$$pass \
 	    ECO_SCRATCH_DEF=$(ECO_RESULTS)/eco_scratch_$$pass.def ECO_ROUTED_DEF=$(ECO_RESULTS)/eco_scratch_$${pass}_routed.def \
@@ -94,7 +95,7 @@ eco-layout:
 	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco2_timing.tcl RUN_LOG_NAME_STEM=eco2_timing \
 	  ECO_CHANGED_CELLS=$(ECO_RESULTS)/eco_changed_cells.txt
 	cp $(ECO_WORK)/logs/asap7/bpe/base/eco2_timing.log $(ECO_REPORTS)/eco2_timing.txt
-	python3 $(ECO_SCRIPTS)/eco2_check.py --start $(PNR_DIR)/final.def --final $(ECO_RESULTS)/6_final.def \
+	python3 $(ECO_SCRIPTS)/eco2_check.py --start $(ECO_START_DIR)/final.def --final $(ECO_RESULTS)/6_final.def \
 	  --changed $(ECO_SPLICED) $(foreach pass,$(ECO_PASSES),--route-drc $(ECO_REPORTS)/eco2_route_$(pass)_drc.rpt) \
 	  --layout-drc $(ECO_REPORTS)/eco2_layout_drc.rpt --antenna-count $(ECO_RESULTS)/eco_antenna_nets.txt \
 	  --tech-lef $(ECO_TECH_LEF) --report $(ECO_REPORTS)/eco2_checks.txt

@@ -46,7 +46,11 @@ ECO_SOURCE_DIR ?= build/eco2/src
 build/eco2/synth/bpe.v:  SYNTH_L3_ENTRIES = 64
 build/eco2/synth/bpe.v:  SYNTH_FROM = $(ECO_SOURCE_DIR)/
 
-build/synth/bpe.v build/synth_l3_32/bpe.v build/eco2/synth/bpe.v: tools/synth.tcl design.json \
+# The urgency ECO's netlist, from the copy with both ECOs' patches
+build/eco3/synth/bpe.v:  SYNTH_L3_ENTRIES = 64
+build/eco3/synth/bpe.v:  SYNTH_FROM = build/eco3/src/
+
+build/synth/bpe.v build/synth_l3_32/bpe.v build/eco2/synth/bpe.v build/eco3/synth/bpe.v: tools/synth.tcl design.json \
     $(SYNTH_SOURCES) $(SYNTH_SDC) constraints/long_life.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
