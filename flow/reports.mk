@@ -31,7 +31,7 @@ check-slvt:
 	python3 scripts/check_slvt.py --def $(REPORT_DEF)
 
 check-spares:
-	python3 scripts/check_spares.py --def $(REPORT_DEF) $(if $(SPARES_USED),--used $(SPARES_USED))
+	python3 scripts/check_spares.py --def $(REPORT_DEF) $(foreach edits,$(SPARES_USED),--used $(edits))
 
 clock-report:
 	mkdir -p $(REPORT_DIR)

@@ -67,23 +67,25 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cell clusters of a placed or routed DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--platform", default=str(layout.PLATFORM_DIR))
-    parser.add_argument("--used", help="ECO edit list whose spare cells are in use")
+    parser.add_argument("--used", action="append", default=[],
+                        help="edit list of an ECO whose spare cells are in use, once for each ECO")
     args = parser.parse_args()
 
     checker = Checker()
     used = set()
-    if args.used:
+    for path in args.used:
         try:
-            text = open(args.used).read()
+            text = open(path).read()
         except OSError as error:
             checker.report("spare cells", False, f"cannot read the edit list: {error}")
             print(f"check_spares: {checker.passed} passed, {checker.failed} failed")
             return 1
-        used = set(re.findall(r"^eco_connect \{(spare_c\d+_\w+)\}", text, re.M))
-        if not used:
-            checker.report("spare cells", False, f"{args.used} names no spare cell")
+        listed = set(re.findall(r"^eco_connect \{(spare_c\d+_\w+)\}", text, re.M))
+        if not listed:
+            checker.report("spare cells", False, f"{path} names no spare cell")
             print(f"check_spares: {checker.passed} passed, {checker.failed} failed")
             return 1
+        used |= listed
     try:
         library = layout.read_lefs(layout.kit_lefs(args.platform))
         design = layout.read_def(args.def_file, sections=("COMPONENTS", "NETS"))

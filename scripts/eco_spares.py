@@ -6,6 +6,9 @@
 #
 # Usage: eco_spares.py START.v TARGET.v --def START.def --chains CHAINS.txt
 #                      --prefix NAME --out EDITS.tcl [--chains-out FILE] [--config TOML]
+#                      [--standing EARLIER_EDITS.tcl ...] [--title TEXT]
+#        eco_spares.py START.v TARGET.v --def START.def --chains CHAINS.txt
+#                      --check EDITS.tcl [--standing ...] [--config TOML]
 #
 # The registers whose next state differs and the registers that only the target
 # has (eco_cones.py) take the target's cones. A cone net is taken from the start
@@ -13,7 +16,9 @@
 # is rebuilt from the kinds of the spare clusters and placed in the cluster
 # nearest its drivers and loads. New registers take spare flip-flops, which join
 # the nearest leaf of their clock's tree and of the scan_en tree and are spliced
-# into the nearest scan chain of their clock.
+# into the nearest scan chain of their clock. The spare flip-flops that earlier
+# ECOs on the start database took stand for their registers. With --check, an
+# edit list made by hand is checked against the target instead.
 
 import argparse
 import itertools
@@ -105,6 +110,26 @@ def read_branch_lines(path, held: set) -> set:
                 sys.exit(f"eco_spares: unread line in {path}: {line}")
             nets.add(words[1])
     return nets
+
+
+def read_standing(paths: list[Path]) -> dict[str, str]:
+    """Spare flip-flops that an edit list gives to registers, and the register
+    that each stands for."""
+    standing = {}
+    for path in paths:
+        register = None
+        for line in path.read_text().splitlines():
+            comment = re.match(r"^# (\S+): cluster \d+, ", line)
+            if comment:
+                register = comment.group(1)
+                continue
+            connection = re.match(r"^eco_connect \{(spare_c\d+_sdfh_\d+)\} D ", line)
+            if connection:
+                if register is None:
+                    sys.exit(f"eco_spares: {path}: {connection.group(1)} has no register line")
+                standing[connection.group(1)] = register
+                register = None
+    return standing
 
 
 def read_chains(path: Path) -> list[tuple[int, str, int, str]]:
@@ -389,12 +414,26 @@ class Change:
         self.start = Netlist(arguments.start, functions, directions)
         self.target = Netlist(arguments.target, functions, directions)
         self.places, self.held, self.units = read_layout(arguments.def_path)
+
+        # Spare flip-flops of earlier ECOs take their registers' names, so that
+        # their cones are compared with the target's like any other register
+        self.register_of = read_standing(arguments.standing)
+        self.spare_of = {register: spare for spare, register in self.register_of.items()}
+        for spare, register in self.register_of.items():
+            if spare not in self.start.cells:
+                sys.exit(f"eco_spares: {spare} of an earlier edit list is not in {arguments.start}")
+            self.start.cells[register] = self.start.cells.pop(spare)
+            for net, (instance, pin) in list(self.start.driver.items()):
+                if instance == spare:
+                    self.start.driver[net] = (register, pin)
+            self.places[register] = self.places[spare]
         # Nets with wires on a held layer that may take a tap as a branch from
         # their driver's pin ('branch' lines of the repair list)
         self.branch = read_branch_lines(arguments.repair, self.held)
         self.chains = read_chains(arguments.chains)
         self.notes: list[str] = []
-        self.prover = Prover(self.compiled, arguments.out.parent / f"{arguments.out.stem}_proofs")
+        listing = arguments.out or arguments.chains_out or arguments.check
+        self.prover = Prover(self.compiled, listing.parent / f"{listing.stem}_proofs")
 
     # Simulation on shared register and port values, with some leaves biased
     # low or high so that wide decodes are also seen true
@@ -1084,6 +1123,7 @@ def verify(change: Change, edits: list[str], standing: dict[str, str]) -> list[s
         if not match:
             continue
         instance, pin, net = match.groups()
+        instance = change.register_of.get(instance, instance)
         master, connections = edited.cells[instance]
         connections[pin] = net
         if DIRECTIONS[master].get(pin) == "output":
@@ -1277,7 +1317,7 @@ def build(change: Change, arguments) -> int:
         for index, (chain, clock, order, instance) in enumerate(chain_rows):
             if clock != chain_clock or order == 0:
                 continue
-            name = instance.replace("\\", "")
+            name = change.register_of.get(instance.replace("\\", ""), instance.replace("\\", ""))
             si_net = start.cells[name][1]["SI"]
             if si_net in change.held:
                 continue
@@ -1470,14 +1510,16 @@ def build(change: Change, arguments) -> int:
     losing = set()
 
     def connect(instance, pin, net):
+        instance = change.register_of.get(instance, instance)
         old = start.cells[instance][1].get(pin) if instance in start.cells else None
+        instance = change.spare_of.get(instance, instance)
         if old:
             touched.add(old)
             losing.add(old)
         touched.add(net)
         edits.append(f"eco_connect {{{instance}}} {pin} {net}")
 
-    lines = ["# " + "=" * 78, f"# {arguments.out.name}", "# Spare-cell gate change of the readback-status ECO",
+    lines = ["# " + "=" * 78, f"# {arguments.out.name}", f"# {arguments.title}",
              "# " + "=" * 78, "#",
              f"# Written by scripts/eco_spares.py from {arguments.start}, {arguments.target}",
              f"# and {arguments.def_path}, with the scan chains of {arguments.chains}.", ""]
@@ -1571,6 +1613,81 @@ def build(change: Change, arguments) -> int:
 
 
 # ------------------------------------------------------------------------------
+# Check of an edit list made by hand
+# ------------------------------------------------------------------------------
+
+def check(change: Change, arguments) -> int:
+    """The start netlist with the edits applied is simulated beside the target
+    on the same patterns, each new register standing on the spare flip-flop
+    that the list gives it. The spare flip-flops and the nets whose pins change
+    are held to the configuration's [frozen] except list and nets_rerouted goal."""
+    text = arguments.check.read_text()
+    edits = [line for line in text.splitlines() if line.startswith("eco_connect ")]
+    standing = read_standing([arguments.check])
+    registers = {f"{register}/D" for register in standing.values()}
+    status = 0
+    if registers != set(change.new_registers):
+        print(f"eco_spares: the edit list gives spare flip-flops to {sorted(registers)}, "
+              f"and the target's new registers are {sorted(change.new_registers)}", file=sys.stderr)
+        status = 1
+    differing = verify(change, edits, standing)
+    if differing:
+        print(f"eco_spares: the edited netlist differs from the target at {len(differing)} endpoints, "
+              f"first {differing[0]}", file=sys.stderr)
+        status = 1
+    touched = set()
+    for line in edits:
+        instance, pin, net = re.match(r"^eco_connect \{(.*?)\} (\w+) (\S+)$", line).groups()
+        key = change.register_of.get(instance, instance)
+        old = change.start.cells[key][1].get(pin) if key in change.start.cells else None
+        if old:
+            touched.add(old)
+        touched.add(net)
+    held = sorted(net for net in touched if net in change.held)
+    if held:
+        print(f"eco_spares: nets with wires on a held layer change pins: {' '.join(held)}", file=sys.stderr)
+        status = 1
+    if arguments.config:
+        config = tomllib.loads(arguments.config.read_text())
+        listed = set(config.get("frozen", {}).get("except", []))
+        if listed != set(standing):
+            print(f"eco_spares: [frozen] except of {arguments.config} differs from the spare flip-flops used",
+                  file=sys.stderr)
+            status = 1
+        bound = [goal.get("max") for goal in config.get("goal", []) if goal.get("figure") == "nets_rerouted"]
+        if bound != [len(touched)]:
+            print(f"eco_spares: the nets_rerouted goal of {arguments.config} is {bound}, "
+                  f"not the {len(touched)} nets whose pins change", file=sys.stderr)
+            status = 1
+    # Each spare flip-flop goes into the chain ahead of the flip-flop whose
+    # scan input the list moves to its output
+    if arguments.chains_out:
+        rows = list(change.chains)
+        for spare in sorted(standing):
+            output = next((net for line in edits
+                           for instance, pin, net in [re.match(r"^eco_connect \{(.*?)\} (\w+) (\S+)$", line).groups()]
+                           if instance == spare and pin == "QN"), None)
+            after = next((instance for line in edits
+                          for instance, pin, net in [re.match(r"^eco_connect \{(.*?)\} (\w+) (\S+)$", line).groups()]
+                          if pin == "SI" and net == output and instance != spare), None)
+            index = next((i for i, row in enumerate(rows) if row[3].replace("\\", "") == after), None)
+            if output is None or index is None:
+                print(f"eco_spares: no scan link for {spare} in the edit list", file=sys.stderr)
+                return 1
+            chain, clock, order, _ = rows[index]
+            rows.insert(index, (chain, clock, order, spare))
+        counts: dict[int, int] = {}
+        text = [arguments.chains.read_text().splitlines()[0]]
+        for chain, clock, _, name in rows:
+            text.append(f"{chain:<5} {clock:<8} {counts.get(chain, 0):<6} {name}")
+            counts[chain] = counts.get(chain, 0) + 1
+        arguments.chains_out.write_text("\n".join(text) + "\n")
+    print(f"eco_spares: {arguments.check} compared with the target at {len(change.target_points)} endpoints, "
+          f"{len(differing)} differing, {len(standing)} new registers, {len(touched)} nets with changed pins")
+    return status
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -1581,21 +1698,29 @@ def main() -> int:
     parser.add_argument("--def", dest="def_path", type=Path, required=True)
     parser.add_argument("--chains", type=Path, required=True)
     parser.add_argument("--prefix", default="eco")
-    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--out", type=Path)
+    parser.add_argument("--check", type=Path, help="edit list made by hand, checked against the target")
+    parser.add_argument("--title", default="Spare-cell gate change of the readback-status ECO")
+    parser.add_argument("--standing", type=Path, action="append", default=[],
+                        help="edit list of an earlier ECO on the start database")
     parser.add_argument("--chains-out", type=Path)
     parser.add_argument("--config", type=Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--reach", type=float, default=18.0, help="longest new wire in um that a spare cell drives")
     parser.add_argument("--repair", type=Path, help="drivers that take a spare buffer for their new loads")
-    parser.add_argument("--clock-slews", type=Path, required=True,
+    parser.add_argument("--clock-slews", type=Path,
                         help="worst clock slew on the pins of each clock net of the start layout")
     arguments = parser.parse_args()
 
+    if not arguments.check and not (arguments.out and arguments.clock_slews):
+        parser.error("--out and --clock-slews are needed unless --check is given")
     change = Change(arguments)
     change.new_state()
     change.justify()
     change.simulate()
     change.endpoints()
+    if arguments.check:
+        return check(change, arguments)
     change.domains()
     change.avoided_nets()
     change.derive()

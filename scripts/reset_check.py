@@ -26,13 +26,14 @@ PHASE = re.compile(r"^PHASE (\w+) main_edges=(\d+) ring_edges=(\d+) accepted=(\d
 SETTLE = re.compile(r"^SETTLE main=(\d+) ring=(\d+)")
 
 
-def rtl_sources(folder: Path, patch: Path | None) -> tuple[list[str], list[str]]:
+def rtl_sources(folder: Path, patches: list[Path]) -> tuple[list[str], list[str]]:
     """The RTL file list and include folders, from a patched copy if asked."""
     design = json.loads((ROOT / "design.json").read_text())
     base = ROOT
-    if patch:
+    if patches:
         base = folder / "source"
         shutil.copytree(ROOT / "rtl", base / "rtl")
+    for patch in patches:
         result = subprocess.run(["patch", "-p1", "-d", str(base), "-i", str(patch.resolve())],
                                 capture_output=True, text=True)
         if result.returncode != 0:
@@ -66,7 +67,8 @@ def main() -> int:
     parser = argparse.ArgumentParser()
     parser.add_argument("designs", nargs="*", default=["rtl", "build/pnr/bpe_place.v"],
                         help="'rtl' or a netlist file")
-    parser.add_argument("--rtl-patch", type=Path, help="patch applied to a copy of rtl/")
+    parser.add_argument("--rtl-patch", type=Path, action="append", default=[],
+                        help="patch applied to a copy of rtl/, in the order given")
     parser.add_argument("--out", type=Path, default=ROOT / "build/reset_check")
     arguments = parser.parse_args()
 
@@ -75,7 +77,7 @@ def main() -> int:
     for design in arguments.designs:
         name = "rtl" if design == "rtl" else Path(design).stem
         if design == "rtl" and arguments.rtl_patch:
-            name = f"rtl+{arguments.rtl_patch.stem}"
+            name = "rtl+" + "+".join(patch.stem for patch in arguments.rtl_patch)
         folder = arguments.out.resolve() / name
         if folder.exists():
             shutil.rmtree(folder)
