@@ -18,11 +18,13 @@ SIGNOFF            ?= signoff
 SIGNOFF_JOBS       ?= 8
 SIGNOFF_CONFIG     := signoff/bpe.toml
 ECO_SIGNOFF_CONFIG := signoff/bpe_eco2.toml
+ECO3_SIGNOFF_CONFIG := signoff/bpe_eco3.toml
 STAMPS             := build/stamps
 
 .PHONY: all netlist layout routed placed-netlist place-checks equiv-placed \
         equiv-final model-test early signoff-ci ci signoff picture views handoff \
-        handoff-2.0 eco-source eco-netlist eco-edits eco eco-views signoff-ci-eco eco-masks eco-clock-slews
+        handoff-2.0 eco-source eco-netlist eco-edits eco eco-views signoff-ci-eco eco-masks eco-clock-slews \
+        eco3-source eco3-netlist eco3-edits eco3 eco3-views eco3-masks check-status-hold
 
 all: layout
 
@@ -55,19 +57,24 @@ routed: layout
 views: routed
 	$(MAKE) --no-print-directory view-files
 
-# The hand-off set for chip integration, in build/handoff/, is that of the ECO
-# database, with the list of the masks that it changes. Its constraints are
-# checked against the report of a sign-off run on the same layout. Release
-# 2.0's set goes to build/handoff_2_0/.
+# The hand-off set for chip integration, in build/handoff/, is that of the
+# urgency ECO's database (release 2.2), with the list of the masks that it
+# changes against release 2.1. Its constraints are checked against the report
+# of a sign-off run on the same layout. Release 2.0's set goes to
+# build/handoff_2_0/.
 ECO_VIEWS = VIEWS_DIR=build/eco2/views VIEWS_STAMPS=$(STAMPS)/eco2_views \
             VIEWS_ODB=build/eco2/pnr/bpe_final.odb VIEWS_DEF=build/eco2/pnr/final.def \
             VIEWS_GDS=build/eco2/pnr/final.gds VIEWS_NETLIST=build/eco2/pnr/final.v \
             VIEWS_SIGNOFF_REPORT=build/signoff/bpe_eco2/report.json
+ECO3_VIEWS = VIEWS_DIR=build/eco3/views VIEWS_STAMPS=$(STAMPS)/eco3_views \
+             VIEWS_ODB=build/eco3/pnr/bpe_final.odb VIEWS_DEF=build/eco3/pnr/final.def \
+             VIEWS_GDS=build/eco3/pnr/final.gds VIEWS_NETLIST=build/eco3/pnr/final.v \
+             VIEWS_SIGNOFF_REPORT=build/signoff/bpe_eco3/report.json
 
-handoff: eco eco-masks
-	$(MAKE) --no-print-directory handoff-files $(ECO_VIEWS) \
-	  HANDOFF_DIR=build/handoff HANDOFF_STAMPS=$(STAMPS)/handoff_eco2
-	cp build/eco2/masks.txt build/handoff/
+handoff: eco3 eco3-masks
+	$(MAKE) --no-print-directory handoff-files $(ECO3_VIEWS) \
+	  HANDOFF_DIR=build/handoff HANDOFF_STAMPS=$(STAMPS)/handoff_eco3
+	cp build/eco3/masks.txt build/handoff/
 
 handoff-2.0: routed
 	$(MAKE) --no-print-directory handoff-files HANDOFF_DIR=build/handoff_2_0 \
@@ -129,6 +136,58 @@ eco-masks: eco
 	$(LAYOUT_PYTHON) scripts/mask_diff.py build/pnr/final.gds build/eco2/pnr/final.gds \
 	  --held V5,V6,V7,V8,M6,M7,M8,M9 --out build/eco2/masks.txt
 
+# ==============================================================================
+# Urgency ECO on the routed database of release 2.1
+# ==============================================================================
+
+# Copy of the RTL, model and testbench with both ECOs' patches applied
+ECO3_SOURCE  := build/eco3/src
+ECO3_PATCHES := $(sort $(wildcard eco/eco2_*.patch eco/eco3_*.patch))
+
+eco3-source:
+	python3 scripts/if_changed.py $(STAMPS)/eco3_source $(ECO3_SOURCE)/rtl/bpe_ctrl.sv $(ECO3_PATCHES) $(ECO_COPIED) -- \
+	  sh -c 'rm -rf $(ECO3_SOURCE) && mkdir -p $(ECO3_SOURCE) && cp -r rtl tb model tests $(ECO3_SOURCE)/ && \
+	    for patch in $(ECO3_PATCHES); do patch -s -d $(ECO3_SOURCE) -p1 < $$patch || exit 1; done'
+
+eco3-netlist: eco3-source
+	python3 scripts/if_changed.py $(STAMPS)/eco3_netlist build/eco3/synth/bpe.v $(NETLIST_INPUTS) \
+	  $(addprefix $(ECO3_SOURCE)/,$(SYNTH_SOURCES)) -- \
+	  $(MAKE) --no-print-directory -B build/eco3/synth/bpe.v
+
+# The gate change is mapped by hand. Release 2.1's routed netlist with the
+# edits applied, whose spare flip-flops stand for the registers that the edit
+# lists give them, must match the netlist synthesized from the patched RTL at
+# every register, clock gate, macro input and port. The check also writes the
+# scan chains of the change.
+ECO3_CHECK = python3 scripts/eco_spares.py build/eco2/pnr/final.v build/eco3/synth/bpe.v \
+               --def build/eco2/pnr/final.def --chains build/eco2/scan_chains.txt --standing eco/eco2_edits.tcl
+
+eco3-edits: eco eco3-netlist
+	mkdir -p build/eco3
+	$(ECO3_CHECK) --check eco/eco3_edits.tcl --chains-out build/eco3/scan_chains.txt --config $(ECO3_SIGNOFF_CONFIG)
+
+ECO3_INPUTS := build/eco2/pnr/final.def build/eco2/pnr/bpe_final.odb eco/eco3_edits.tcl \
+               $(wildcard flow/eco/*.tcl flow/eco/*.py) tools/eco.mk $(LAYOUT_INPUTS)
+
+eco3: eco3-edits
+	python3 scripts/if_changed.py $(STAMPS)/eco3 build/eco3/pnr/final.def $(ECO3_INPUTS) -- \
+	  $(MAKE) --no-print-directory -f tools/pnr.mk -f tools/eco.mk eco-layout ECO_NAME=eco3 \
+	    ECO_START_DIR=$(abspath build/eco2/pnr)
+
+eco3-views: eco3
+	$(MAKE) --no-print-directory view-files $(ECO3_VIEWS)
+
+# Layers whose shapes differ between the GDS of release 2.1 and of this ECO
+eco3-masks: eco3
+	$(LAYOUT_PYTHON) scripts/mask_diff.py build/eco2/pnr/final.gds build/eco3/pnr/final.gds \
+	  --held V5,V6,V7,V8,M6,M7,M8,M9 --out build/eco3/masks.txt
+
+# The status snapshot's clock gate stays closed during its handshake, in the
+# frozen RTL and in the patched copy
+check-status-hold: eco3-source
+	python3 scripts/check_status_hold.py rtl
+	python3 scripts/check_status_hold.py $(ECO3_SOURCE)/rtl
+
 # ------------------------------------------------------------------------------
 # Placed netlist and its checks
 # ------------------------------------------------------------------------------
@@ -167,26 +226,29 @@ signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci
 
-signoff-ci-eco: eco-source
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/ci_eco2
+signoff-ci-eco: eco3-source
+	$(SIGNOFF) run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_eco3
 
 # The landing checks, as CI runs them
 ci:
 	bash .ci/run
 
-# The whole sign-off of release 2.0 and of the ECO, each followed by the
-# project's own scripts on its routed layout and extracted parasitics.
+# The whole sign-off of release 2.0 and of the urgency ECO (release 2.2), each
+# followed by the project's own scripts on its routed layout and extracted
+# parasitics. Release 2.1's layout is rebuilt as the ECO's start, and its
+# sign-off configuration is kept for the record of that release.
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, which
 # later runs are held to.
 SIGNOFF_RECORD     ?=
 PROJECT_SCRIPTS    := scan-shift reset-check check-derates check-slvt check-spares check-utilization clock-report census
-ECO_SCRIPT_ARGS    := VERIFY_NETLIST=build/eco2/pnr/final.v VERIFY_CHAINS=build/eco2/scan_chains.txt \
-                      REPORT_DEF=build/eco2/pnr/final.def REPORT_SPEF_DIR=build/eco2/views REPORT_DIR=build/eco2/reports \
-                      SPARES_USED=eco/eco2_edits.tcl CENSUS_POWER=build/signoff/bpe_eco2/power/instances.tsv \
-                      RESET_OPTIONS="--rtl-patch eco/eco2_rtl.patch --out build/eco2/reset_check"
+ECO3_SCRIPT_ARGS   := VERIFY_NETLIST=build/eco3/pnr/final.v VERIFY_CHAINS=build/eco3/scan_chains.txt \
+                      REPORT_DEF=build/eco3/pnr/final.def REPORT_SPEF_DIR=build/eco3/views REPORT_DIR=build/eco3/reports \
+                      SPARES_USED="eco/eco2_edits.tcl eco/eco3_edits.tcl" \
+                      CENSUS_POWER=build/signoff/bpe_eco3/power/instances.tsv \
+                      RESET_OPTIONS="--rtl-patch eco/eco2_rtl.patch --rtl-patch eco/eco3_rtl.patch --out build/eco3/reset_check"
 
-signoff: routed views eco eco-views eco-masks
+signoff: routed views eco3 eco3-views eco3-masks
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for target in $(PROJECT_SCRIPTS); do \
@@ -194,8 +256,9 @@ signoff: routed views eco eco-views eco-masks
 	    REPORT_SPEF_DIR=build/views || status=1; \
 	done; \
 	diff -u eco/eco2_clock_slews.txt build/reports/clock_net_slews.txt || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory check-status-hold || status=1; \
+	$(SIGNOFF) run $(ECO3_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for target in $(PROJECT_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$target $(ECO_SCRIPT_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory $$target $(ECO3_SCRIPT_ARGS) || status=1; \
 	done; \
 	exit $$status
