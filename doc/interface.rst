@@ -359,14 +359,26 @@ write-back never overwrites a newer value. When lane 0's event meets its node at
 its level, it is folded into lane 0's update.
 
 When several are due, an announcement goes first, then a readback, then a
-scrub, and announcements go in port order. A readback or announcement that has
-waited 64 cycles holds the ready register low until the buffers have drained.
-It then issues within three cycles of the first cycle in which ready is held
-low. One that takes a free slot in the cycle in which its wait reaches 64
-cycles holds nothing. Ready may rise again in the cycle at the end of which it issues, because an
-event accepted at that edge issues one edge later at the earliest. One cycle of low ready is not
-enough when every pair splits on the pseudo-update's own level-1 bank, because
-the newer half of each split keeps lane 1 busy. Scrub never takes a slot, so at 2.0
+scrub, and announcements go in port order. A wait counter runs while any
+readback or announcement waits, and no grant restarts it. When it reaches 64
+cycles, readbacks and announcements turn urgent, those that arrive later
+included, until none waits. From the second cycle after that, the ready
+register is held low until the buffers have drained, and the urgent requests
+issue one after another in the order above. The first issues within three cycles of the first cycle in which
+ready is held low, and each of the others within five cycles of the one before,
+counting only the cycles in which the buffers alone would let ready rise and no
+command takes effect. A request waits until the cycle in which it issues, that
+cycle included. A request that takes a free slot in the cycle in which it turns
+urgent holds nothing, and the hold for the others then starts in the third
+cycle after that slot. A readback written while the readback that it replaces
+is still in the pipeline waits for that one's result before these bounds
+apply to it. Ready may rise again in the cycle at the end of
+which an urgent request issues, because an event accepted at that edge issues
+one edge later at the earliest. One cycle of low ready is not enough when every
+pair splits on the pseudo-update's own level-1 bank, because the newer half of
+each split keeps lane 1 busy. In releases 2.0 and 2.1 every grant of a readback
+or announcement restarts the wait of the others, so each of several waiting
+requests waits 64 cycles more than the one before it. Scrub never takes a slot, so at 2.0
 events per cycle it stops.
 
 6.5 Readback

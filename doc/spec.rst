@@ -104,10 +104,12 @@ control unit requests them, and the intake grants one in a cycle in which lane 1
 is free and, at levels 1 and 2, its bank differs from lane 0's. A pseudo-update
 has a zero delta and no bitmap operation. It passes the same forwarding as an
 event, so its write-back cannot overwrite a newer value, and where it meets lane
-0's node it is folded into lane 0's update. A readback or announcement that has
-waited 64 cycles holds the ready register low until both buffers have drained,
-which leaves it an empty slot in the next cycle, and the urgency repeats every
-64 cycles while it waits. One cycle of low ready is not enough when every pair
+0's node it is folded into lane 0's update. A wait counter runs while any
+readback or announcement waits, and no grant restarts it. When it reaches 64
+cycles the requests turn urgent, later ones included, until none waits. While
+they are urgent the ready register is held low until both buffers have drained,
+which leaves an empty slot in the next cycle, and they take the freed slots one
+after another. One cycle of low ready is not enough when every pair
 splits on the pseudo-update's own level-1 bank (BPE design review, T2). Scrub
 takes only free slots.
 
@@ -1122,6 +1124,32 @@ them buffers that keep the new wires within the slew limit, and changes the
 pins of 61 nets. No cell of release 2.0 is added, removed, moved or resized
 (run record of the readback-status ECO, trial 28, and the release run of
 commit 789ac3e).
+
+10.5 Urgency change (release 2.2)
+---------------------------------
+
+From release 2.2 no grant restarts the wait of a readback or announcement
+(section 1.3 and the BPE interface specification, section 6.4). The wait
+counter of the control unit keeps running while any request waits, and a new
+register, ``urgent``, is set when the counter reaches 64 cycles and stays set
+while any request waits. The hold request to the intake, ``ps_urgent``, keeps
+its release 2.1 term (the counter full, no urgent grant) and gains a second
+one: urgent, with a request waiting and the request register empty. The
+intake's hold ends at every grant and whenever the request register is empty,
+so that term asks for it again in the cycle after, while requests stay urgent.
+The intake itself is unchanged.
+
+The change is laid out on the routed database of release 2.1. Its gate change
+was mapped by hand, because the generated lists of the first trials spread the
+new cones over clusters 15 to 30 um from the control unit, and the wires of
+their x1 cells missed the slew limit by up to 290 ps (run record of the urgency
+ECO). ``eco/eco3_edits.tcl`` uses ten spare cells, eight in cluster 4 beside the
+wait counter and one each in clusters 3 and 10, and changes the pins of 25
+nets. The counter's old enable keeps its other loads, and its six loads in the
+counter move to the new enable. ``scripts/eco_spares.py --check`` simulates
+release 2.1's netlist with the edits beside the netlist synthesized from the
+patched RTL, the spare flip-flops of both changes standing for their
+registers, and sign-off's equivalence check proves the result.
 
 11. Spare cells
 ===============
