@@ -159,21 +159,30 @@ T2a   A request withdrawn while the hold is set      Medium   The hold also ends
       every other cycle (1.0 events per cycle).               reset withdraws a request, and it clears
                                                               the hold too.
 
-T2b   The slot that the hold frees goes to a newer   Medium   The urgency repeats every 64 cycles while  ``+test=pseudo``
-      announcement, and the readback that set the             a readback or announcement waits, so the
-      hold then waits on split traffic of its bank.           readback sets a new hold.
+T2b   The slot that the hold frees goes to a newer   Medium   From release 2.2 the requests stay urgent  ``+test=pseudo`` (the
+      announcement, and the readback that set the             until none waits and the hold is asked for urgent-sequence model and its cases)
+      hold then waits on split traffic of its bank.           again after each grant, so the readback
+                                                              takes a later freed slot. In releases 2.0
+                                                              and 2.1 the urgency repeated every 64
+                                                              cycles and a grant restarted it.
 
-T2c   Port-enable changes every ring cycle take      Low      None. A command takes about six ring       Not tested
-      every freed slot ahead of an urgent readback.           cycles (estimate) from write to
-                                                              completion, so announcements arrive at
-                                                              most four per 48 clk cycles, and each
-                                                              urgent hold frees a slot within three
-                                                              cycles.
+T2c   Port-enable changes every ring cycle take      Low      From release 2.2 the readback follows the  ``+test=pseudo`` (a readback among
+      every freed slot ahead of an urgent readback.           announcements ahead of it, each within     repeated ``PORT_ENABLE`` writes)
+                                                              five counted cycles. Commands are accepted
+                                                              at most every 48 clk cycles at the rated
+                                                              clocks, and four announcements take 16. In
+                                                              releases 2.0 and 2.1 each grant restarted
+                                                              the readback's wait, and it could wait for
+                                                              ever.
 ===== ============================================== ======== ========================================== ====================================
 
-The review computed a worst wait of 68 cycles for a readback with nothing else
-pending, 75 with four announcements pending, and 72 for the last of four
-announcements, and found the throughput and latency figures unchanged.
+The review computed worst waits of 68 to 75 cycles, which releases 2.0 and
+2.1 do not meet because a grant restarts the wait of the others. In release
+2.2 the worst waits from a command taking effect to the issue are 67 cycles for
+a readback with nothing else pending (69 when every pair splits on its bank),
+67, 71, 75 and 79 for four announcements at once, and 83 for a readback behind
+four announcements at the rated clocks. The throughput and latency figures are
+unchanged (section 7).
 
 4. Second review of the plan
 ============================
@@ -458,3 +467,42 @@ V32   The specification, run record, pending list,   Low      Brought to trial 2
 
 The review did not run the equivalence check of the whole edited netlist, any
 simulation, timing, LVS, sign-off's DRC, the mask comparison or the generator.
+
+7. Review of release 2.2
+========================
+
+The urgency change of release 2.2 (BPE interface specification, section 6.4)
+was reviewed by a reviewer who had no part in it, from the requirements, the
+plan, the rule and the patched RTL. The review worked saturated bank-disjoint
+traffic, pairs split on a readback's own bank, commands at every offset inside
+an urgent sequence, replaced, invalid and withdrawn readbacks, the SRAM clear
+and a main reset in mid-sequence, mostly by simulation of a bench of its own at
+clock ratios from 4 to 8, and searched for the largest share of held cycles
+that a ring master can force (9.0% found, with no sequence that starves the
+events). The cases found are given in the following table.
+
+===== ============================================== ======== ========================================== ====================================
+Item  Failing case                                   Severity Fix or reason for none                     Covered by
+===== ============================================== ======== ========================================== ====================================
+W1    A ``READBACK_CMD`` that takes effect in the    Medium   The hold is asked for again only while an  ``+test=pseudo`` (a readback
+      cycle in which the readback it replaces issues          urgent request can issue, and after a      replaced in its issue cycle, with
+      waits for that one's result, while the hold             request register that is empty or holds a  scrub on), and the reviewer's case
+      was asked for in every cycle with an empty              scrub. The case then holds ready 2 cycles  on the changed RTL
+      request register. Ready stayed low 9 cycles, 7          and grants no scrub. 6.4 states that such
+      of them after the buffers had drained, and              a readback asks for no hold.
+      scrubs took two held slots.
+
+W2    The wait counter wraps while requests stay     Low      None: one cycle without acceptance per 64  The urgent-sequence model of
+      urgent, so its 64th cycle asks for one more             cycles of a long urgent sequence, with no  ``+test=pseudo``, which allows it
+      held cycle, which can fall after the buffers            event lost. 6.4 states it.
+      have drained.
+
+W3    6.5 said that a replacement keeps the wait of  Low      6.5 now states both cases.                 ``+test=pseudo`` (replacement cases)
+      any pending readback, but one that has issued
+      is in flight and its replacement starts its
+      own wait.
+===== ============================================== ======== ========================================== ====================================
+
+The review did not check the gate change, the ECO netlist, sign-off or any
+gate-level simulation. Its fix proposal for W1 was one of several forms, and
+the form in the RTL keeps the change within three more spare cells.

@@ -10,6 +10,9 @@
 #   net10151   !readback_waiting
 #   _11722_    no announcement pending
 #   net39186   !ps_valid (BUFx3 beside the register)
+#   net42305   ps_kind[1] (BUFx3)
+#   net17696   an announcement pending
+#   _11720_    readback_ready
 #   _05767_    !urgent_count[5]
 #   _25039_    !(urgent_count[4:0] all ones)
 #   _26188_    ps_urgent's input of release 2.1: due, no urgent grant, no reset
@@ -35,8 +38,11 @@ eco_connect {spare_c04_nand2_1} Y eco3_clear
 eco_connect {spare_c04_inv_1} A eco3_clear
 eco_connect {spare_c04_inv_1} Y eco3_count_enable
 
-# Urgent state: set when the counter reaches 64 cycles, held while a request waits
-eco_connect {spare_c04_inv_0} A eco3_urgent_n
+# Urgent state: set when the counter reaches 64 cycles, held while a request
+# waits. The flip-flop's output, of drive 1, feeds its scan link and a buffer.
+eco_connect {spare_c04_buf_0} A eco3_urgent_n
+eco_connect {spare_c04_buf_0} Y eco3_urgent_nb
+eco_connect {spare_c04_inv_0} A eco3_urgent_nb
 eco_connect {spare_c04_inv_0} Y eco3_urgent
 eco_connect {spare_c04_nor2_0} A _05767_
 eco_connect {spare_c04_nor2_0} B _25039_
@@ -46,15 +52,22 @@ eco_connect {spare_c04_oa21_0} A2 eco3_count_full
 eco_connect {spare_c04_oa21_0} B eco3_count_enable
 eco_connect {spare_c04_oa21_0} Y eco3_urgent_next
 
-# Hold request: release 2.1's, or urgent while a request waits and the
-# request register is empty
+# Hold request: release 2.1's, or urgent with a request that can issue and a
+# request register that is empty or holds a scrub
+eco_connect {spare_c04_nor2_1} A eco3_urgent_nb
+eco_connect {spare_c04_nor2_1} B eco3_clear
+eco_connect {spare_c04_nor2_1} Y eco3_urgent_waiting
+eco_connect {spare_c10_oa21_0} A1 net17696
+eco_connect {spare_c10_oa21_0} A2 _11720_
+eco_connect {spare_c10_oa21_0} B eco3_urgent_waiting
+eco_connect {spare_c10_oa21_0} Y eco3_urgent_ready
 eco_connect {spare_c03_inv_1} A net39186
 eco_connect {spare_c03_inv_1} Y eco3_valid
-eco_connect {spare_c04_nor2_1} A eco3_clear
-eco_connect {spare_c04_nor2_1} B eco3_valid
-eco_connect {spare_c04_nor2_1} Y eco3_waiting_idle
-eco_connect {spare_c04_ao21_0} A1 eco3_urgent
-eco_connect {spare_c04_ao21_0} A2 eco3_waiting_idle
+eco_connect {spare_c03_nand2_1} A eco3_valid
+eco_connect {spare_c03_nand2_1} B net42305
+eco_connect {spare_c03_nand2_1} Y eco3_register_free
+eco_connect {spare_c04_ao21_0} A1 eco3_urgent_ready
+eco_connect {spare_c04_ao21_0} A2 eco3_register_free
 eco_connect {spare_c04_ao21_0} B _26188_
 eco_connect {spare_c04_ao21_0} Y eco3_hold_request
 
