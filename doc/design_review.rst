@@ -484,13 +484,13 @@ events). The cases found are given in the following table.
 ===== ============================================== ======== ========================================== ====================================
 Item  Failing case                                   Severity Fix or reason for none                     Covered by
 ===== ============================================== ======== ========================================== ====================================
-W1    A ``READBACK_CMD`` that takes effect in the    Medium   The hold is asked for again only while an  ``+test=pseudo`` (a readback
-      cycle in which the readback it replaces issues          urgent request can issue, and after a      replaced in its issue cycle, with
-      waits for that one's result, while the hold             request register that is empty or holds a  scrub on), and the reviewer's case
-      was asked for in every cycle with an empty              scrub. The case then holds ready 2 cycles  on the changed RTL
-      request register. Ready stayed low 9 cycles, 7          and grants no scrub. 6.4 states that such
-      of them after the buffers had drained, and              a readback asks for no hold.
-      scrubs took two held slots.
+W1    A ``READBACK_CMD`` that takes effect in the    Medium   The hold is asked for only while an        ``+test=pseudo`` (a readback
+      cycle in which the readback it replaces issues          announcement is pending or a readback can  replaced in its issue cycle, with
+      waits for that one's result, while the hold             issue, and again after a request register  scrub on, also run at clk periods of
+      was asked for in every cycle with an empty              that is empty or holds a scrub. The case   1.3 and 1.344 ns), and the
+      request register. Ready stayed low 9 cycles, 7          then holds ready 2 cycles and grants no    reviewer's case
+      of them after the buffers had drained, and              scrub. 6.4 states that such a readback
+      scrubs took two held slots.                             asks for no hold.
 
 W2    The wait counter wraps while requests stay     Low      None: one cycle without acceptance per 64  The urgent-sequence model of
       urgent, so its 64th cycle asks for one more             cycles of a long urgent sequence, with no  ``+test=pseudo``, which allows it
@@ -505,4 +505,6 @@ W3    6.5 said that a replacement keeps the wait of  Low      6.5 now states bot
 
 The review did not check the gate change, the ECO netlist, sign-off or any
 gate-level simulation. Its fix proposal for W1 was one of several forms, and
-the form in the RTL keeps the change within three more spare cells.
+the form in the RTL keeps the change within five more spare cells. The
+testbench's case of W1 at a 1.3 ns clk period found the counter's 64th cycle
+still asking for a hold there, which the final form also removes.

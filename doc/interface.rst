@@ -372,7 +372,7 @@ cycle included. A request that takes a free slot in the cycle in which it turns
 urgent holds nothing, and the hold for the others then starts in the third
 cycle after that slot. A readback written while the readback that it replaces
 is still in the pipeline waits for that one's result, and asks for no hold
-meanwhile, before these bounds apply to it. While requests stay urgent past
+meanwhile, the counter's 64th cycle included, before these bounds apply to it. While requests stay urgent past
 the counter's next 64 cycles, the counter asks for one more held cycle then. Ready may rise again in the cycle at the end of
 which an urgent request issues, because an event accepted at that edge issues
 one edge later at the earliest. One cycle of low ready is not enough when every
@@ -391,7 +391,9 @@ after every update issued before the readback and after the update that it is
 folded into. ``done`` then sets and ``pending`` clears. A write of
 ``READBACK_CMD`` while a readback is pending replaces it. The replacement of a
 readback that has not yet issued keeps its wait toward the 64 cycles of
-section 6.4, and the replacement of one that has issued starts its own. A level outside 1 to 5
+section 6.4, and the replacement of one that has issued starts its own. A
+write that takes effect in the cycle in which the replaced readback issues does
+both: it keeps the wait and waits for that readback's result. A level outside 1 to 5
 completes at once with ``done`` set and a zero result, and node-id bits above
 the level's width are ignored. A readback of a word with an uncorrectable error
 returns its data bits as read. Bits of the bitmap above

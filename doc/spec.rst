@@ -1134,10 +1134,10 @@ counter of the control unit keeps running while any request waits, and a new
 register, ``urgent``, is set when the counter reaches 64 cycles and stays set
 while any request waits. The hold request to the intake, ``ps_urgent``, keeps
 its release 2.1 term (the counter full, no urgent grant) and gains a second
-one: urgent, with an announcement pending or a readback ready to issue, and the
-request register empty or holding a scrub. The intake's hold ends at every
-grant and whenever the request register is empty, so that term asks for it
-again in the cycle after, while an urgent request can issue. A readback that
+one: urgent, with the request register empty or holding a scrub. Both terms
+count only while an announcement is pending or a readback is ready to issue.
+The intake's hold ends at every grant and whenever the request register is
+empty, so the second term asks for it again in the cycle after. A readback that
 waits only for the result of the one it replaced asks for nothing, so no slot
 is freed for a scrub. The intake itself is unchanged.
 
@@ -1145,9 +1145,10 @@ The change is laid out on the routed database of release 2.1. Its gate change
 was mapped by hand, because the generated lists of the first trials spread the
 new cones over clusters 15 to 30 um from the control unit, and the wires of
 their x1 cells missed the slew limit by up to 290 ps (run record of the urgency
-ECO). ``eco/eco3_edits.tcl`` uses 13 spare cells, nine in cluster 4 beside the
-wait counter and two each in clusters 3 and 10, and changes the pins of 31
-nets. The counter's old enable keeps its other loads, and its six loads in the
+ECO). ``eco/eco3_edits.tcl`` uses 15 spare cells, nine in cluster 4 beside the
+wait counter, four in cluster 10 and two in cluster 3, and changes the pins of
+34 nets. Release 2.1's hold term keeps its AND3 and takes the new condition at
+the AND3's enable input. The counter's old enable keeps its other loads, and its six loads in the
 counter move to the new enable. ``scripts/eco_spares.py --check`` simulates
 release 2.1's netlist with the edits beside the netlist synthesized from the
 patched RTL, the spare flip-flops of both changes standing for their

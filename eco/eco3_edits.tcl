@@ -13,9 +13,11 @@
 #   net42305   ps_kind[1] (BUFx3)
 #   net17696   an announcement pending
 #   _11720_    readback_ready
+#   _11746_    an announcement pending or readback_ready
 #   _05767_    !urgent_count[5]
 #   _25039_    !(urgent_count[4:0] all ones)
 #   _26188_    ps_urgent's input of release 2.1: due, no urgent grant, no reset
+#              (AND3 _44454_ of the full count and net29218)
 #   net29218   the wait counter's enable of release 2.1, which an urgent grant
 #              cleared; its counter loads move to the new enable
 
@@ -52,8 +54,9 @@ eco_connect {spare_c04_oa21_0} A2 eco3_count_full
 eco_connect {spare_c04_oa21_0} B eco3_count_enable
 eco_connect {spare_c04_oa21_0} Y eco3_urgent_next
 
-# Hold request: release 2.1's, or urgent with a request that can issue and a
-# request register that is empty or holds a scrub
+# Hold request, only while an announcement is pending or a readback can issue:
+# release 2.1's, or urgent with a request register that is empty or holds a
+# scrub. Release 2.1's term takes the condition at its AND3's enable input.
 eco_connect {spare_c04_nor2_1} A eco3_urgent_nb
 eco_connect {spare_c04_nor2_1} B eco3_clear
 eco_connect {spare_c04_nor2_1} Y eco3_urgent_waiting
@@ -66,6 +69,12 @@ eco_connect {spare_c03_inv_1} Y eco3_valid
 eco_connect {spare_c03_nand2_1} A eco3_valid
 eco_connect {spare_c03_nand2_1} B net42305
 eco_connect {spare_c03_nand2_1} Y eco3_register_free
+eco_connect {spare_c10_nand2_0} A net29218
+eco_connect {spare_c10_nand2_0} B _11746_
+eco_connect {spare_c10_nand2_0} Y eco3_enable_ready_n
+eco_connect {spare_c10_inv_1} A eco3_enable_ready_n
+eco_connect {spare_c10_inv_1} Y eco3_enable_ready
+eco_connect {_44454_} C eco3_enable_ready
 eco_connect {spare_c04_ao21_0} A1 eco3_urgent_ready
 eco_connect {spare_c04_ao21_0} A2 eco3_register_free
 eco_connect {spare_c04_ao21_0} B _26188_

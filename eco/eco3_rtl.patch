@@ -21,11 +21,11 @@ diff -ruN a/rtl/bpe_ctrl.sv b/rtl/bpe_ctrl.sv
 +  assign urgent_due     = urgent_waiting & (urgent_count == '1);
  
 +  // The intake holds ready low from the first urgent cycle until a grant or
-+  // an empty request register. While requests are urgent and one can issue,
-+  // the hold is asked for again after an empty request register or one that
-+  // holds a scrub (announcements and readbacks have bit 1 of the kind set).
-+  // A readback that waits only for the result of the one it replaced asks for
-+  // nothing, so that no slot is freed for a scrub.
++  // an empty request register. While requests are urgent, the hold is asked
++  // for again after an empty request register or one that holds a scrub
++  // (announcements and readbacks have bit 1 of the kind set). Nothing is asked
++  // for while no announcement is pending and the readback waits only for the
++  // result of the one it replaced, so that no slot is freed for a scrub.
    always_ff @(posedge clk) begin
      if (rst) begin
        urgent_count <= '0;
@@ -39,8 +39,8 @@ diff -ruN a/rtl/bpe_ctrl.sv b/rtl/bpe_ctrl.sv
 -      ps_urgent    <= 1'b0;
 +      urgent_count <= urgent_waiting ? urgent_count + 1'b1 : '0;
 +      urgent       <= urgent_waiting & (urgent | urgent_due);
-+      ps_urgent    <= (urgent_due & !urgent_granted)
-+                    | (urgent & (announce_any | readback_ready) & !(ps_valid & ps_kind[1]));
++      ps_urgent    <= (announce_any | readback_ready)
++                    & ((urgent_due & !urgent_granted) | (urgent & !(ps_valid & ps_kind[1])));
      end
    end
  

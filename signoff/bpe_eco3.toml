@@ -191,7 +191,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 31
+max    = 34
 
 # Release 2.0's margin, release 2.1's workload power plus 0.1% and its clock
 # network power plus 0.5%
