@@ -270,7 +270,12 @@ shapes differ from release 2.0's GDS (V1 to V4 and M2 to M5), and
 order of release 2.0, and its database, GDS, netlist, SPEF, timing views and
 aging report differ. Its set is built from a clean checkout of commit
 789ac3e, the signed-off release 2.1, and passed every check of this section
-(run record of release 2.1). The target first needs a sign-off run on the same
+(run record of release 2.1). From release 2.2, ``make handoff`` gathers the
+set of the urgency ECO's database (BPE design specification, section 10.5),
+whose ``masks.txt`` lists the mask layers that differ from release 2.1's GDS.
+It keeps the abstract and pin order of release 2.1. Its set is built from a
+clean checkout of the signed-off release 2.2 (run record of release 2.2). The
+target first needs a sign-off run on the same
 layout, because the stand-alone constraints are checked against that run's
 report. Every file
 is made from the routed database, the routed DEF or the block's own

@@ -115,15 +115,28 @@ latency of 10 cycles.
 
 The survivors that remain after the cases of section 5 are listed in the
 following table, each with the reason that no specified behaviour differs.
+The default draw on the urgency ECO's patched copy, with its testbench
+(the release run of release 2.2, commit f33f4f5), caught 27 of 30 and 20 of 20
+control mutants and left the same three survivors, 4, 21 and 23. Mutant 21
+changes only when the snapshot loads, which the status crossing relies on and
+which no simulation without delays can see. It is therefore checked by a SAT
+proof on the RTL that the gate is closed whenever the request or the
+acknowledge is high. The proof fails on mutant 21 and on the whole enable
+inverted (test case of the status-hold proof), and passes on the frozen RTL
+and on the patched copy.
 
 ======== ==== ========================================== ===================================================
 Draw     No.  Mutant                                     Reason
 ======== ==== ========================================== ===================================================
-default  21   Status snapshot gate enable inverted       The snapshot moves one ``clk`` cycle earlier in
-                                                         every refresh, and the first copy after power-up
-                                                         is all zeros. Reads before the first copy are
-                                                         undefined, and a refresh may take 24 ``ring_clk``
-                                                         cycles.
+default  21   Acknowledge term of the status snapshot    The snapshot loads while the status request is
+              gate's enable inverted (``!sts_req &       low and its synchronised acknowledge still high,
+              sts_ack_sync``)                            and its last load comes one ``clk`` cycle ahead
+                                                         of the design's. It holds while the request is
+                                                         up, so every copy that the ring takes is whole,
+                                                         and no read at the ports differs in simulation
+                                                         without delays. The status-hold proof
+                                                         (``scripts/check_status_hold.py``) fails on it,
+                                                         and the mutant still survives the testbench.
 default  4    Level-1 view of stage A, lane-1 level bit  A lane-1 pseudo-update of level 3 also starts a
               1 stuck at 0                               level-1 bank read. The return select and the
                                                          update use the views of their own stages, so the

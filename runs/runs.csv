@@ -129,3 +129,12 @@ eco2_t27_level2_pairs,2026-12-21,941cca7-dirty,eco,60.0,0,9.8,,0,44021,,"as 24 w
 eco2_t28_branch_tap,2026-12-21,3abc980-dirty,eco,60.0,0,9.8,,0,44021,,"as 22 with level 2's valid from the BUFx6f copy net39300, routed as a branch from its driver; 31 spare cells and 61 nets; sign-off passed 29 checks (the record check fails on any trial configuration, which has no recorded row), worst data slew 69.8 ps at SS; kept"
 release_2_1_789ac3e,2026-12-21,789ac3e,signoff,81.0,0,9.5,,0,44021,,"release 2.1 from a clean checkout: bpe SIGNOFF PASS (28), bpe_eco2 SIGNOFF PASS (29), --release SIGNOFF PASS (30); every project script passes on both layouts; 31 spare cells, 61 nets rerouted, masks V1 to V4 and M2 to M5; worst data slew 69.8 ps; ECO DEF a78bd79e1877"
 release_2_1_db665e6,2026-12-21,db665e6,signoff,81.0,0,9.5,,0,44021,,"release 2.1 from a clean checkout on trial 22: bpe SIGNOFF PASS (28), bpe_eco2 SIGNOFF OPEN on electrical (3 pins, 73.8 ps), --release FAIL on electrical; ECO DEF aa815df49f07 (row added at the 789ac3e record)"
+eco3_t11_five_flags,2026-12-22,c180c1c-dirty,eco,60.0,0,9.8,,0,44021,,"five urgent flags from the pending registers, generated list; 56 spare cells and 105 nets; worst changed-pin slew 360 ps (stage)"
+eco3_t13_one_register,2026-12-22,c180c1c-dirty,eco,60.0,0,9.8,,0,44021,,"one urgent register, generated list; 24 spare cells and 46 nets; worst changed-pin slew 135 ps (stage)"
+eco3_t21_generated,2026-12-22,c180c1c-dirty,eco,60.0,0,9.8,,0,44021,,"as 13 with generator variants not kept; 17 spare cells and 36 nets; worst changed-pin slew 163 ps (stage)"
+eco3_h1_hand,2026-12-22,c180c1c-dirty,eco,60.0,0,9.8,,0,44021,,"hand-mapped on clusters 4 and 10; 10 spare cells and 23 nets; worst changed-pin slew 98.5 ps (stage)"
+eco3_h2_hand,2026-12-22,c180c1c-dirty,eco,60.0,0,9.8,,0,44021,,"as h1 with an x2 NAND2 and the valid inverted in cluster 3; 10 spare cells and 25 nets; 70.6 ps (stage); sign-off electrical and timing passed, setup +81.0 ps, hold +9.5 ps"
+eco3_h3_hand,2026-12-22,c180c1c-dirty,eco,60.0,0,9.8,,0,44021,,"as h2 with a reset copy 18 um from the NAND2; no changed pin over 70 ps (stage); sign-off passed 29 checks (record fails on a trial name), worst data slew 69.8 ps (release 2.1's pin); kept"
+eco3_h4_hand,2026-12-22,89f5bb3,eco,60.0,0,9.8,,0,44021,,"hold term asking only while a request can issue, the flip-flop's output buffered; 13 spare cells and 31 nets; frozen, equivalence, LVS, electrical and timing checks passed, setup +81.0 ps, hold +9.5 ps, worst data slew 69.8 ps (release 2.1's pin)"
+release_2_2_4cd4993_dry,2026-12-22,4cd4993,signoff,81.0,0,9.5,,0,44021,,"clean checkout of the h3 form before the review's fix: bpe SIGNOFF PASS (28), bpe_eco3 SIGNOFF PASS (29), every project script passed on both layouts; superseded by the review's fix"
+eco3_h5_hand,2026-12-22,f33f4f5,eco,60.0,0,9.8,,0,44021,,"both hold terms under 'a request can issue'; 15 spare cells and 34 nets; no changed pin over 70 ps (stage); release 2.2"

@@ -47,3 +47,19 @@ bpe_eco2,setup_slack_ns,0.081036
 bpe_eco2,synth_cells,24736
 bpe_eco2,timed_endpoints,29508
 bpe_eco2,wire_length_um,550783
+bpe_eco3,bench_banked_events_per_kcycle,2000
+bpe_eco3,bench_latency_cycles,10
+bpe_eco3,bench_uniform_events_per_kcycle,1714
+bpe_eco3,cell_area_um2,6665.95
+bpe_eco3,core_area_um2,19450.1
+bpe_eco3,die_area_um2,21085.4
+bpe_eco3,excepted_endpoints,1620
+bpe_eco3,exceptions,14
+bpe_eco3,hold_slack_ns,0.009519
+bpe_eco3,max_delays_ns,1.25
+bpe_eco3,period_ns,1.25
+bpe_eco3,power_mw,56.6181
+bpe_eco3,setup_slack_ns,0.081036
+bpe_eco3,synth_cells,24800
+bpe_eco3,timed_endpoints,29512
+bpe_eco3,wire_length_um,550977
