@@ -138,3 +138,4 @@ eco3_h3_hand,2026-12-22,c180c1c-dirty,eco,60.0,0,9.8,,0,44021,,"as h2 with a res
 eco3_h4_hand,2026-12-22,89f5bb3,eco,60.0,0,9.8,,0,44021,,"hold term asking only while a request can issue, the flip-flop's output buffered; 13 spare cells and 31 nets; frozen, equivalence, LVS, electrical and timing checks passed, setup +81.0 ps, hold +9.5 ps, worst data slew 69.8 ps (release 2.1's pin)"
 release_2_2_4cd4993_dry,2026-12-22,4cd4993,signoff,81.0,0,9.5,,0,44021,,"clean checkout of the h3 form before the review's fix: bpe SIGNOFF PASS (28), bpe_eco3 SIGNOFF PASS (29), every project script passed on both layouts; superseded by the review's fix"
 eco3_h5_hand,2026-12-22,f33f4f5,eco,60.0,0,9.8,,0,44021,,"both hold terms under 'a request can issue'; 15 spare cells and 34 nets; no changed pin over 70 ps (stage); release 2.2"
+release_2_2_f33f4f5,2026-12-22,f33f4f5,signoff,81.0,0,9.5,,0,44021,,"release 2.2 from a clean checkout: bpe SIGNOFF PASS (28), bpe_eco3 SIGNOFF PASS (29), --release SIGNOFF PASS (30, record included); every project script and the status-hold proof pass; 15 spare cells, 34 nets rerouted, masks V1 to V4 and M2 to M5 against release 2.1; worst data slew 69.8 ps; ECO DEF 2bb7a76f5627; make handoff passed (0 faults, 36 slacks within 0.05 ps)"
