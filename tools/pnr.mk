@@ -56,6 +56,8 @@ PNR_CTS_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,cts_setup.tcl cts_repair.tcl t
 PNR_GRT_SCRIPTS   = $(addprefix $(PNR_ROOT)/flow/,grt_setup.tcl grt_repair.tcl tree_constraints.tcl clock_trunk.tcl trunk_padding.tcl) \
                     $(PNR_ROOT)/tools/trunk_routing.tcl $(PNR_ESTIMATES)
 PNR_ROUTE_SCRIPTS = $(PNR_ROOT)/tools/route_eco.tcl $(PNR_ROOT)/flow/clock_reroute.tcl \
+                    $(PNR_ROOT)/flow/clock_slew_repair.tcl $(PNR_ROOT)/flow/clock_slew_nets.tcl \
+                    $(PNR_ROOT)/flow/cut_resistance.tcl \
                     $(PNR_ROOT)/flow/clock_trunk.tcl $(PNR_ROOT)/flow/trunk_padding.tcl \
                     $(PNR_ROOT)/tools/trunk_routing.tcl \
                     $(PNR_ROOT)/scripts/clock_report.py $(PNR_ESTIMATES)
@@ -63,7 +65,8 @@ PNR_ROUTE_SCRIPTS = $(PNR_ROOT)/tools/route_eco.tcl $(PNR_ROOT)/flow/clock_rerou
 # The flow's own steps run unconditionally, since this file decides which
 # stage is out of date.
 PNR_STEP = $(PNR_FLOW) POST_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/route_eco.tcl \
-  PRE_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl TRUNK_ROUTING_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl
+  PRE_DETAIL_ROUTE_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl TRUNK_ROUTING_TCL=$(PNR_ROOT)/tools/trunk_routing.tcl \
+  CLOCK_SLEW_TIMER=$$(command -v $(OPENROAD))
 
 .PHONY: floorplan place cts grt route final pin_order clean_pnr
 

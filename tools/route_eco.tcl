@@ -11,6 +11,10 @@ source $::env(FLOW_SCRIPTS)/tree_constraints.tcl
 source $::env(FLOW_SCRIPTS)/trunk_padding.tcl
 source $::env(TRUNK_ROUTING_TCL)
 
+# Tree nets above the clock slew aim, ahead of the repair, which then times
+# the stronger drivers
+source $::env(FLOW_SCRIPTS)/clock_slew_repair.tcl
+
 # scan_en stays live during the repair, so that the slew of its tree is
 # propagated from the port as sign-off propagates it.
 unset_case_analysis [get_ports scan_en]

@@ -149,7 +149,7 @@ $(VIEWS_DIR)/bpe.lef:
 # the hand-off parasitics from the routed DEF.
 view-spef:
 	$(VIEWS_CHANGED) $(VIEWS_STAMPS)/spef $(VIEWS_DIR)/bpe_SS.spef \
-	  $(VIEWS_DEF) flow/views/extract_parasitics.tcl tools/views.mk -- \
+	  $(VIEWS_DEF) flow/views/extract_parasitics.tcl flow/cut_resistance.tcl tools/views.mk -- \
 	  $(MAKE) --no-print-directory -B $(VIEWS_DIR)/bpe_SS.spef
 
 $(VIEWS_DIR)/bpe_SS.spef:
