@@ -1,4 +1,5 @@
-# Worst clock slew in ps on the pins of each clock net of build/pnr/final.def,
+# Worst clock slew in ps on the Liberty clock pins of registers, gates and macros,
+# by net, of build/pnr/final.def,
 # written by scripts/clock_report.py
 _07773_ 26.91
 _07774_ 27.45
@@ -20,26 +21,26 @@ clknet_0__07897_ 34.27
 clknet_0__07898_ 35.49
 clknet_0__07912_ 33.79
 clknet_0__07913_ 21.36
-clknet_0__07914_ 21.56
+clknet_0__07914_ 21.59
 clknet_0__07916_ 22.33
 clknet_0__07917_ 21.14
-clknet_0__07918_ 29.29
-clknet_0__07919_ 26.67
-clknet_0__07920_ 27.53
+clknet_0__07918_ 32.71
+clknet_0__07919_ 26.72
+clknet_0__07920_ 27.55
 clknet_0__07921_ 25.71
 clknet_0__07922_ 23.57
 clknet_0__07923_ 23.94
 clknet_0__07924_ 22.33
-clknet_0__07925_ 22.92
-clknet_0__07926_ 26.35
-clknet_0__07927_ 26.32
+clknet_0__07925_ 22.93
+clknet_0__07926_ 27.81
+clknet_0__07927_ 26.08
 clknet_0__07928_ 21.83
 clknet_0__07929_ 21.55
 clknet_0__07930_ 22.21
 clknet_0__07931_ 22.36
 clknet_0__07932_ 22.15
 clknet_0__07933_ 22.01
-clknet_0__07934_ 22.07
+clknet_0__07934_ 22.01
 clknet_0__07935_ 22.20
 clknet_0__07936_ 22.22
 clknet_0__07937_ 21.96
@@ -90,7 +91,7 @@ clknet_leaf_0__07798_ 32.53
 clknet_leaf_0__07800_ 33.70
 clknet_leaf_0__07801_ 25.62
 clknet_leaf_0__07802_ 24.91
-clknet_leaf_0__07803_ 24.92
+clknet_leaf_0__07803_ 24.93
 clknet_leaf_0__07804_ 26.14
 clknet_leaf_0__07805_ 23.21
 clknet_leaf_0__07806_ 25.75
@@ -99,11 +100,11 @@ clknet_leaf_0__07808_ 23.29
 clknet_leaf_0__07809_ 25.25
 clknet_leaf_0__07810_ 25.51
 clknet_leaf_0__07811_ 34.40
-clknet_leaf_0__07812_ 26.76
+clknet_leaf_0__07812_ 26.63
 clknet_leaf_0__07813_ 24.14
 clknet_leaf_0__07814_ 30.27
 clknet_leaf_0__07815_ 30.57
-clknet_leaf_0__07816_ 25.45
+clknet_leaf_0__07816_ 25.44
 clknet_leaf_0__07817_ 28.38
 clknet_leaf_0__07818_ 26.27
 clknet_leaf_0__07819_ 26.88
@@ -120,22 +121,22 @@ clknet_leaf_0__07829_ 31.28
 clknet_leaf_0__07830_ 26.16
 clknet_leaf_0__07831_ 28.10
 clknet_leaf_0__07832_ 24.80
-clknet_leaf_0__07833_ 36.17
-clknet_leaf_0__07834_ 33.16
-clknet_leaf_0__07835_ 26.05
-clknet_leaf_0__07836_ 34.11
-clknet_leaf_0__07837_ 33.31
-clknet_leaf_0__07838_ 35.04
-clknet_leaf_0__07839_ 35.18
-clknet_leaf_0__07840_ 36.91
-clknet_leaf_0__07841_ 27.92
+clknet_leaf_0__07833_ 36.14
+clknet_leaf_0__07834_ 33.09
+clknet_leaf_0__07835_ 26.01
+clknet_leaf_0__07836_ 34.12
+clknet_leaf_0__07837_ 33.16
+clknet_leaf_0__07838_ 36.62
+clknet_leaf_0__07839_ 35.09
+clknet_leaf_0__07840_ 38.08
+clknet_leaf_0__07841_ 27.90
 clknet_leaf_0__07842_ 35.24
-clknet_leaf_0__07843_ 29.10
-clknet_leaf_0__07844_ 31.97
-clknet_leaf_0__07845_ 32.80
-clknet_leaf_0__07846_ 31.02
-clknet_leaf_0__07847_ 30.41
-clknet_leaf_0__07848_ 34.13
+clknet_leaf_0__07843_ 29.04
+clknet_leaf_0__07844_ 31.90
+clknet_leaf_0__07845_ 32.79
+clknet_leaf_0__07846_ 31.03
+clknet_leaf_0__07847_ 30.62
+clknet_leaf_0__07848_ 33.95
 clknet_leaf_0__07849_ 32.54
 clknet_leaf_0__07850_ 31.97
 clknet_leaf_0__07851_ 29.32
@@ -144,14 +145,14 @@ clknet_leaf_0__07853_ 30.65
 clknet_leaf_0__07854_ 28.99
 clknet_leaf_0__07855_ 30.60
 clknet_leaf_0__07856_ 26.68
-clknet_leaf_0__07857_ 28.26
-clknet_leaf_0__07858_ 31.61
-clknet_leaf_0__07859_ 29.67
+clknet_leaf_0__07857_ 28.19
+clknet_leaf_0__07858_ 31.56
+clknet_leaf_0__07859_ 29.69
 clknet_leaf_0__07860_ 30.42
-clknet_leaf_0__07861_ 33.72
+clknet_leaf_0__07861_ 33.68
 clknet_leaf_0__07862_ 36.30
 clknet_leaf_0__07863_ 36.16
-clknet_leaf_0__07864_ 34.98
+clknet_leaf_0__07864_ 34.92
 clknet_leaf_0__07865_ 29.89
 clknet_leaf_0__07866_ 31.47
 clknet_leaf_0__07867_ 30.32
@@ -245,8 +246,8 @@ clknet_leaf_140_clk 31.06
 clknet_leaf_141_clk 31.20
 clknet_leaf_142_clk 30.55
 clknet_leaf_14_clk 35.78
-clknet_leaf_15_clk 27.02
-clknet_leaf_16_clk 32.21
+clknet_leaf_15_clk 26.97
+clknet_leaf_16_clk 32.20
 clknet_leaf_17_clk 34.75
 clknet_leaf_18_clk 29.82
 clknet_leaf_19_clk 31.51
@@ -282,7 +283,7 @@ clknet_leaf_1__07808_ 29.13
 clknet_leaf_1__07809_ 29.51
 clknet_leaf_1__07810_ 29.19
 clknet_leaf_1__07811_ 33.52
-clknet_leaf_1__07812_ 28.83
+clknet_leaf_1__07812_ 28.70
 clknet_leaf_1__07813_ 29.35
 clknet_leaf_1__07814_ 29.04
 clknet_leaf_1__07815_ 30.07
@@ -304,21 +305,21 @@ clknet_leaf_1__07830_ 32.50
 clknet_leaf_1__07831_ 31.02
 clknet_leaf_1__07832_ 26.05
 clknet_leaf_1__07833_ 31.76
-clknet_leaf_1__07834_ 30.13
+clknet_leaf_1__07834_ 30.12
 clknet_leaf_1__07835_ 25.81
 clknet_leaf_1__07836_ 34.53
 clknet_leaf_1__07837_ 31.24
 clknet_leaf_1__07838_ 32.87
 clknet_leaf_1__07839_ 32.27
-clknet_leaf_1__07840_ 32.09
+clknet_leaf_1__07840_ 32.11
 clknet_leaf_1__07841_ 27.24
-clknet_leaf_1__07842_ 34.05
+clknet_leaf_1__07842_ 34.06
 clknet_leaf_1__07843_ 25.87
-clknet_leaf_1__07844_ 35.60
+clknet_leaf_1__07844_ 35.62
 clknet_leaf_1__07845_ 35.33
 clknet_leaf_1__07846_ 30.00
 clknet_leaf_1__07847_ 28.18
-clknet_leaf_1__07848_ 35.01
+clknet_leaf_1__07848_ 34.91
 clknet_leaf_1__07849_ 32.54
 clknet_leaf_1__07850_ 31.11
 clknet_leaf_1__07851_ 34.24
@@ -327,9 +328,9 @@ clknet_leaf_1__07853_ 32.80
 clknet_leaf_1__07854_ 28.78
 clknet_leaf_1__07855_ 29.12
 clknet_leaf_1__07856_ 26.69
-clknet_leaf_1__07857_ 26.82
+clknet_leaf_1__07857_ 26.83
 clknet_leaf_1__07858_ 29.29
-clknet_leaf_1__07859_ 26.01
+clknet_leaf_1__07859_ 26.02
 clknet_leaf_1__07860_ 26.41
 clknet_leaf_1__07861_ 20.28
 clknet_leaf_1__07862_ 33.81
@@ -377,7 +378,7 @@ clknet_leaf_1__07908_ 25.73
 clknet_leaf_1__07911_ 33.01
 clknet_leaf_1__07962_ 29.90
 clknet_leaf_1__07963_ 32.23
-clknet_leaf_1_clk 32.85
+clknet_leaf_1_clk 32.86
 clknet_leaf_1_ring_clk 36.71
 clknet_leaf_20_clk 30.80
 clknet_leaf_21_clk 27.17
@@ -407,19 +408,19 @@ clknet_leaf_2__07795_ 29.90
 clknet_leaf_2__07796_ 28.79
 clknet_leaf_2__07801_ 23.35
 clknet_leaf_2__07802_ 31.06
-clknet_leaf_2__07803_ 27.26
+clknet_leaf_2__07803_ 27.25
 clknet_leaf_2__07804_ 25.52
 clknet_leaf_2__07805_ 28.23
 clknet_leaf_2__07806_ 25.94
 clknet_leaf_2__07807_ 32.18
 clknet_leaf_2__07808_ 27.65
 clknet_leaf_2__07809_ 26.30
-clknet_leaf_2__07810_ 31.63
+clknet_leaf_2__07810_ 31.64
 clknet_leaf_2__07811_ 31.72
-clknet_leaf_2__07812_ 29.91
-clknet_leaf_2__07813_ 26.55
+clknet_leaf_2__07812_ 29.77
+clknet_leaf_2__07813_ 26.30
 clknet_leaf_2__07814_ 32.34
-clknet_leaf_2__07815_ 31.18
+clknet_leaf_2__07815_ 31.17
 clknet_leaf_2__07816_ 25.13
 clknet_leaf_2__07817_ 33.63
 clknet_leaf_2__07818_ 27.22
@@ -441,7 +442,7 @@ clknet_leaf_2__07834_ 29.72
 clknet_leaf_2__07835_ 27.06
 clknet_leaf_2__07836_ 33.02
 clknet_leaf_2__07838_ 32.48
-clknet_leaf_2__07840_ 32.63
+clknet_leaf_2__07840_ 32.64
 clknet_leaf_2__07841_ 24.46
 clknet_leaf_2__07842_ 28.42
 clknet_leaf_2__07843_ 25.01
@@ -511,12 +512,12 @@ clknet_leaf_3__07789_ 22.29
 clknet_leaf_3__07795_ 30.39
 clknet_leaf_3__07802_ 29.18
 clknet_leaf_3__07804_ 26.86
-clknet_leaf_3__07805_ 31.71
+clknet_leaf_3__07805_ 31.70
 clknet_leaf_3__07807_ 32.53
 clknet_leaf_3__07810_ 29.60
 clknet_leaf_3__07811_ 30.23
-clknet_leaf_3__07812_ 28.83
-clknet_leaf_3__07814_ 35.51
+clknet_leaf_3__07812_ 28.69
+clknet_leaf_3__07814_ 35.52
 clknet_leaf_3__07815_ 29.26
 clknet_leaf_3__07817_ 28.90
 clknet_leaf_3__07818_ 26.69
@@ -605,8 +606,8 @@ clknet_leaf_64_clk 33.27
 clknet_leaf_65_clk 31.75
 clknet_leaf_66_clk 30.62
 clknet_leaf_67_clk 32.56
-clknet_leaf_68_clk 33.19
-clknet_leaf_69_clk 29.84
+clknet_leaf_68_clk 33.26
+clknet_leaf_69_clk 29.81
 clknet_leaf_6__07902_ 34.42
 clknet_leaf_6__07903_ 35.25
 clknet_leaf_6_clk 29.04

@@ -244,7 +244,8 @@ def write_report(path, args, latencies, slacks, slew, wires):
                     early, late, skew, pin = latencies[(clock, corner)]
                     table.append(f"{clock:<10} {corner:<7} {early:>9.1f} {late:>9.1f} {skew:>10.1f}  {pin}")
         if slew:
-            table += ["", f"Worst clock-network slew over both corners: {slew[0]:.1f} ps at {slew[1]}"]
+            table += ["", f"Worst clock-network slew, every pin of the tree, over both corners: "
+                      f"{slew[0]:.1f} ps at {slew[1]}"]
         sections.append(("Clock latency at the clock pins of registers and macros, rising edge, without derates",
                          table))
 
@@ -386,12 +387,13 @@ def main():
                 rows = [line.split() for line in blocks.get(("net_slew",), [])]
                 if not rows or any(len(row) != 2 or not re.match(r"^\d+\.\d+$", row[0]) for row in rows):
                     raise layout.LayoutError("the clock slew of each net could not be read")
-                header = (f"# Worst clock slew in ps on the pins of each clock net of {args.def_file},\n"
+                header = (f"# Worst clock slew in ps on the Liberty clock pins of registers, gates and macros,\n"
+                          f"# by net, of {args.def_file},\n"
                           f"# written by scripts/clock_report.py\n")
                 Path(args.net_slews).write_text(header + "".join(f"{net} {value}\n" for value, net in
                                                                  sorted(rows, key=lambda row: row[1])))
             checker.report("clock-network slew", slew[0] <= CLOCK_SLEW_PS,
-                           f"{slew[0]:.1f} ps at {slew[1]} (limit {CLOCK_SLEW_PS:.0f})")
+                           f"{slew[0]:.2f} ps at {slew[1]} (limit {CLOCK_SLEW_PS:.0f})")
         except (layout.LayoutError, OSError) as error:
             checker.report(f"timing {mode}", False, str(error))
 

@@ -57,17 +57,25 @@ foreach clock $::env(REPORT_CLOCKS) {
 # Clock-network slew
 # ------------------------------------------------------------------------------
 # The timer holds clock pins to the data limit, since it leaves out
-# set_max_transition -clock_path on propagated clocks, so the slew is read here.
+# set_max_transition -clock_path on propagated clocks, so the slew is read
+# here. The worst slew covers every pin that a clock reaches, tree buffers and
+# gates included. The list by net holds only the Liberty clock pins of
+# registers, gates and macros, tied spare flip-flops among them.
 set worst_slew 0.0
 set worst_pin  ""
 set net_slew [dict create]
 foreach pin [get_pins -of_objects [get_cells *]] {
-  if {[get_property $pin is_clock]} {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst_slew} {
-      set worst_slew $slew
-      set worst_pin  [get_full_name $pin]
-    }
+  set reached [expr {[llength [get_property $pin clocks]] > 0}]
+  set sink    [get_property $pin is_clock]
+  if {!$reached && !$sink} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$reached && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin  [get_full_name $pin]
+  }
+  if {$sink} {
     set net [get_full_name [get_nets -of_objects $pin]]
     if {![dict exists $net_slew $net] || $slew > [dict get $net_slew $net]} {
       dict set net_slew $net $slew
@@ -75,7 +83,7 @@ foreach pin [get_pins -of_objects [get_cells *]] {
   }
 }
 puts "begin clock_slew"
-puts [format "%.2f %s" $worst_slew $worst_pin]
+puts [format "%.3f %s" $worst_slew $worst_pin]
 puts "end"
 
 puts "begin net_slew"

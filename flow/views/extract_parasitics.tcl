@@ -13,20 +13,7 @@ read_def $::env(VIEWS_DEF)
 # The kit's technology LEF gives the cut layers no resistance. Each cut gets
 # the resistance per via in ohms that the sign-off extraction takes for ASAP7,
 # so that the hand-off parasitics time as the signed-off ones do.
-set cut_ohms {
-  V1 17.2
-  V2 17.2
-  V3 17.2
-  V4 11.8
-  V5 11.8
-  V6 8.2
-  V7 8.2
-  V8 6.3
-  V9 6.3
-}
-dict for {layer ohms} $cut_ohms {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source [file join [file dirname [info script]] .. cut_resistance.tcl]
 
 # The kit's rules hold one model, so one extraction serves every corner and
 # the three files differ only in name.
