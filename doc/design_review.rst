@@ -277,18 +277,18 @@ V11   The tree's arguments, layout settings, stood   Low      Moved to the flow 
       in the make include of the tool.                        routed DEF is unchanged.                   placement (recovery run record)
 V12   The repairs size 88 clock gates back to drive  Low      Sections 8.1 and 8.3 describe the sizes    The clock report's slew and
       4 or less and put a buffer after each macro             and stages that are built; the worst       insertion checks
-      gate, against sections 8.1 and 8.3.                     clock slew is 36.3 ps.
+      gate, against sections 8.1 and 8.3.                     clock slew at clock pins is 36.3 ps.
 V13   Section 9.3 said that the tree puts input      Low      Restated: the registers lie within the     Sign-off's hold slack on the port
       registers before the mean arrival and output            window, and the hold repair pads the port  paths
       registers after it; 292 of 362 bus registers            paths that need it.
       lie before it.
 ===== ============================================== ======== ========================================== ====================================
 
-The review found the clock slew (36.3 ps worst), skew, insertion, port window
-(6.6 ps against 62.5 ps), hold at FF (+5.8 ps), the clock-gate enables and the
-setup slack sound, and confirmed that no flip-flop is above drive 2. It did
-not judge whether SLVT cells age or vary more than the uniform derates model,
-since the kit gives no data on that.
+The review found the clock slew at clock pins (36.3 ps worst), skew,
+insertion, port window (6.6 ps against 62.5 ps), hold at FF (+5.8 ps), the
+clock-gate enables and the setup slack sound, and confirmed that no flip-flop
+is above drive 2. It did not judge whether SLVT cells age or vary more than
+the uniform derates model, since the kit gives no data on that.
 
 The review found the unbuffer step, the tie grouping's arithmetic, the port
 register window and the spare reach sound. It did not check the power figures
@@ -330,10 +330,11 @@ V18   The integration notes gave release 1.1's clock Medium   Sections 3 and 9.3
       measured on the SLVT tree. The later LVT tree           check.
       raises the hold margins of the event inputs
       at SS by about 4 ps (estimate).
-V19   The tree is built to a 36 ps slew aim and then Low      Section 8.1 states the guard band of       The clock report and sign-off's clock
-      made slower. The worst clock transition at SS           2.6 ps.                                    slew check on every layout
-      is 37.4 ps (``ring_clk``), 2.6 ps inside the
-      40 ps limit.
+V19   The tree is built to a 36 ps slew aim and then Low      Section 8.1 states the guard band of       The clock report, which reads every
+      made slower. The worst clock transition at SS           2.6 ps at clock pins, and the routed ECO   pin of the tree, and sign-off's clock
+      at clock pins is 37.4 ps (``ring_clk``), 2.6            sizes up the driver of any tree net that   slew check on every layout
+      ps inside the 40 ps limit.                              reads over 39 ps on sign-off's
+                                                              extraction.
 V20   The flow commit cited trial T56 before the     Low      The record landed with the third series    Run records
       recovery run record held it.                            (commit 178ef24).
 ===== ============================================== ======== ========================================== ====================================

@@ -739,9 +739,23 @@ Every tree buffer is LVT. The tree builder takes its buffers from the SLVT
 family (section 9.2), and the flow puts each on the LVT cell of its size
 before the repair after the tree, because tree cells switch every cycle and
 the LVT cell takes about a fifth less energy per edge. The tree of trial T56
-then drew 2.011 mW against 2.173 mW and came 42 ps later, and the worst clock
-transition at SS rose to 37.4 ps, 2.6 ps inside the 40 ps limit (recovery run
-record).
+then drew 2.011 mW against 2.173 mW and came 42 ps later, and the worst
+transition at the clock pins of registers, gates and macros at SS rose to
+37.4 ps (recovery run record).
+
+The timer leaves the SDC's clock transition limit out on propagated clocks, so
+the repairs never see a slow tree net. The routed ECO therefore reads every
+net of the tree with sign-off's extraction, in OpenROAD from a DEF of the
+routed database, because the router's own extraction read the trunk nets of
+release 2.0 up to 13% under it. The buffer that drives a net above 39 ps is
+sized up within its family, where it stands if it fits, and its nets are
+routed again before the timing repair, which then times the change. The 1 ps
+left to the limit is kept for the repairs and reroutes that follow, which move
+wires beside the tree. In release 2.0 this sizes one buffer,
+``clkbuf_0__07812_``, from BUFx8 to BUFx10. It drives the four leaf buffers of
+the gated clock of one level-3 field over 61 um of M6, and the farthest leaf
+input would read 40.1 ps at SS with the BUFx8 (run record of the clock slew at
+tree buffer pins).
 
 Sinks behind a gate have one stage more than ungated ones, and the tree
 balances the two within the skew target. It also balances each macro's clock
@@ -758,8 +772,9 @@ Target                                          Value                Judged
 =============================================== ==================== ===============================
 ``clk`` skew                                    80 ps                At every corner
 ``clk`` insertion delay                         350 ps               At every corner
-Transition at clock pins                        40 ps                SDC at every corner, sign-off
-                                                                     at TT
+Transition on the clock network                 40 ps                SDC at every corner, every pin
+                                                                     of the tree at SS and FF (clock
+                                                                     report), sign-off at TT
 Port registers from the mean ``clk`` arrival    62.5 ps              At every corner
 Port registers from the mean ``ring_clk``       500 ps               At every corner
 arrival
@@ -1038,9 +1053,9 @@ meet a wide decode such as a register address.
 
 Each spare flip-flop joins a leaf net of its clock, and each micron of new
 wire on a leaf added 0.7 to 1.5 ps of clock slew in the routed trials, against
-the limit of 40 ps. The script therefore reads the worst clock slew of every
-clock net of the release, as the release's clock report writes it
-(``eco/eco2_clock_slews.txt``), adds 1.5 ps for each micron from a free spare
+the limit of 40 ps. The script therefore reads the worst clock slew at the
+clock pins of every clock net of the release, as the release's clock report
+writes it (``eco/eco2_clock_slews.txt``), adds 1.5 ps for each micron from a free spare
 flip-flop to the leaf's nearest cell, and takes, among the pairs that stay
 within 38 ps, the one nearest the register's cone. The flip-flop takes the
 nearest ``scan_en`` leaf for its scan enable and the nearest link of a chain of

@@ -6,7 +6,7 @@
 # The timer leaves set_max_transition -clock_path out on propagated clocks, so
 # the routed repair never sees a slow clock net. The tree nets are read here
 # in OpenROAD with sign-off's extraction (clock_slew_nets.tcl), because the
-# extraction of this session read release 2.0's trunk nets up to 15% under
+# extraction of this session read release 2.0's trunk nets up to 13% under
 # it, and 38.5 ps where sign-off read 40.1 ps. The buffer that drives a net
 # above the aim is sized up within its family, placed where it fits and
 # routed again. The aim keeps 1 ps of the 40 ps limit for the repairs and

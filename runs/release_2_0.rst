@@ -96,7 +96,7 @@ Hold slack (ps)                      +7.0           +5.8           +9.5
 Mean register clock arrival, SS (ps) 320.7          214.7          260.1
 Latest clock pin, SS (ps)            339.1          223.4          273.7
 Clock skew with macro pins, SS (ps)  47.4           27.1           39.4
-Worst clock-network slew (ps)        30.0           36.3           37.4
+Worst clock slew at clock pins (ps)  30.0           36.3           37.4
 Placed standard cells                52,211         43,119         44,021
 Cells placed beyond synthesis        27,363         17,647         18,549
 Cell area (um2)                      6,850.1        6,755.8        6,665.9
@@ -160,7 +160,7 @@ Clock insertion delay (mean, SS)      at most 350 ps     260.1 ps
 Clock skew with macro pins, SS        at most 80 ps      39.4 ps
 Latest clock pin, SS                  at most 350 ps     273.7 ps
 Clock slew, register pins at TT       at most 40 ps      26.4 ps
-Clock slew, whole network, SS and FF  at most 40 ps      37.4 ps
+Clock slew, clock pins, SS and FF     at most 40 ps      37.4 ps
 Clock wire above last buffer below M5 pin access only    0 um beyond pin access
 Static IR drop per rail               at most 2%         0.84%
 Power, workload run                   none               56.61 mW

@@ -115,7 +115,7 @@ Derates                 26 of 26                                26 of 26
 SLVT share              3.3%, pass                              3.3%, pass
 Spare cells             5 of 5, 576 unused                      5 of 5, 530 unused and the 46 of both edit lists
 Utilization             pass                                    pass
-Clock report            14 of 14                                14 of 14, worst clock-network slew 37.4 ps
+Clock report            14 of 14                                14 of 14, worst clock slew at clock pins 37.4 ps
 Census                  5 of 5, 10.319 mW of standard cells     5 of 5, 10.323 mW of standard cells
 Mask layers             none held changed                       V1, M2, V2, M3, V3, M4, V4 and M5 changed
                                                                 against release 2.1
@@ -134,7 +134,7 @@ Aged setup slack, SS (ps)            +81.0          +81.0
 Hold slack (ps)                      +9.5           +9.5
 Latest clock pin, SS (ps)            273.7          273.8
 Clock skew, registers (ps)           25.2           25.4
-Worst clock-network slew (ps)        37.4           37.4
+Worst clock slew at clock pins (ps)  37.4           37.4
 Worst data slew, SS (ps)             62.6           69.8
 Workload power (mW)                  56.614         56.618
 Clock network power (mW)             2.354          2.356
