@@ -58,7 +58,7 @@ views: routed
 	$(MAKE) --no-print-directory view-files
 
 # The hand-off set for chip integration, in build/handoff/, is that of the
-# urgency ECO's database (release 2.2), with the list of the masks that it
+# urgency ECO's database (release 2.3), with the list of the masks that it
 # changes against release 2.1. Its constraints are checked against the report
 # of a sign-off run on the same layout. Release 2.0's set goes to
 # build/handoff_2_0/.
@@ -234,7 +234,7 @@ signoff-ci-eco: eco3-source
 ci:
 	bash .ci/run
 
-# The whole sign-off of release 2.0 and of the urgency ECO (release 2.2), each
+# The whole sign-off of release 2.0 and of the urgency ECO (release 2.3), each
 # followed by the project's own scripts on its routed layout and extracted
 # parasitics. Release 2.1's layout is rebuilt as the ECO's start, and its
 # sign-off configuration is kept for the record of that release.

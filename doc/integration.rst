@@ -274,9 +274,12 @@ aging report differ. Its set is built from a clean checkout of commit
 set of the urgency ECO's database (BPE design specification, section 10.5),
 whose ``masks.txt`` lists the mask layers that differ from release 2.1's GDS.
 It keeps the abstract and pin order of release 2.1. Its set is built from a
-clean checkout of the signed-off release 2.2 (run record of release 2.2). The
-target first needs a sign-off run on the same
-layout, because the stand-alone constraints are checked against that run's
+clean checkout of the signed-off release 2.2 (run record of release 2.2).
+Release 2.3 builds the same changes on a release 2.0 layout with one clock tree
+buffer sized up, so its database, GDS, netlist, SPEF, timing views and aging
+report differ from release 2.2's, and its abstract and pin order are the same.
+Its set is built from a clean checkout of commit 11605c6 (run record of release
+2.3). The target first needs a sign-off run on the same layout, because the stand-alone constraints are checked against that run's
 report. Every file
 is made from the routed database, the routed DEF or the block's own
 constraints, and a step is done again only when the content of its inputs

@@ -139,3 +139,6 @@ eco3_h4_hand,2026-12-22,89f5bb3,eco,60.0,0,9.8,,0,44021,,"hold term asking only 
 release_2_2_4cd4993_dry,2026-12-22,4cd4993,signoff,81.0,0,9.5,,0,44021,,"clean checkout of the h3 form before the review's fix: bpe SIGNOFF PASS (28), bpe_eco3 SIGNOFF PASS (29), every project script passed on both layouts; superseded by the review's fix"
 eco3_h5_hand,2026-12-22,f33f4f5,eco,60.0,0,9.8,,0,44021,,"both hold terms under 'a request can issue'; 15 spare cells and 34 nets; no changed pin over 70 ps (stage); release 2.2"
 release_2_2_f33f4f5,2026-12-22,f33f4f5,signoff,81.0,0,9.5,,0,44021,,"release 2.2 from a clean checkout: bpe SIGNOFF PASS (28), bpe_eco3 SIGNOFF PASS (29), --release SIGNOFF PASS (30, record included); every project script and the status-hold proof pass; 15 spare cells, 34 nets rerouted, masks V1 to V4 and M2 to M5 against release 2.1; worst data slew 69.8 ps; ECO DEF 2bb7a76f5627; make handoff passed (0 faults, 36 slacks within 0.05 ps)"
+route_clock_slew_8828bb1,2026-12-24,8828bb1,signoff,81.0,0,9.5,,0,44021,,"release 2.0 layout of 8828bb1 rebuilt: sign-off's extraction reads clkbuf_leaf_0__07812_/A at 40.10 ps (SS, both modes) against the SDC's 40 ps on clock paths; the fixed clock report fails on it; the router's own extraction read that net at 38.5 ps"
+route_clock_slew_11605c6,2026-12-24,11605c6,signoff,77.6,0,9.5,,0,44026,,"routed ECO sizes clkbuf_0__07812_ BUFx8 to BUFx10 in place; worst tree pin 38.3 ps (2.0 layout) and 38.4 ps (urgency change); electrical, slack, clocks and frozen pass on both; release 2.1's edit list unchanged"
+release_2_3_11605c6,2026-12-24,11605c6,signoff,77.6,0,9.5,,0,44026,,"release 2.3 from a clean checkout: bpe SIGNOFF PASS (28), bpe_eco3 SIGNOFF PASS (29), every project script and the status-hold proof pass; DEFs ad12c2be7a08, d4f65464baa6, 6b8429bdd0d8; worst data slew 66.3 ps; power 56.620 mW"
