@@ -113,8 +113,8 @@ The step reads the tree at SS in the functional mode. The shift mode has the
 same clock nets and reached the same slew, and FF is faster. The 1 ps between
 the aim and the limit covers the repair and reroutes that follow the step and
 the ECO stages, which moved the worst tree pin by 0.2 ps here, and it is not
-derived further. The closing report of the routed ECO extracts again but, as
-its router's message says, times the repair's working parasitics until they
-are written and read back, so its +59.1 ps is not the fresh extraction's
-figure, and that report was left as it is. Every earlier run record that gives a clock-network slew,
+derived further. The closing slack report of the routed ECO follows an
+extraction that, by the router's own message, reaches the timer only through a
+SPEF file, so its +59.1 ps may not be the fresh extraction's figure. That was
+not checked, and the report was left as it is. Every earlier run record that gives a clock-network slew,
 from release 1.0 to release 2.2, gives the slew at Liberty clock pins only.
