@@ -161,4 +161,5 @@ once sorted. ``make handoff-2.0`` was not run for this release, and the GDS of
 release 2.3 was not compared with that of release 2.2.
 
 CI passed 9 of 9 steps on commit 2be7310, which adds records to 11605c6, in 16
-minutes from a fresh clone with an empty HOME.
+minutes, and on commit 62a3773, this record, in 13 minutes, each from a fresh
+clone with an empty HOME.
